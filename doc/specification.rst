@@ -1,0 +1,714 @@
+Nisaba-MDU specification
+========================
+
+Nisaba-MDU is the active-message dispatch unit of one tile of a 64-tile
+message-driven processor. It takes 128-bit flits from the tile router, stores
+the payload of each message in the mailbox bank of its priority, picks a free
+thread context on one of four cores and sends that core a launch record. The
+core then reads the payload through a crossbar at the top and releases its
+context, which frees the message's storage.
+
+The design is hardened in ASAP7 at 900 MHz (period 1.111 ns) as the top
+``mdu_top`` with five partitions: four identical mailbox banks ``mdu_bank``
+(``u_bank0`` to ``u_bank3``, bank p serves priority p, priority 0 is the most
+urgent) and the dispatch partition ``mdu_dispatch`` (``u_dispatch``). It holds
+14 SRAM macros and about 108,000 cells. Ports, registers and their timing are
+given in the interface specification, which is the reference for verification.
+The chip-level view is in the integration notes.
+
+Function
+--------
+
+A message is a header flit followed by 0 to 15 payload flits. The header
+carries the source tile, a handler index (512 handlers), the priority, the
+payload length L and 64 bits of arguments. Handler index 511 is reserved. A
+packet with that index is a configuration packet, and each of its payload
+flits writes one word of the handler table or one control register.
+
+For each message the MDU does the following:
+
+- The top decodes the header, checks that bank p has room, and steers the
+  header and payload over bank p's write bus.
+- Bank p stores the payload in two-flit slots and queues a descriptor of the
+  message (first slot, handler, length, source, arguments).
+- The dispatch picks one queue head per cycle, reads the entry point from the
+  handler table, picks a free context and sends the launch record (entry,
+  arguments, pointer, length, source) to that context's core.
+- The core reads the payload by naming its context, pops it flit by flit and
+  releases the context. The bank frees the message's slots and then tells the
+  dispatch that the context is free again.
+
+The MDU sustains one flit per cycle from the router (115.2 Gb/s at 900 MHz) for
+any mix of priorities and lengths while contexts are free. With two-flit
+messages (header and one payload flit) that is one launch every two cycles.
+
+Units and pipeline
+------------------
+
+Every partition port is registered inside the partition next to its pin, and
+every top port is registered next to its pin, so no path runs through a
+partition from pin to pin or through the top from port to port.
+
+Top (``mdu_top``)
+~~~~~~~~~~~~~~~~~
+
+- **Router input.** The north pin register captures ``rtr_in_valid`` and the
+  flit. The ingress tags each flit with its message's bank and slot need
+  (``max(1, ceil(L/2))``) by counting lengths, and keeps an 8-flit FIFO
+  (seven entries and a head register, bypassed when empty). A credit is sent
+  back to the router for every flit that leaves the head register.
+- **Steering.** A message header leaves the FIFO only when its bank has a
+  message credit and enough slot credits. The top keeps 16 message credits per
+  bank (one taken at the header, returned by the dispatch at launch) and 256
+  slot credits per bank (``max(1, ceil(L/2))`` taken at the header, one
+  returned for each slot the bank frees). A header that lacks either waits at
+  the FIFO head, and every flit behind it waits too. Payload flits follow
+  their header without a check. The write bus register to each bank carries
+  ``wr_valid``, ``wr_sop`` and the flit.
+- **Configuration.** The header of a configuration packet is dropped and each
+  payload flit becomes one write (``cfg_valid``, ``cfg_addr``, ``cfg_data``)
+  to the dispatch, which decodes the address. Configuration packets take no
+  bank credit.
+- **Core ports.** Launch records from the dispatch are registered per core at
+  the south pins. Read requests and releases are registered at the pins and
+  passed to the dispatch, and the dispatch's ready is registered on its way
+  out. A read request is passed on only if it met the ready shown at the pins.
+- **Pop routing and crossbar.** A 16-entry table, written as each launch is
+  forwarded, gives the bank of each context's message. A pop is registered at
+  the pins and sent to that bank only. The top remembers for two cycles which
+  bank got each core's pop and selects that bank's read bus for the core in
+  the 4x4, 128-bit crossbar, into the core's read data register.
+
+Bank (``mdu_bank``)
+~~~~~~~~~~~~~~~~~~~
+
+- **Write stage.** Takes one flit per cycle with no back pressure. A header
+  takes the slot that the allocator holds ready (``alloc_slot``), toggles the
+  bank's ``q`` bit and pushes the descriptor. Payload flit j goes to slot j/2 of
+  the message, in payload macro ``(j + q) mod 2``, so the two flits of a slot
+  share one address in the two macros and single-flit messages alternate
+  between them. A flit of even index above 0 takes a new slot.
+- **Allocator.** A 256-bit free map and one free slot found ahead. Taking that
+  slot and finding the next lowest free slot happen in one cycle, which is one
+  of the two single-cycle loops of the design. Freed slots are registered and
+  reach the map a cycle later, together with their slot credits.
+- **Link words.** Each slot's link word is written once, when the slot is
+  taken, and names the slot found in that cycle as the next one. If the message
+  needs another slot it takes exactly that one, so the chain is complete
+  without ever rewriting a word.
+- **Descriptor queue.** 16 entries of whole descriptors (first slot, ``q``,
+  handler, length, source, arguments), bypassed when empty and sent to the
+  dispatch on descriptor credits. Forming a descriptor never reads the link
+  SRAM.
+- **Read engines.** One per core, each with two read records (the active read
+  and one pending read) and a read buffer of ``RD_DEPTH`` flit entries tagged
+  with the local context. A record follows its message's slot chain through
+  the link SRAM and fetches flits into free buffer entries, the pending record
+  only after the active one has fetched its last flit. A pop takes the buffer
+  head if it belongs to the popped context and has arrived.
+- **Slot release during a read.** A slot after the first is freed once all of
+  its flits are fetched and the next slot of the chain is known. The first
+  slot is held until the release.
+- **Release walker.** A 16-entry release FIFO feeds one walker. The bank takes
+  every command in the cycle it arrives and never refuses one. The actions of a
+  release are listed under hazards below. When all slots of a message are
+  freed the walker sends ``rel_ack_valid`` with the context.
+- **Schedulers.** Each of the three SRAMs has its own scheduler. A write always
+  takes its macro, and the reads that want the macro share the remaining
+  cycles round robin. Every SRAM input is driven from a register.
+
+Dispatch (``mdu_dispatch``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **Prefetch queues.** One per bank, ``DESC_CREDITS`` (6) deep, bypassed when
+  empty. Each dequeue returns one descriptor credit to the bank.
+- **Arbiter.** Grants one queue head per cycle, the second single-cycle loop.
+  A head whose age has reached ``age_limit`` wins over heads that have not, and
+  among equals the most urgent priority wins. Every waiting head that is passed
+  over while another wins counts up its age (saturating at 255), and a winner's
+  age returns to 0. Nothing is granted, and nothing ages, in a cycle with a
+  handler-table write or without a free context for the grant. A grant needs
+  one free context beyond the one that the lookup in flight will take.
+- **Handler table.** 512 x 64 bits in two 256x64 macros (``u_table0`` and
+  ``u_table1``), selected by index bit 8. The handler address register (index,
+  priority, enables) drives the macro pins with no logic in between, which
+  keeps the slack that the ECO needs (see ECO provision).
+- **Context pick.** One of 16 contexts (four cores of four) in one cycle,
+  among free contexts of enabled cores. The core after the last launched core
+  is tried first, then the others in order, and within the chosen core the
+  lowest free local context is taken. After reset core 0 is tried first.
+- **Launch and context records.** The launch register sends the record to the
+  top once. The same record, with ``q``, is kept per context until the release
+  completes. Each context has four state bits: busy (taken by the picker),
+  held (launched and open to commands), releasing, and requested (a read was
+  accepted). All four clear at the release acknowledgement.
+- **Commands.** Reads and releases from the cores are checked against the
+  context state (interface specification, commands) and become commands on an
+  in-order queue per bank of 24 entries (16 releases and 8 reads). A read
+  accepted before or in the same cycle as a release of the same core enters
+  its queue first. Each queue sends one command per cycle.
+- **Read accounting.** The dispatch counts each core's reads in flight
+  (accepted read commands not yet retired by a bank) and drives ready so that
+  no core can have more than two, counting every cycle in which ready was
+  shown as a possible acceptance until that cycle's request reaches it.
+- **Message credits.** ``msg_credit`` pulses for the bank of each launch.
+
+Header to launch
+~~~~~~~~~~~~~~~~
+
+The table gives the stage that each cycle ends in, for a header at
+``rtr_in_*`` in cycle 0 when nothing contends (empty queues, credits, a free
+context, the head wins at once, no table write in cycle 6).
+
+===== =========================================================================
+Cycle Stage (register loaded at the end of the cycle)
+===== =========================================================================
+0     north pin register (top)
+1     ingress tagging, FIFO head register (bypass)
+2     credit check, write bus register (top)
+3     bank input register
+4     slot taken, link word and descriptor formed, descriptor output register
+      (queue bypass)
+5     top wires, dispatch prefetch input register
+6     prefetch bypass, arbitration, handler address register
+7     handler SRAM captures the address, context pick into the assign registers
+8     SRAM data (240 ps, typical view with 10% derate) into the launch register
+9     top wires, core launch port register
+10    launch valid at the core pins
+===== =========================================================================
+
+Ten cycles against the bound of 12 in the statement of work, section 4. The
+handler SRAM and the four partition crossings are inside the ten.
+
+Pop path
+~~~~~~~~
+
+A pop takes 4 cycles, fixed.
+
+===== =====================================================================
+Cycle Stage
+===== =====================================================================
+t     pop at the core pins, top pop register
+t+1   bank chosen from the context table, bank pop input register
+t+2   buffer head checked and taken, bank read bus output register
+t+3   crossbar selects the bank, core read data register
+t+4   ``core_rd_valid``, ``core_rd_last`` and data at the core pins
+===== =====================================================================
+
+Read request path
+~~~~~~~~~~~~~~~~~
+
+This path is not visible at the ports except through the first flit, and is
+given for budgeting. A request accepted in cycle t is registered at the pins
+(t), in the dispatch (t+1), checked (t+2), queued (t+3), sent as a command
+(t+4), taken by the bank (t+5) and starts its record (t+6). The first flit is
+fetched in t+7, read from the SRAM in t+8 and written into the buffer in t+9,
+so a pop made in cycle t+8 returns it in cycle t+12 when nothing contends.
+
+Memories
+--------
+
+================== ======================== ====== ============ ===================================
+Instance           Macro                    Count  Word         Contents
+================== ======================== ====== ============ ===================================
+``u_payload_0``    ``fakeram_256x128``      4      128 bits     payload flits with (j + q) even
+``u_payload_1``    ``fakeram_256x128``      4      128 bits     payload flits with (j + q) odd
+``u_link``         ``fakeram7_256x32``      4      32 bits      link word per slot
+``u_table0``       ``fakeram_256x64``       1      64 bits      handler entries 0 to 255
+``u_table1``       ``fakeram_256x64``       1      64 bits      handler entries 256 to 511
+================== ======================== ====== ============ ===================================
+
+The bank macros are inside each ``mdu_bank`` (one set per bank, 12 in all) and
+the table macros are in ``mdu_dispatch``. All are single-port with a one-cycle
+read, behind the wrappers ``mdu_sram_payload``, ``mdu_sram_link`` and
+``mdu_sram_handler``. Each bank holds 256 slots of two flits (8 KB).
+
+Link word
+~~~~~~~~~
+
+======= ================================================
+Bits    Field
+======= ================================================
+[7:0]   next slot (every slot)
+[16:8]  handler index (first slot of a message)
+[20:17] payload length L (first slot)
+[26:21] source tile (first slot)
+[27]    ``q`` of the message (first slot)
+[31:28] zero
+======= ================================================
+
+The read engines and the walker read only the next-slot field, because every
+read and release command carries the first slot, length and ``q``. The other
+fields describe the message in its first slot and are written in the same
+cycle at no cost in SRAM cycles. The next-slot field of a message's last slot
+is not used.
+
+Access rules
+~~~~~~~~~~~~
+
+================ ================================ ===========================================
+SRAM             Writer                           Readers, round robin
+================ ================================ ===========================================
+payload macro    write stage, one flit per cycle  four read engines
+link             write stage, at each slot taken  four read engines and the release walker
+handler table    configuration writes             arbiter lookups (one per cycle)
+================ ================================ ===========================================
+
+- A write takes its macro in its cycle, and a read that wanted the macro
+  retries in a later cycle. A write to one macro and reads of the others share
+  a cycle.
+- For the handler table the write goes first too. In a cycle with a table
+  write the arbiter grants nothing, and the lookup that would have been
+  granted is granted in a later cycle.
+- A flit is fetched only after the write stage has passed it, so its read
+  reaches the SRAM at least one cycle after its write.
+
+Bandwidth
+---------
+
+Payload storage holds payload only, one flit per SRAM access. A message of L
+payload flits occupies the link for L + 1 cycles. In a bank it costs L payload
+writes and L payload reads, spread over the two macros by ``q``,
+``max(1, ceil(L/2))`` link writes, and ``max(0, ceil(L/2) - 1)`` link reads for
+the next-slot words, whether the engine or the walker reads them (a read
+cancelled halfway can cost one more). The worst case puts all traffic into one
+bank.
+
+=== ============ ====================== ============ =========== ===========
+L   Link cycles  Load per payload macro Link writes  Link reads  Link load
+=== ============ ====================== ============ =========== ===========
+0   1            0                      1            0           100%
+1   2            50%                    1            0           50%
+2   3            67%                    1            0           33%
+3   4            75%                    2            1           75%
+15  16           94%                    8            7           94%
+=== ============ ====================== ============ =========== ===========
+
+The payload load is L/(L+1) per macro, averaged over two messages because
+``q`` alternates. The link load is 1/(L+1) for L of 2 or less and
+``(2 ceil(L/2) - 1)/(L+1)`` above, so it never exceeds one access per cycle.
+It reaches 100% only at L = 0, where every access is a write. One flit per
+cycle therefore holds for every length, and for any mix, provided nothing but
+the scheduled accesses uses the link SRAM. This is why a release of a message
+with L of 2 or less frees its only slot without a link read (the release
+command carries the length), and why descriptors carry the whole message
+description instead of a link SRAM read at the queue head.
+
+The loops that must keep up with one message per cycle (L = 0) or one per two
+cycles (L = 1) are these, counted from the pipeline above:
+
+- **Router credits.** A flit arriving in cycle f returns its credit at the pins
+  in f+3. Eight credits carry one flit per cycle while the router turns a
+  credit into a flit within five cycles.
+- **Message credits.** Taken in cycle 2 and usable again in cycle 11, a loop of
+  9 cycles against 16 credits per bank.
+- **Descriptor credits.** A credit spent in cycle x can be spent again in cycle
+  x+5. Six credits keep one descriptor per cycle per bank with one to spare.
+- **Contexts at L = 0.** A context taken at the pick (cycle 7) is busy for 14
+  cycles when its core releases it in the cycle after the launch.
+  Fifteen usable contexts (one is kept back for the lookup in flight) carry
+  one launch per cycle.
+- **Contexts at L = 1.** With the read above (first flit 12 cycles after the
+  request) and a release after the last pop, a context is held for about 27
+  cycles, so 16 contexts carry 0.59 launches per cycle against the 0.5
+  needed.
+- **Reads per core.** A read slot is reopened about 14 cycles after the
+  request (12 to the last flit of a one-flit message and 2 more for the retire
+  and ready to come back). Two reads per core give the four cores about 0.57
+  reads per cycle.
+
+The last three margins are small, so the testbench measures the rate in
+single-priority runs at L = 0, 1 and 15 (flits per 1000 cycles) and in a mixed
+workload with cores that read and release at once (launches per 1000 cycles).
+
+Read buffer depth
+~~~~~~~~~~~~~~~~~
+
+The read buffer refills in a loop of four cycles:
+
+1. A pop evaluated in the bank takes the head entry.
+2. In the next cycle the engine sees the free entry and its fetch is granted
+   into the SRAM pin registers.
+3. The SRAM reads.
+4. The flit is written into the entry, which a pop can take in the next
+   cycle.
+
+A core that pops every cycle therefore needs at least four entries. Three
+would give three flits in four cycles. Depths of 5 and 6 add room for cycles
+lost to writes, which take the macro first. ``RD_DEPTH`` is a parameter of
+``mdu_bank`` limited to 4 to 6, and its value is set by the size plan below.
+
+Hazards
+-------
+
+**Slot supply.** The write stage cannot wait, so a header is only let through
+when its bank has ``max(1, ceil(L/2))`` slot credits. The top's count is lower
+than the bank's free map (credits arrive after the free), so it never
+promises a slot that is not there. Note that message credits and contexts
+bound a bank to 16 queued and 16 launched messages of at most 8 slots, 256 in
+all, so the slot check rarely stalls. It is kept because it makes supply exact
+whatever the timing of releases. An assertion in the allocator checks that a
+slot is never taken while none is held ready.
+
+**Read of a message still being written.** A record compares its message with
+the one in the write stage and fetches flit j only after flit j is written,
+and reads a link word only after its slot is taken. Pops return nothing until
+then.
+
+**Release of a message still being written.** The walker does not start on a
+message while the write stage still has payload of it to come.
+
+**Release and read.** A release command finds the context's read record, if
+any, in the cycle it arrives:
+
+- Command ``cmd_started`` = 0 (the message was never read). The walker frees
+  the first slot and, for L above 2, walks the chain from it, reading one link
+  word per slot.
+- A record for the context that has not fetched past its first slot. The
+  record is cancelled, its buffered flits are dropped and the whole chain is
+  walked as above.
+- A record that is fetching a later slot. The record is cancelled, its flits
+  dropped, and the walker frees the first slot and walks from the record's
+  current slot over the slots that remain.
+- A record that has fetched every flit. It is cancelled with its flits, and
+  only the first slot is freed (the others were freed as they were fetched).
+- No record (the read already ended). Only the first slot is freed.
+
+A cancel removes the flits of the cancelled read only. A cancelled active read
+drops its flits at the buffer head and a cancelled pending read drops its
+flits at the tail, so the other read of the core keeps its order. Each
+cancelled or finished read pulses ``retire`` for its core once. If a finish and
+a cancel meet in one cycle, the second pulse follows a cycle later.
+
+**Slot reuse.** An engine frees a slot only after it knows the next slot,
+because the link word is lost once the slot is taken again. The walker frees a
+chain slot in the cycle its link word read is granted. That read reaches the
+SRAM two cycles before the slot can be taken and its word rewritten (one cycle
+for the free to reach the map, one to be found).
+
+**Stale commands.** A read or release of a context that is not held, a second
+read, and a second release are dropped in the dispatch, so no slot is freed
+twice and no engine follows a freed chain. A context is free for a new launch
+only after its bank has acknowledged the release, so at most 16 releases are
+ever outstanding, which bounds the command queues (24 entries) and the release
+FIFO (16).
+
+**Order of commands.** Commands of one bank travel on one queue, and a read
+accepted before or with a release of the same core is queued first, so a
+release always finds the read it has to cancel. No read command is ever held
+back, because pops name their context and a cancelled read's flits are dropped
+in its own bank, so a core's reads in different banks can never mix.
+
+**Configuration against lookup.** A table write goes first and the lookup
+waits a cycle. A configuration write reaches the dispatch in the 4th cycle
+after its flit arrived, before any later header can reach arbitration (6th
+cycle after the header), so a message whose header follows the packet's last
+flit sees every write of the packet.
+
+**Header-only floods.** Link reads yield to writes, and a bank that receives
+a header in every cycle writes its link SRAM in every cycle. A read that needs
+link words in that bank waits until the run of headers ends. The headers
+themselves are not delayed, so the rate holds. While the link SRAM is free in
+at least one of every four cycles, which any traffic into the bank meets
+except back-to-back header-only messages, reads progress within the bound
+given in the interface specification.
+
+Reset
+-----
+
+``rst_n`` is the tile reset, active low and synchronous. It is asserted
+together for the MDU, the router port and the cores. The top registers it once
+(``rst_n_q``), and each partition registers that copy again, so the partitions
+leave reset one cycle after the top. We count S as the first cycle with
+``rst_n`` low and R as the first cycle with ``rst_n`` high again.
+
+- Top registers are reset at the edges ending cycles S+1 to R, partition
+  registers at the edges ending S+2 to R+1.
+- ``rst_n`` must be low for at least 4 cycles. Two cycles are needed by the
+  MDU itself, because a register fed across a partition boundary is only clean
+  one edge after its source. The other two let the router and core port
+  registers, which register reset in the same way, drain whatever was on the
+  wires when reset began.
+
+Reset clears every valid bit, pointer and count: the ingress FIFO and its
+message tagging, the 8 router credits owed (sent after reset), 16 message and
+256 slot credits per bank, 6 descriptor credits per bank, the free map (all
+slots free, slot 0 held ready), ``q`` (0), descriptor queues, read records and
+buffers, the release FIFO and walker, prefetch and command queues, context
+state bits, read counts and ready, the arbiter ages and round-robin pointers
+(core 0 first), and the control registers (``core_enable`` = 4'b1111,
+``age_limit`` = 8). Data registers behind clock gates are not reset, because
+their valid bits are. The SRAM contents are kept. The handler table keeps its
+entries, and a configuration packet cut by the reset may have written any
+first part of its writes.
+
+What each port does during reset and after it is given in the interface
+specification.
+
+Resetting the MDU alone is not supported. There is one clock domain and one
+reset, so no part of the MDU can be reset on its own either. If ``rst_n`` is
+asserted without the router and the cores, the MDU still clears itself and
+sends 8 credits, but the router keeps the credits it held and may send more
+flits than the FIFO holds, the flits of a message cut by the reset are taken
+as headers (one with index 511 opens a configuration packet), and the cores
+keep contexts that the MDU has forgotten. The MDU does not detect any of this.
+
+Clocking and test
+-----------------
+
+There is one clock, ``clk``, which the router and cores also use, and no
+crossings. The modes are ``func`` (``scan_en`` = 0, 900 MHz) and ``shift``
+(``scan_en`` = 1, 100 MHz).
+
+- Every flop is a plain flop in the RTL and becomes a scan flop in synthesis.
+  ASAP7 scan flops have no asynchronous reset, which is why reset is
+  synchronous.
+- Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``mdu_clock_gate``, with the
+  test enable tied to ``scan_en`` so that every gated flop shifts. Gates sit on
+  data registers only (flit and record registers, queue and buffer entries,
+  the launch register). A register that must be reset is never gated, so
+  that it sees every reset edge.
+- SRAMs sit behind their wrappers and are not in the chains. Their pin
+  registers are.
+- Each level has its own chains, stitched by the flow: two per partition and
+  two through the top's own flops, 12 chains at the top ports. The RTL
+  declares the scan ports and ties ``scan_out`` low.
+
+========================== ===============
+Chains                     Top scan bits
+========================== ===============
+``u_bank0``                [1:0]
+``u_bank1``                [3:2]
+``u_bank2``                [5:4]
+``u_bank3``                [7:6]
+``u_dispatch``             [9:8]
+``mdu_top`` own flops      [11:10]
+========================== ===============
+
+Chains stay inside one level, so no chain crosses a partition boundary, and
+the top's scan ports connect to partition scan ports by wires alone. Chains of
+one level are balanced by the flow.
+
+The clock enters at the south centre of the die. Each partition has its own
+tree from its ``clk`` pin, and the top's tree drives the partition pins and
+the top's own flops, balanced against each partition's insertion delay so that
+partition-to-partition paths see little skew.
+
+Floorplan
+---------
+
+The die is 2:1, 390 x 195 um (76,050 um2) in this first cut. The final outline
+is derived at RTL freeze from the synthesized areas by the rule below, keeping
+the arrangement.
+
+::
+
+  y=195 +------------+-----+------------+-----+------------+
+        |            |     |            |     |            |
+        |  u_bank0   |west | u_dispatch |east |  u_bank2   |
+        |  R0        |lane |            |lane |  MY        |
+  y=100 +------------+     |            |     +------------+
+        |  channel   |     |            |     |  channel   |
+  y=95  +------------+     |            |     +------------+
+        |            |     |            |     |            |
+  y=88  |            +-----+------------+-----+            |
+        |  u_bank1   |                        |  u_bank3   |
+        |  R0        |         spine          |  MY        |
+        |            |                        |            |
+  y=0   +------------+------------------------+------------+
+       x=0          125   155          235   265          390
+
+================ ==================== ============= ==================================
+Region           x (um)               y (um)        Contents
+================ ==================== ============= ==================================
+``u_bank0``      0 to 125             100 to 195    bank, R0
+``u_bank1``      0 to 125             0 to 95       bank, R0
+``u_bank2``      265 to 390           100 to 195    bank, MY
+``u_bank3``      265 to 390           0 to 95       bank, MY
+``u_dispatch``   155 to 235           88 to 195     dispatch
+west lane        125 to 155           88 to 195     top: router path, bank 0 registers
+east lane        235 to 265           88 to 195     top: bank 2 registers and repeaters
+spine            125 to 265           0 to 88       top: ingress, steering, crossbar,
+                                                    core port registers
+channels         0 to 125, 265 to 390 95 to 100     top power only
+================ ==================== ============= ==================================
+
+Sizes
+~~~~~
+
+- **Bank height, 95 um.** The payload macro stands upright (see macros) and
+  is 84 um tall. The bank leaves 5.5 um above and below it for the halo and
+  for the wires and buffers that pass the macro row. Two banks and the 5 um
+  channel then give the die height of 195 um, and 2:1 gives the width of
+  390 um.
+- **Centre column, 140 um.** The dispatch is 80 um wide and each lane 30 um
+  (below).
+- **Bank width, 125 um.** This is what the 2:1 die leaves beside the centre
+  column. The three macros take 3,160 um2 and leave 8,715 um2, which at 56%
+  holds 4,880 um2 of cells, 0.26 um2 for each of 19,000 cells.
+- **Dispatch, 80 x 107 um.** Its width is set by its pins. About 760 ports on
+  the south edge at two M5 tracks (0.096 um) each need 73 um, and 5% to spare
+  gives 77 um, rounded up to 80. The 8,560 um2 less 1,404 um2 of
+  macros leave 7,156 um2, which at 56% holds 4,007 um2, 0.20 um2 for each of
+  20,000 cells. First synthesis shows whether these allowances hold.
+- **Lanes, 30 um.** The west lane carries about 920 vertical nets (bank 0's
+  788 signal ports and the 130 nets of the router link) and the east lane
+  about 790. M3, M5 and M7 give 27.8 + 20.8 + 15.6 = 64 vertical tracks per
+  um, so 920 nets fill 14.3 um of tracks. We let through-nets use half of the
+  tracks, leaving the rest to the power straps and to the pins and local wires
+  of the lane's registers and repeaters, which gives 28.7 um, rounded up to
+  30. Both lanes are the same width so that the dispatch stays centred. A lane
+  holds cells, so it is a top region and not a plain channel. A 10 um plain
+  channel would give only 640 tracks.
+- **Channel between north and south banks, 5 um.** It carries no bus, only the
+  top's power straps and the gap between the two partitions, well under the
+  10 um limit for plain channels.
+- **Spine, 140 x 88 um.** It is the rest of the centre column. 16 read buses
+  of 130 nets converge there, so it is sized for wires, not cells. It has
+  5,600 horizontal tracks on M2, M4 and M6 for the south banks' 1,580 nets.
+
+The rule for the final outline is: partition area = macro area with keep-outs
++ synthesized cell area / 0.56. The bank keeps its 95 um height, the dispatch
+keeps the width its pins need, and the lanes stay 30 um. The die follows at
+2:1 and the top regions take what is left.
+
+Macros
+~~~~~~
+
+The fakeram pins lie on one vertical edge (the west edge in R0) on M4, which
+is horizontal, so a macro can only be reached from a vertical edge, and only
+R0 and MY are used.
+
+- Every macro has a 1.08 um halo (four rows) and at least 10.8 um (40 rows)
+  clear in front of its pins. That channel holds the via stacks that lift an
+  outer macro's pin nets (269 for a payload macro) from M4 onto M5 and M6, and
+  a column of the registers that drive the pins.
+- In the bank's own frame (ports on its east edge), ``u_payload_0``,
+  ``u_payload_1`` and ``u_link`` stand in a row at the outer (west) edge, each
+  MY so that its pins face east, toward the logic: ``u_payload_0``
+  (16.72 x 84 um), a pin channel, ``u_payload_1``, a pin channel, then
+  ``u_link`` (8.36 x 42 um), centred in y. Nets of the outer macros cross the
+  inner ones on M5 and M6. The macro row ends about 65 um from the outer edge,
+  and the logic fills the rest of the bank, including the pin channels.
+- Banks 2 and 3 are the same block placed MY, so their macros stand on the
+  die's east edge with pins facing west.
+- In the dispatch, ``u_table0`` (MY) and ``u_table1`` (R0) stand at the two
+  ends of the north edge with their pins facing each other. The handler
+  address register and the launch register sit between them, which keeps the
+  register-to-pin wires short for the ECO's adder.
+
+Pins
+~~~~
+
+- The bank's 795 ports (788 signals with clock, reset and scan) are on its
+  east edge, the edge facing the lane or spine, on M4 at two-track spacing
+  over the middle 91 um, grouped by bus in the order the lane needs them.
+- The dispatch's 761 ports are on its south edge, facing the spine, on M5 at
+  two-track spacing, grouped west to east as the buses arrive: configuration
+  and message credits, banks 0 and 1, clock, reset and scan, the core ports,
+  banks 2 and 3.
+- Top pins: router link (130) on the north edge above the west lane, core ports
+  (1,164) on the south edge of the spine, ``clk`` and ``rst_n`` at the south
+  centre, ``scan_en`` and the 24 scan pins on the north edge above the east
+  lane. Top pins on horizontal edges use M5 and M7.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+- Partitions route on M1 to M6. Their grid has M1 and M2 rails and M5 and M6
+  stripes, with power pins on M6. Macro pins (M4) connect to M5 stripes.
+- The top routes signals on M1 to M7, over partitions only on M7. Its grid
+  straps M7 down to the partitions' M6 pins, and M8 and M9 carry power over
+  the whole die.
+- Static IR drop is split because the drops add: 1.0% of the supply inside
+  each partition (from its M6 pins to its cells and macros) and 2.0% at the
+  top (from M9 down to the partition pins and the top's cells), 3% together.
+  Macro power for the analysis is 5 mW per 256x128, 3 mW per 256x64 and 2 mW
+  per 256x32 macro, which are estimates, so 12 mW of macros in each bank and
+  6 mW in the dispatch. Cell power comes from the workload run's activity.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered inside the partition, so each crossing is
+one register-to-register path. The budget gives 30% of the period (333 ps)
+inside a partition at each end, from the pin to the first register or from the
+last register to the pin, and 40% (444 ps) to the top's wires between two
+partitions. A partition is therefore constrained with 778 ps of input and
+output delay on its ports, and its clock uncertainty comes out of its own
+333 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Crossing
+     - Source inside
+     - Top
+     - Sink inside
+   * - bank to dispatch (``desc_*``, ``retire``, ``rel_ack_*``) and dispatch to bank (``desc_credit``, ``cmd_*``)
+     - 333 ps
+     - 444 ps
+     - 333 ps
+   * - partition to top register (``slot_credit``, ``msg_credit``, read buses, launch, ``rd_req_ready``)
+     - 333 ps
+     - 778 ps
+     - n/a
+   * - top register to partition (write buses, ``cfg_*``, pops, read requests, releases)
+     - n/a
+     - 778 ps
+     - 333 ps
+   * - router pins to top register, and back
+     - 450 ps outside
+     - 661 ps
+     - n/a
+   * - core pins to top register, and back
+     - 560 ps outside
+     - 551 ps
+     - n/a
+
+The 778 ps on the top side includes the pop routing table, the crossbar
+select and the 33 ps uncertainty. Budgets are checked on the flat design with
+extracted parasitics by the project's own timing script.
+
+Size plan
+---------
+
+================== ========================= ===================================
+Level              Cells (estimate)          Macros
+================== ========================= ===================================
+``mdu_bank`` x 4   19,000 each               2 x 256x128, 1 x 256x32 each
+``mdu_dispatch``   20,000                    2 x 256x64
+``mdu_top`` own    12,000                    none
+total              108,000                   14
+================== ========================= ===================================
+
+``RD_DEPTH`` sets most of the bank's size. Each step adds four 128-bit entries
+with their tags and read multiplexers to every bank. At first synthesis we
+synthesize the bank at 4, 5 and 6 and keep the depth whose cell count is
+nearest 19,000. If none comes near, the planned size is corrected in the
+documents, and nothing is added or removed to reach a count. The measured
+counts and the chosen depth are recorded with the runs and in the README.
+
+ECO provision
+-------------
+
+After closure a per-priority base register is added to the handler lookup.
+The table address becomes ``(index + base[priority]) mod 512``, and bit 8 of
+the sum selects the macro. The design carries these provisions now:
+
+- Configuration addresses 0x204 to 0x207 are decoded today as spare (writes
+  have no effect). They become ``base[0]`` to ``base[3]``, 9 bits each in data
+  bits [8:0], reset to 0, so the change is invisible until a base is written.
+- The configuration port carries the full 12-bit address to the dispatch, so
+  no port of any partition changes.
+- The handler address register drives the SRAM address and enable pins
+  directly. The 9-bit add and the base select go between that register and the
+  pins in cycle 7, without a new stage, so launch stays at 10 cycles. Table
+  writes bypass the add. The paths from the register to the table pins keep at
+  least 350 ps of setup slack at SS for this, and the trial netlist's timing
+  report shows the slack. If the add does not fit, a stage is added and launch
+  takes 11 cycles, still within 12.
+- The dispatch keeps its 56% starting utilization, so the new cells (four 9-bit
+  registers, decode, select and adder) place without moving its outline or
+  pins.

@@ -45,6 +45,8 @@
   "spec": "doc/specification.rst",
   "model": "model/mdu_model.py",
   "macros": [
+    "mdu_bank",
+    "mdu_dispatch",
     "fakeram_256x128",
     "fakeram7_256x32",
     "fakeram_256x64"

@@ -1,0 +1,38 @@
+# CLOCK
+set period 10000
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Shift mode holds the scan enable high, so every flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports core_* -filter "direction == output"]
+
+# PORTS
+# Every top port is registered next to its pin. Delays count from the mean
+# clock arrival.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set router_inputs [get_ports rtr_* -filter "direction == input"]
+set router_outputs [get_ports rtr_* -filter "direction == output"]
+set core_inputs [get_ports core_* -filter "direction == input"]
+set core_outputs [get_ports core_* -filter "direction == output"]
+set other_inputs [get_ports {rst_n scan_en scan_in*}]
+set other_outputs [get_ports scan_out*]
+
+# ALL PORTS
+set inputs [concat $router_inputs $core_inputs $other_inputs]
+set outputs [concat $router_outputs $core_outputs $other_outputs]
+set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 4000 $outputs
+set_output_delay {*}$outside -min 0 $outputs

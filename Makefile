@@ -1,0 +1,23 @@
+# Nisaba-MDU build: RTL simulation, reference model, flow and sign-off.
+SHELL := /bin/bash
+BUILD ?= build
+export TMPDIR := /tmp
+
+.PHONY: all
+all: bench model
+
+include tb/bench.mk
+include model/model.mk
+include flow/flow.mk
+include scripts/checks.mk
+
+# CONTINUOUS INTEGRATION
+# The function checks of the sign-off command at every level, the flow through
+# global placement of the bank, the early constraint checks at every level,
+# and the floorplan and scan targets.
+SIGNOFF_FUNCTION ?= lock,design,bench
+export SIGNOFF_FUNCTION
+
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -5,9 +5,10 @@ The plan was checked against the statement of work by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets, the
 clock and power plans, and the design's own hazards. Each fault below was
 shown with a failing case. R1 to R9 were found in the first review of the plan
-and S1 to S5 in a second review of the plan as fixed. The specification
-carries every fix, and the bench runs named here are those of the top-level
-testbench.
+and S1 to S5 in a second review of the plan as fixed. Every fix is in the RTL
+and the specification. The runs named here are those of the top-level
+testbench, and their figures are from ``signoff run --only
+lock,design,bench`` at commit bbb4ac6.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +50,8 @@ testbench.
      - high
      - Two reads per core in flight, served in request order per bank. Pops
        name their context and the top routes each to that context's bank.
-     - ``workload`` run, launches per 1000 cycles at least 500.
+     - ``workload`` run, 500 launches and 1000 link flits per 1000 cycles
+       (goals 500 and 1000).
    * - R4 SRAM load of one priority
      - With flit 0 always in the even macro, two-flit messages give it a write
        and a read every two cycles, and each queued descriptor needs a link
@@ -58,8 +60,8 @@ testbench.
      - high
      - Whole descriptors in the queue, flit j in macro ``(j + q) mod 2`` with
        ``q`` alternating per message, one scheduler per macro.
-     - ``l0``, ``l1`` and ``l15`` runs, each at least 1000 flits per 1000
-       cycles.
+     - ``l0``, ``l1`` and ``l15`` runs, each 1000 flits per 1000 cycles (goal
+       1000).
    * - R5 Reset of the MDU alone
      - The router keeps its 8 credits and receives 8 more, so 16 flits can
        come for 8 entries. Payload flits of a cut message are decoded as
@@ -88,8 +90,9 @@ testbench.
      - medium
      - Lanes are top regions 30 um wide, sized from their track count, holding
        the north banks' top-side registers and repeaters.
-     - Top global route with its congestion report, floorplan check of lane
-       and channel widths.
+     - No bench run, since this is a floorplan matter. The top's floorplan
+       check and global route cover it once the top outline is derived, and
+       neither has run yet.
    * - R8 Latency table
      - The handler address register loads at the end of cycle 6, the SRAM
        captures at the end of cycle 7 and its data arrive in cycle 8, so the
@@ -98,26 +101,29 @@ testbench.
      - Table corrected to 10 cycles. The ECO's adder goes between the address
        register and the SRAM pins in cycle 7, with no new stage (11 cycles with
        the fallback stage).
-     - ``latency`` run (at most 12) before and after the ECO, slack of the
-       address register to table pin paths at SS (350 ps kept) in the trial
-       netlist's timing report.
+     - ``latency`` run, 10 cycles (bound 12), to be repeated after the ECO.
+       The address register to table pin paths keep the 350 ps at
+       placement with ideal clocks (``make place-mdu_dispatch``, commit
+       9bdccf8).
    * - R9 Read buffer depth
      - Depth 3 gives a core three flits in four cycles against the four-cycle
        refill loop. Depth 6 chosen only to reach 19,000 cells adds 4,096 flops
        to reach a size.
      - low
-     - ``RD_DEPTH`` from 4 to 6, the one nearest the bank estimate. If none
-       comes near, the planned size is corrected.
-     - First synthesis of the bank at each depth, cell counts per level in
-       the run records.
+     - ``RD_DEPTH`` from 4 to 6, the one nearest the bank estimate, which is
+       4 (18,759 cells against 19,670 at 5 and 21,225 at 6). The planned
+       size is corrected to the synthesized counts.
+     - ``l15`` run (cores pop every cycle), and first synthesis of the bank at
+       each depth (``make synth-mdu_bank``, commit 9bdccf8).
    * - S1 Read start blocks a release
      - With one read record per engine, a core's second read in a bank waits
        at the head of the bank's command queue for the first to end. The core
        releases the first context part way through, the release waits behind
        that read start, and the first read never ends.
      - high
-     - Two read records per engine. The bank takes every command in the cycle
-       it arrives.
+     - Fixed. Each read engine has an active and a pending read record, and
+       the bank takes every command in the cycle it arrives, so no command
+       waits for an engine.
      - ``cancel`` run (two reads of one core in one bank, the first released
        part way).
    * - S2 Cancel frees another message's slots
@@ -125,8 +131,8 @@ testbench.
        cancelled the engine's current read of the other message and walked
        that message's chain, freeing slots still in use.
      - high
-     - Read state per record. A release finds the record of its own context
-       and leaves the other alone.
+     - Fixed. Read state is kept per record, and a release is matched to the
+       record of its own context, leaving the other read alone.
      - ``cancel`` and ``mixed`` runs (random releases of either read of a core),
        every flit checked, capacity check at the end.
    * - S3 Releases without bound
@@ -135,9 +141,9 @@ testbench.
        first. Releases have no back pressure, so they pile up past any queue
        depth and one is lost with its slots.
      - high
-     - A context is free only after its bank acknowledges the release, so at
-       most 16 releases are outstanding. Command queue of 24 per bank, release
-       FIFO of 16.
+     - Fixed. A context is free only after its bank acknowledges the
+       release, so at most 16 releases are outstanding. Command queue of 24
+       per bank, release FIFO of 16.
      - ``l0`` run (header-only messages released at once), ``release_burst``
        run, command queue overflow assertion.
    * - S4 Release overtakes a read start
@@ -145,9 +151,10 @@ testbench.
        acknowledged. A release of that context could then reach the bank
        before its own read start, and the late read streamed freed slots.
      - high
-     - No read start is held, since pops name their context and a cancelled
-       read's flits are dropped in its own bank. A read accepted before or with
-       a release of the same core is queued first.
+     - Fixed. No read start is ever held, because pops name their context
+       and a cancelled read's flits are dropped in its own bank. A read
+       accepted before or with a release of the same core is queued ahead of
+       it in the bank's command queue.
      - ``cancel`` run (release in the cycle of the read request, and at flit
        0).
    * - S5 Header-only messages at half rate
@@ -156,6 +163,7 @@ testbench.
        written every cycle, so releases wait, contexts stay taken and the rate
        halves.
      - high
-     - The release command carries the length, and a message of L = 2 or less
-       frees its only slot without a link read.
-     - ``l0`` run, at least 1000 flits per 1000 cycles.
+     - Fixed. The release command carries the length, read from the context
+       record, and a message of L = 2 or less frees its only slot without a
+       link read.
+     - ``l0`` run, 1000 flits per 1000 cycles (goal 1000).

@@ -157,8 +157,8 @@ Every partition port is registered inside the partition, and ``rst_n`` at a
 partition is the top's registered copy, which the partition registers again.
 The budgets on these ports are given in the specification.
 
-``mdu_bank`` parameters: ``RD_DEPTH`` (read buffer entries per core, 4 to 6)
-and ``DESC_CREDITS`` (6, equal to the dispatch's prefetch depth).
+``mdu_bank`` parameters: ``RD_DEPTH`` (read buffer entries per core, 4 to 6,
+built at 4) and ``DESC_CREDITS`` (6, equal to the dispatch's prefetch depth).
 
 ``mdu_bank``
 ~~~~~~~~~~~~
@@ -191,9 +191,10 @@ Port              Dir  Width Meaning
 ``cmd_len``       in   4     payload length
 ``retire``        out  4     per core: a read of that core ended here (last flit popped,
                              or cancelled)
-``rel_ack_valid`` out  1     a release completed, all its slots freed
+``rel_ack_valid`` out  1     a release completed, all its slots freed, sent with the slot
+                             credit of its last slot
 ``rel_ack_ctx``   out  4     context of the completed release
-``slot_credit``   out  3     slots freed in the cycle (0 to 4)
+``slot_credit``   out  3     slots freed in the cycle (0 to 5, one per engine and walker)
 ``pop_valid``     in   4     per core, a pop for this bank
 ``pop_ctx``       in   8     per core, local context popped
 ``rd_valid``      out  4     per core, the pop returned a flit
@@ -228,8 +229,8 @@ Port               Dir  Width Meaning
 ``cmd_started``    out  4     release of a context whose read was sent
 ``cmd_q``          out  4     ``q``
 ``cmd_ctx``        out  16    global context
-``cmd_slot``       out  32    first slot
-``cmd_len``        out  16    payload length
+``cmd_slot``       out  32    first slot, from the context record
+``cmd_len``        out  16    payload length, from the context record
 ``retire``         in   16    a read of core c ended in bank b
 ``rel_ack_valid``  in   4     a release completed in the bank
 ``rel_ack_ctx``    in   16    its context

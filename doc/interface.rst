@@ -163,10 +163,10 @@ Rules of order and choice:
 
 - Messages of one priority are launched in the order of their headers.
 - Between priorities, one message is chosen per cycle. A waiting queue head
-  counts the launches of other priorities made while it waits, and once the
-  count reaches ``age_limit`` it wins over heads that have not. Otherwise, and
-  among aged heads, the most urgent priority wins. With ``age_limit`` = 0 this
-  is plain priority order.
+  counts the launches of other priorities made while it waits (up to 255), and
+  once the count reaches ``age_limit`` it wins over heads that have not.
+  Otherwise, and among aged heads, the most urgent priority wins. With
+  ``age_limit`` = 0 this is plain priority order.
 - With ``age_limit`` of 1 or more, let c be the cycle in which the credit for a
   message's header flit is returned (after the first 8, credits follow the
   flits in order) and p the launch cycle of the previous message of its
@@ -210,6 +210,7 @@ Read requests
   flight.
 - ``core_rd_req_ready[c]`` is high at least once in any four consecutive cycles
   from the 2nd cycle after the core's reads in flight have dropped below two.
+  With no read in flight it is high 2 cycles in every 4.
   For this rule a read ended by a release counts as ended 40 cycles after the
   release is taken, because the MDU counts it until its bank has cancelled
   it.
@@ -221,14 +222,15 @@ State of x                                                  Outcome
 =========================================================== ======================================
 launched, not released, not read since launch, L > 0         the read starts
 launched, not released, not read since launch, L = 0         completes at once, no flit
-not launched since reset, or released                        dropped
-already read since its launch                                dropped, the first read goes on
+not launched since reset, or released (completed or not)     dropped
+already read since its launch, including a read of L = 0     dropped, the first read goes on
 =========================================================== ======================================
 
-A launch counts from the cycle in which it appears at the port, and a release
-from the cycle in which it is taken. A request taken in the same cycle as a
-release of the same context is judged before the release, so the read starts
-and is then cancelled by the release.
+A launch counts from the cycle in which it appears at the port, so a request
+made before that cycle is dropped. A release counts from the cycle in which it
+is taken. A request taken in the same cycle as a release of the same context
+is judged before the release, so the read starts and is then cancelled by the
+release.
 
 Pops
 ~~~~
@@ -267,8 +269,9 @@ the bank's link SRAM is free in at least one of every four cycles (any traffic
 meets this except back-to-back header-only messages into that bank). Each flit
 of x is then returned within 64 cycles of the later of the read being taken
 and the return of the previous flit. Without contention the first flit is
-returned to a pop made in the 8th cycle after the request was taken, and the
-read buffer then sustains one flit per cycle.
+returned to a pop made in the 7th cycle after the request was taken, and the
+read buffer then sustains one flit per cycle, except that one pop before the
+last flit of a message of odd length 5 or more can return nothing.
 
 Release
 ~~~~~~~
@@ -283,8 +286,9 @@ context x. A release is always taken and has no handshake.
 
 Pops of x made after a release of x may still return the next flits of the
 released message, until its bank cancels the read, and return nothing after
-that. They never return a flit of another message. From the cycle in which a
-new launch of x appears, pops of x refer to the new message.
+that. They never return a flit of another message. A pop of x made in the
+cycle in which a new launch of x appears returns nothing. From the next cycle,
+pops of x refer to the new message.
 
 Meeting cases
 -------------
@@ -302,7 +306,7 @@ following, or the order is free as stated.
      - the write goes first and the lookup waits a cycle. Messages after the packet see the write, earlier ones may see either value
    * - read and release of one context in the same cycle
      - read first, then the release cancels it
-   * - read taken after the release of its context
+   * - read taken after the release of its context, completed or not
      - dropped
    * - release while the read is in flight
      - read cancelled, unreturned flits dropped
@@ -322,6 +326,8 @@ following, or the order is free as stated.
      - dropped
    * - read or release made before the launch of x appears at the port
      - judged against the state before the launch, so dropped
+   * - pop of x in the cycle its launch appears
+     - nothing
    * - second release of a context
      - dropped, whether or not the first has completed
    * - second read of a context
@@ -365,13 +371,14 @@ Port                        Cycles S and S+1             Cycles S+2 to R       A
                                                                                 taken and dropped (nothing is launched)
 =========================== ============================ ===================== ==========================================
 
-The outputs that may still change in cycles S and S+1 carry transfers that
-began before the reset, and the router and cores, being in reset, ignore
-them. The control outputs (``rtr_in_credit``, ``core_launch_valid``,
+Every valid, ready and credit output is 0 from cycle S+2 through R+1. The
+outputs that may still change in cycles S and S+1 carry transfers that began
+before the reset, and the router and cores, being in reset, ignore them. The
+control outputs (``rtr_in_credit``, ``core_launch_valid``,
 ``core_rd_req_ready``, ``core_rd_valid``, ``core_rd_last``) are known from
 cycle S+2 in a four-state simulation. The launch record fields and read data
-are meaningful only with their valid bit and may be unknown until the first
-transfer.
+are unknown in a four-state simulation until the first transfer on their
+port.
 
 Resetting the MDU without the router and the cores is not supported, and what
 it causes is described in the specification.

@@ -12,9 +12,10 @@ The design is hardened in ASAP7 at 900 MHz (period 1.111 ns) as the top
 ``mdu_top`` with five partitions: four identical mailbox banks ``mdu_bank``
 (``u_bank0`` to ``u_bank3``, bank p serves priority p, priority 0 is the most
 urgent) and the dispatch partition ``mdu_dispatch`` (``u_dispatch``). It holds
-14 SRAM macros and about 108,000 cells. Ports, registers and their timing are
-given in the interface specification, which is the reference for verification.
-The chip-level view is in the integration notes.
+14 SRAM macros and 99,660 cells at first synthesis (see the size plan). Ports,
+registers and their timing are given in the interface specification, which is
+the reference for verification. The chip-level view is in the integration
+notes.
 
 Function
 --------
@@ -73,11 +74,16 @@ Top (``mdu_top``)
   the south pins. Read requests and releases are registered at the pins and
   passed to the dispatch, and the dispatch's ready is registered on its way
   out. A read request is passed on only if it met the ready shown at the pins.
-- **Pop routing and crossbar.** A 16-entry table, written as each launch is
-  forwarded, gives the bank of each context's message. A pop is registered at
-  the pins and sent to that bank only. The top remembers for two cycles which
-  bank got each core's pop and selects that bank's read bus for the core in
-  the 4x4, 128-bit crossbar, into the core's read data register.
+- **Pop routing and crossbar.** A 16-entry table gives the bank of each
+  context's message. It is written from the launch port registers, one cycle
+  after the launch, so the entry changes in the cycle after the launch shows
+  at the pins. A pop is routed by the table as it enters and is registered at
+  the pins with one valid bit per bank. A pop made in the very cycle that a
+  launch shows at the pins can therefore go to the context's old bank, which
+  holds no flit of that context, and the pop returns nothing. The top
+  remembers for two cycles which bank got each core's pop and selects that
+  bank's read bus for the core in the 4x4, 128-bit crossbar, into the core's
+  read data register.
 
 Bank (``mdu_bank``)
 ~~~~~~~~~~~~~~~~~~~
@@ -106,13 +112,23 @@ Bank (``mdu_bank``)
   the link SRAM and fetches flits into free buffer entries, the pending record
   only after the active one has fetched its last flit. A pop takes the buffer
   head if it belongs to the popped context and has arrived.
-- **Slot release during a read.** A slot after the first is freed once all of
-  its flits are fetched and the next slot of the chain is known. The first
-  slot is held until the release.
-- **Release walker.** A 16-entry release FIFO feeds one walker. The bank takes
-  every command in the cycle it arrives and never refuses one. The actions of a
-  release are listed under hazards below. When all slots of a message are
-  freed the walker sends ``rel_ack_valid`` with the context.
+- **Slot release during a read.** A slot after the first is freed when the
+  engine moves on to the next slot, and the message's last slot when its last
+  flit is fetched. The engine reads a slot's next pointer before it frees the
+  slot, because the next header can take the freed slot at once and rewrite
+  its link word. The first slot is held until the release. Each engine frees
+  at most one slot per cycle. In an odd-length message of 5 or more flits the
+  last flit sits alone in the last slot, and at full rate its fetch waits one
+  cycle after the move to that slot, which frees the slot before it.
+- **Release walker.** The bank takes every command in the cycle it arrives and
+  never refuses one. A release is matched to its context's read record in the
+  stage after the command register and then enters a 16-entry release FIFO,
+  which feeds one walker. The actions of a release are listed under hazards
+  below. The walker also frees at most one slot per cycle, so the bank frees at
+  most five per cycle (four engines and the walker) and ``slot_credit``
+  carries 0 to 5. When all slots of a message are freed the walker sends
+  ``rel_ack_valid`` with the context, in the same cycle as the slot credit of
+  the message's last freed slot.
 - **Schedulers.** Each of the three SRAMs has its own scheduler. A write always
   takes its macro, and the reads that want the macro share the remaining
   cycles round robin. Every SRAM input is driven from a register.
@@ -126,9 +142,12 @@ Dispatch (``mdu_dispatch``)
   A head whose age has reached ``age_limit`` wins over heads that have not, and
   among equals the most urgent priority wins. Every waiting head that is passed
   over while another wins counts up its age (saturating at 255), and a winner's
-  age returns to 0. Nothing is granted, and nothing ages, in a cycle with a
-  handler-table write or without a free context for the grant. A grant needs
-  one free context beyond the one that the lookup in flight will take.
+  age returns to 0. With ``age_limit`` = 0 every head counts as aged, which
+  gives plain priority order. Nothing is granted, and nothing ages, in a cycle
+  with a handler-table write or without a free context for the grant. A grant
+  needs one free context beyond the one that the lookup in flight will take. A
+  context whose release is acknowledged in the current cycle counts as free
+  for this check, and the pick a cycle later finds it free.
 - **Handler table.** 512 x 64 bits in two 256x64 macros (``u_table0`` and
   ``u_table1``), selected by index bit 8. The handler address register (index,
   priority, enables) drives the macro pins with no logic in between, which
@@ -137,20 +156,32 @@ Dispatch (``mdu_dispatch``)
   among free contexts of enabled cores. The core after the last launched core
   is tried first, then the others in order, and within the chosen core the
   lowest free local context is taken. After reset core 0 is tried first.
-- **Launch and context records.** The launch register sends the record to the
-  top once. The same record, with ``q``, is kept per context until the release
-  completes. Each context has four state bits: busy (taken by the picker),
-  held (launched and open to commands), releasing, and requested (a read was
-  accepted). All four clear at the release acknowledgement.
+- **Launch and context records.** The handler entry, arguments and source go
+  to the top once, in the launch record. Per context the dispatch keeps only
+  what its commands need (bank, first slot, length and ``q``) until the
+  release completes. Each context has four state bits: busy (taken by the
+  picker), held (open to commands), releasing, and requested (a read was
+  accepted). All four clear at the release acknowledgement. Held is set three
+  cycles after the launch leaves the dispatch, so that a command made at the
+  core pins in the cycle the launch shows there is the first to find the
+  context open.
 - **Commands.** Reads and releases from the cores are checked against the
-  context state (interface specification, commands) and become commands on an
-  in-order queue per bank of 24 entries (16 releases and 8 reads). A read
-  accepted before or in the same cycle as a release of the same core enters
-  its queue first. Each queue sends one command per cycle.
-- **Read accounting.** The dispatch counts each core's reads in flight
-  (accepted read commands not yet retired by a bank) and drives ready so that
-  no core can have more than two, counting every cycle in which ready was
-  shown as a possible acceptance until that cycle's request reaches it.
+  context state (interface specification, read requests and release) and
+  become commands on an in-order queue per bank of 24 entries (16 releases and
+  8 reads). A read and a release of one context in the same cycle are judged
+  read first. A read accepted before or in the same cycle as a release of the
+  same core enters its queue first. An entry holds only the context, the
+  started flag and the operation. The first slot, ``q`` and length are read
+  from the context record as the command leaves, which is safe because a
+  record cannot be rewritten before the bank acknowledges the release. When a
+  queue is empty the first new command goes straight to the command output
+  register. Each queue sends one command per cycle.
+- **Read accounting.** The dispatch counts each core's reads in flight (read
+  commands accepted and not yet retired by a bank). A request reaches the
+  check three cycles after the ready that it met left the dispatch, so ready
+  is raised only while the count plus the ready values sent in the last three
+  cycles is at most one. When idle, ready is therefore high 2 cycles in every
+  4, and with one read in flight 1 cycle in 4.
 - **Message credits.** ``msg_credit`` pulses for the bank of each launch.
 
 Header to launch
@@ -178,7 +209,10 @@ Cycle Stage (register loaded at the end of the cycle)
 ===== =========================================================================
 
 Ten cycles against the bound of 12 in the statement of work, section 4. The
-handler SRAM and the four partition crossings are inside the ten.
+handler SRAM and the four partition crossings are inside the ten. The
+``latency`` run measured at most 10 cycles over isolated messages of every
+priority and length (``signoff run --only lock,design,bench``, commit
+bbb4ac6).
 
 Pop path
 ~~~~~~~~
@@ -188,8 +222,8 @@ A pop takes 4 cycles, fixed.
 ===== =====================================================================
 Cycle Stage
 ===== =====================================================================
-t     pop at the core pins, top pop register
-t+1   bank chosen from the context table, bank pop input register
+t     pop at the core pins, bank chosen from the context table, top pop register
+t+1   bank pop input register
 t+2   buffer head checked and taken, bank read bus output register
 t+3   crossbar selects the bank, core read data register
 t+4   ``core_rd_valid``, ``core_rd_last`` and data at the core pins
@@ -200,10 +234,11 @@ Read request path
 
 This path is not visible at the ports except through the first flit, and is
 given for budgeting. A request accepted in cycle t is registered at the pins
-(t), in the dispatch (t+1), checked (t+2), queued (t+3), sent as a command
-(t+4), taken by the bank (t+5) and starts its record (t+6). The first flit is
-fetched in t+7, read from the SRAM in t+8 and written into the buffer in t+9,
-so a pop made in cycle t+8 returns it in cycle t+12 when nothing contends.
+(t), in the dispatch (t+1), checked (t+2), passes the empty command queue
+into its output register (t+3), is registered by the bank (t+4) and starts
+its record (t+5). The first flit is granted its macro in t+6, read from the
+SRAM in t+7 and written into the buffer in t+8, so a pop made in cycle t+7
+returns it in cycle t+11 when nothing contends.
 
 Memories
 --------
@@ -308,18 +343,33 @@ cycles (L = 1) are these, counted from the pipeline above:
   cycles when its core releases it in the cycle after the launch.
   Fifteen usable contexts (one is kept back for the lookup in flight) carry
   one launch per cycle.
-- **Contexts at L = 1.** With the read above (first flit 12 cycles after the
+- **Contexts at L = 1.** With the read above (first flit 11 cycles after the
   request) and a release after the last pop, a context is held for about 27
   cycles, so 16 contexts carry 0.59 launches per cycle against the 0.5
   needed.
-- **Reads per core.** A read slot is reopened about 14 cycles after the
-  request (12 to the last flit of a one-flit message and 2 more for the retire
-  and ready to come back). Two reads per core give the four cores about 0.57
+- **Reads per core.** A read slot is reopened about 13 cycles after the
+  request (11 to the last flit of a one-flit message and 2 more for the retire
+  and ready to come back). Two reads per core give the four cores about 0.6
   reads per cycle.
 
 The last three margins are small, so the testbench measures the rate in
-single-priority runs at L = 0, 1 and 15 (flits per 1000 cycles) and in a mixed
-workload with cores that read and release at once (launches per 1000 cycles).
+single-priority runs at L = 0, 1 and 15 and in a workload of two-flit messages
+over all four priorities, with core models that request, pop and release at
+the earliest cycle. Every figure reached its goal (``signoff run --only
+lock,design,bench``, commit bbb4ac6):
+
+============ ===================================== ====== ======
+Run          Figure                                Goal   Result
+============ ===================================== ====== ======
+``workload`` link flits per 1000 cycles            1000   1000
+``workload`` launches per 1000 cycles              500    500
+``l0``       flits per 1000 cycles (priority 2)    1000   1000
+``l1``       flits per 1000 cycles (priority 0)    1000   1000
+``l15``      flits per 1000 cycles (priority 3)    1000   1000
+============ ===================================== ====== ======
+
+The margin at L = 1 is thin, so any stage added later to the read or release
+path must be checked against the ``workload`` run.
 
 Read buffer depth
 ~~~~~~~~~~~~~~~~~
@@ -336,7 +386,7 @@ The read buffer refills in a loop of four cycles:
 A core that pops every cycle therefore needs at least four entries. Three
 would give three flits in four cycles. Depths of 5 and 6 add room for cycles
 lost to writes, which take the macro first. ``RD_DEPTH`` is a parameter of
-``mdu_bank`` limited to 4 to 6, and its value is set by the size plan below.
+``mdu_bank`` limited to 4 to 6. The size plan below sets it to 4.
 
 Hazards
 -------
@@ -355,11 +405,11 @@ the one in the write stage and fetches flit j only after flit j is written,
 and reads a link word only after its slot is taken. Pops return nothing until
 then.
 
-**Release of a message still being written.** The walker does not start on a
-message while the write stage still has payload of it to come.
+**Release of a message still being written.** A walk or a free of a message
+still being written waits until the write stage has passed its last flit.
 
-**Release and read.** A release command finds the context's read record, if
-any, in the cycle it arrives:
+**Release and read.** A release command is matched to the context's read
+record, if any, in the stage after the bank's command register:
 
 - Command ``cmd_started`` = 0 (the message was never read). The walker frees
   the first slot and, for L above 2, walks the chain from it, reading one link
@@ -380,18 +430,21 @@ flits at the tail, so the other read of the core keeps its order. Each
 cancelled or finished read pulses ``retire`` for its core once. If a finish and
 a cancel meet in one cycle, the second pulse follows a cycle later.
 
-**Slot reuse.** An engine frees a slot only after it knows the next slot,
-because the link word is lost once the slot is taken again. The walker frees a
-chain slot in the cycle its link word read is granted. That read reaches the
-SRAM two cycles before the slot can be taken and its word rewritten (one cycle
-for the free to reach the map, one to be found).
+**Slot reuse.** An engine takes a slot's next pointer before it frees the
+slot, because a freed slot can go to the next header at once and its link
+word is then rewritten. The walker frees a chain slot in the cycle its link
+word read is granted. That read reaches the SRAM two cycles before the slot
+can be taken and its word rewritten (one cycle for the free to reach the map,
+one to be found).
 
-**Stale commands.** A read or release of a context that is not held, a second
-read, and a second release are dropped in the dispatch, so no slot is freed
-twice and no engine follows a freed chain. A context is free for a new launch
-only after its bank has acknowledged the release, so at most 16 releases are
-ever outstanding, which bounds the command queues (24 entries) and the release
-FIFO (16).
+**Stale commands.** A read or release of a context that is not held (including
+one made before the launch shows at the core pins), a read of a context whose
+release is pending, a second read, and a second release are dropped in the
+dispatch, so no slot is freed twice and no engine follows a freed chain. A
+read of an empty message counts as the context's one read, sends no command
+and completes at once. A context is free for a new launch only after its bank
+has acknowledged the release, so at most 16 releases are ever outstanding,
+which bounds the command queues (24 entries) and the release FIFO (16).
 
 **Order of commands.** Commands of one bank travel on one queue, and a read
 accepted before or with a release of the same core is queued first, so a
@@ -497,9 +550,10 @@ partition-to-partition paths see little skew.
 Floorplan
 ---------
 
-The die is 2:1, 390 x 195 um (76,050 um2) in this first cut. The final outline
-is derived at RTL freeze from the synthesized areas by the rule below, keeping
-the arrangement.
+The die is 2:1. The partition outlines now come from the flow (see sizes). The
+top outline of 390 x 195 um (76,050 um2) in the picture and the region table
+is still the first cut. It is being derived from the partition outlines by the
+rule at the end of sizes, keeping the arrangement.
 
 ::
 
@@ -536,21 +590,26 @@ channels         0 to 125, 265 to 390 95 to 100     top power only
 Sizes
 ~~~~~
 
-- **Bank height, 95 um.** The payload macro stands upright (see macros) and
-  is 84 um tall. The bank leaves 5.5 um above and below it for the halo and
-  for the wires and buffers that pass the macro row. Two banks and the 5 um
-  channel then give the die height of 195 um, and 2:1 gives the width of
-  390 um.
-- **Centre column, 140 um.** The dispatch is 80 um wide and each lane 30 um
-  (below).
-- **Bank width, 125 um.** This is what the 2:1 die leaves beside the centre
-  column. The three macros take 3,160 um2 and leave 8,715 um2, which at 56%
-  holds 4,880 um2 of cells, 0.26 um2 for each of 19,000 cells.
-- **Dispatch, 80 x 107 um.** Its width is set by its pins. About 760 ports on
-  the south edge at two M5 tracks (0.096 um) each need 73 um, and 5% to spare
-  gives 77 um, rounded up to 80. The 8,560 um2 less 1,404 um2 of
-  macros leave 7,156 um2, which at 56% holds 4,007 um2, 0.20 um2 for each of
-  20,000 cells. First synthesis shows whether these allowances hold.
+The flow sizes each partition from its scan netlist, with core area = macro
+area with keep-outs + cell area / 0.56. ``make place-mdu_bank
+place-mdu_dispatch`` at commit 9bdccf8 gave these outlines:
+
+================ ================ ================== ======================
+Partition        First cut (um)   Flow die (um)      Starting utilization
+================ ================ ================== ======================
+``mdu_bank``     125 x 95         105.246 x 96.660   56.1%
+``mdu_dispatch`` 80 x 107         78.894 x 89.640    56.4%
+================ ================ ================== ======================
+
+- **Bank height.** The payload macro stands upright (see macros) and is 84 um
+  tall. The flow leaves at least 5.2 um of rows above and below it for the
+  halo and for the wires and buffers that pass the macro row. Rounded to
+  whole rows and with the 1.08 um core margin this gives 96.660 um. The width
+  follows from the area.
+- **Dispatch width.** It is set by the pins. The 761 ports on the south edge
+  at two M5 tracks (0.096 um) each need 73 um, and 5% to spare with the core
+  margin gives 78.894 um. The height follows from the area.
+- **Centre column, 140 um (first cut).** The dispatch and two lanes of 30 um.
 - **Lanes, 30 um.** The west lane carries about 920 vertical nets (bank 0's
   788 signal ports and the 130 nets of the router link) and the east lane
   about 790. M3, M5 and M7 give 27.8 + 20.8 + 15.6 = 64 vertical tracks per
@@ -567,10 +626,9 @@ Sizes
   of 130 nets converge there, so it is sized for wires, not cells. It has
   5,600 horizontal tracks on M2, M4 and M6 for the south banks' 1,580 nets.
 
-The rule for the final outline is: partition area = macro area with keep-outs
-+ synthesized cell area / 0.56. The bank keeps its 95 um height, the dispatch
-keeps the width its pins need, and the lanes stay 30 um. The die follows at
-2:1 and the top regions take what is left.
+The lanes, the channel and the spine above are first-cut figures. For the top
+outline the banks and the dispatch keep their flow outlines and the lanes stay
+30 um. The die follows at 2:1 and the top regions take what is left.
 
 Macros
 ~~~~~~
@@ -674,21 +732,32 @@ extracted parasitics by the project's own timing script.
 Size plan
 ---------
 
-================== ========================= ===================================
-Level              Cells (estimate)          Macros
-================== ========================= ===================================
-``mdu_bank`` x 4   19,000 each               2 x 256x128, 1 x 256x32 each
-``mdu_dispatch``   20,000                    2 x 256x64
-``mdu_top`` own    12,000                    none
-total              108,000                   14
-================== ========================= ===================================
+The cell counts are from first synthesis (``make synth``, Yosys against the SS
+Liberty, commit 9bdccf8), before scan, clock tree and repair.
 
-``RD_DEPTH`` sets most of the bank's size. Each step adds four 128-bit entries
-with their tags and read multiplexers to every bank. At first synthesis we
-synthesize the bank at 4, 5 and 6 and keep the depth whose cell count is
-nearest 19,000. If none comes near, the planned size is corrected in the
-documents, and nothing is added or removed to reach a count. The measured
-counts and the chosen depth are recorded with the runs and in the README.
+================== ========== ============= ====== =========== ==============================
+Level              Estimate   Cells         Flops  Clock gates Macros
+================== ========== ============= ====== =========== ==============================
+``mdu_bank`` x 4   19,000     18,830 each   5,889  48          2 x 256x128, 1 x 256x32 each
+``mdu_dispatch``   20,000     16,446        4,512  141         2 x 256x64
+``mdu_top`` own    12,000     7,894         3,157  21          none
+total              108,000    99,660                           14
+================== ========== ============= ====== =========== ==============================
+
+The total is 4 x 18,830 + 16,446 + 7,894. The planned size is corrected to
+these counts, and nothing was padded or cut to reach a count.
+
+``RD_DEPTH`` sets most of the bank's size, since each step adds four 128-bit
+entries with their tags and read multiplexers to every bank. We synthesized
+the bank at each depth in a scratch build (``make synth-mdu_bank
+mdu_bank_PARAMETERS=RD_DEPTH=N``) and got 18,759 cells at 4, 19,670 at 5 and
+21,225 at 6. These builds ran on bank RTL slightly older than the commit,
+hence 18,759 against 18,830 at depth 4. Depth 4 is nearest the 19,000
+estimate and is chosen.
+
+The dispatch comes out below its estimate mainly because the command queues
+hold only the context, the started flag and the operation. The top's own
+logic is also below its estimate.
 
 ECO provision
 -------------

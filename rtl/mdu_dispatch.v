@@ -405,13 +405,10 @@ module mdu_dispatch (
   generate
     for (number = 0; number < 16; number = number + 1) begin : record
       wire        record_clk;
-      reg  [63:0] held_entry;
-      reg  [63:0] held_args;
       reg  [1:0]  held_bank;
       reg  [7:0]  held_slot;
       reg         held_q;
       reg  [3:0]  held_len;
-      reg  [5:0]  held_src;
 
       mdu_clock_gate u_gate (
         .clk       (clk),
@@ -421,13 +418,10 @@ module mdu_dispatch (
       );
 
       always @(posedge record_clk) begin
-        held_entry <= table_entry;
-        held_args <= assigned_args;
         held_bank <= assigned_bank;
         held_slot <= assigned_slot;
         held_q <= assigned_q;
         held_len <= assigned_len;
-        held_src <= assigned_src;
       end
 
       assign record_bank[number*2 +: 2] = held_bank;

@@ -9,13 +9,14 @@ all: bench model
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+include flow/backend.mk
 include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks of the sign-off command at every level, the flow through
 # global placement of the bank, the early constraint checks at every level,
 # and the floorplan and scan targets.
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 export SIGNOFF_FUNCTION
 
 .PHONY: ci

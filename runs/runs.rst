@@ -1,0 +1,70 @@
+Runs
+====
+
+One row for each run that produced a database or a sign-off verdict. WNS and
+TNS are setup at SS in func mode; hold is at FF. A dash means the stage had
+not produced the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Die (um)
+   * - ``make place-mdu_bank``
+     - 9bdccf8
+     - mdu_bank
+     - detailed placement, ideal clocks
+     - 0 (worst +94.3)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 105.246 x 96.660
+   * - ``make place-mdu_dispatch``
+     - 9bdccf8
+     - mdu_dispatch
+     - detailed placement, ideal clocks
+     - 0 (worst +86.2)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 78.894 x 89.640
+   * - ``signoff run ... --only coverage,mutants``
+     - f3e1784
+     - all three
+     - function
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ``make synth-mdu_top``
+     - 9bdccf8
+     - mdu_top
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
+Records
+-------
+
+- ``synthesis.rst``: first synthesis of every level and the choice of
+  ``RD_DEPTH``.
+- ``partition_placement.rst``: placed timing of both partitions.
+- ``bench_throughput.rst``: the context turnaround that held the workload
+  below one flit per cycle, and its fix.
+- ``mutants.rst``: the first mutant and coverage runs.

@@ -1,0 +1,83 @@
+# Nisaba-MDU
+
+Nisaba-MDU is the active-message dispatch unit of one tile of a 64-tile
+message-driven many-core processor. It takes 128-bit flits from the tile
+router on a credit link, stores each message's payload in the mailbox bank
+of its priority, arbitrates among the four banks with aging, looks up the
+handler's entry point, picks a free thread context on one of four cores and
+sends that core a launch record. The cores read the payload through a 4x4
+crossbar and release their contexts. The design is hardened in ASAP7 at
+900 MHz as a top (`mdu_top`) with four bank partitions (`mdu_bank`,
+`u_bank0` to `u_bank3`) and a dispatch partition (`mdu_dispatch`), 14 SRAM
+macros and about 100,000 cells.
+
+The specification is in `doc/` (specification, interface, integration notes,
+design review), the RTL in `rtl/`, the testbench in `tb/`, the reference
+model in `model/`, the flow in `flow/` with its constraints in
+`constraints/`, the sign-off configuration in `signoff/` and the run records
+in `runs/`.
+
+**The design is not signed off.** No level has been routed yet; the figures
+below are from RTL simulation, synthesis and placement.
+
+## Targets and results
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Router link throughput | at least 1000 flits per 1000 cycles | 1000 | bench `workload`, `signoff run --only lock,design,bench` | f3e1784 |
+| Dispatch rate, two-flit messages | at least 500 per 1000 cycles | 500 | bench `workload` | f3e1784 |
+| Header to launch latency | at most 12 cycles | 10 | bench `latency` | f3e1784 |
+| Single priority, L = 0, 1, 15 | 1000 flits per 1000 cycles each | 1000, 1000, 1000 | bench `l0`, `l1`, `l15` | f3e1784 |
+| Bank size, `RD_DEPTH` in 4 to 6 | nearest 19,000 cells | 18,830 at `RD_DEPTH` 4 (19,670 at 5, 21,225 at 6) | `make synth-mdu_bank` | 9bdccf8 |
+| Dispatch size | 20,000 cells (estimate) | 16,428 | `make synth-mdu_dispatch` | 33d652e |
+| Top's own logic | 12,000 cells (estimate) | 7,894 | `make synth-mdu_top` | 9bdccf8 |
+| Starting utilization | 56% in every partition | bank 56.1%, dispatch 56.4% | `make floorplan-LEVEL` | 9bdccf8 |
+| Setup at SS, 1.111 ns, 5% OCV, 33 ps | no negative slack | placed, ideal clocks: bank +94.3 ps, dispatch +86.2 ps | `make place-LEVEL` | 9bdccf8 |
+| Handler address register to SRAM pins | at least 350 ps spare for the ECO | 696.3 ps | `make place-mdu_dispatch` | 9bdccf8 |
+| SLVT share | at most 28% of cells | 0% | `make synth` | 9bdccf8 |
+| Coverage, lines and branches | at least 90% | pass at every level | `signoff run --only coverage,mutants` | f3e1784 |
+| Mutants | 26 of 30 and 14 of 20 | top and bank pass; dispatch 23 of 30 (open) | `signoff run --only coverage,mutants` | f3e1784 |
+| Hold at FF, IR drop, DRC, LVS, top outline 2:1, channels, flat timing | see the statement of work | not measured yet | | |
+
+## Closed and open
+
+Closed:
+- Specification, interface, integration notes and the review table (R1 to
+  R9 and S1 to S5).
+- Full RTL of every level, the self-checking bench (11 runs, all passing),
+  the four-state reset simulation and the reference model with its tests.
+- Flow from synthesis through detailed placement for both partitions,
+  constraints by level and mode, CI.
+
+Open:
+- The dispatch's mutant score (23 of 30), listed in `signoff/pending`.
+- Placement of the top with the partitions' abstracts, clock trees,
+  routing, GDS and a full sign-off run at every level.
+- Flat timing across the hierarchy, the scan shift simulation and the
+  project's own checks for targets that the sign-off command does not
+  measure.
+
+## Tools
+
+The project needs these installed tools:
+
+- `signoff`, the sign-off command. Only its `SIGNOFF PASS` signs a level off.
+- Yosys (with `read_slang` built in), OpenROAD with OpenSTA, KLayout and the
+  OpenROAD flow's ASAP7 platform under `$FLOW_HOME`.
+- Verilator 5 and Icarus Verilog 13.
+- Python 3.11 (standard library only).
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: everything that CI runs (`.ci/run` installs what is missing and calls it) |
+| `make bench` | builds the bench with Verilator and runs every run |
+| `make bench-run TEST=name` | one run |
+| `make fourstate` | the four-state reset simulation in Icarus |
+| `make model` | the reference model's tests |
+| `make synth` | synthesis of every level |
+| `make place-mdu_bank`, `make place-mdu_dispatch` | a partition through detailed placement |
+| `make gpl-mdu_bank` | the bank through global placement, with the constraint checks |
+
+Build results go to `build/`, which a developer can point at a cache folder.

@@ -4,8 +4,8 @@ Nisaba-MDU design review
 The plan was checked against the statement of work by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets, the
 clock and power plans, and the design's own hazards. Each fault below was
-shown with a failing case. R1 to R9 were found in the first review of the plan
-and S1 to S5 in a second review of the plan as fixed. Every fix is in the RTL
+shown with a failing case. R1 to R9 come from the first review of the plan
+and S1 to S5 from a second one. Every fix is in the RTL
 and the specification. The runs named here are those of the top-level
 testbench, and their figures are from ``signoff run --only
 lock,design,bench`` at commit bbb4ac6.

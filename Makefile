@@ -11,6 +11,7 @@ include model/model.mk
 include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
+include scripts/scan.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks of the sign-off command at every level, the flow through

@@ -17,6 +17,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_load 10 [get_ports core_* -filter "direction == output"]
 
+# PARTITION INPUTS
+# The partitions' timing models give their input pins no slew limit, though
+# each pin drives a kit cell inside. The kit's own 320 ps is set on the
+# whole design, so that it holds at those pins too.
+set_max_transition 320 [current_design]
+
 # PORTS
 # Every top port is registered next to its pin. Delays count from the mean
 # clock arrival.

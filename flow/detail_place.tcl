@@ -16,7 +16,15 @@ repair_tie_fanout -separation 1 $tie_high_cell/H
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left $place_padding -right $place_padding
-detailed_placement
+detailed_placement -max_displacement $place_max_displacement
+
+# SETUP REPAIR
+# Paths still short on the legal placement are repaired and legalized once
+# more. At the top these are the long nets across the die, whose repair
+# buffers the legalizer had to carry off the partitions.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement -max_displacement $place_max_displacement
 optimize_mirroring
 check_placement -verbose
 

@@ -1,4 +1,5 @@
 FLOW_BUILD ?= $(BUILD)/flow
+FLOW_VIEWS ?= $(BUILD)/views
 FLOW_THREADS ?= 4
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -34,20 +35,21 @@ endef
 # TOOL RUNS
 # The log goes to logs/, the scripts' summary lines to the terminal, and the
 # end of the log on a failure.
-FLOW_ENV = LEVEL=$(1) RESULTS=$(FLOW_BUILD)/$(1) FLOW_DIR=flow CONSTRAINTS_DIR=constraints THREADS=$(FLOW_THREADS) TMPDIR=/tmp
+FLOW_ENV = LEVEL=$(1) RESULTS=$(FLOW_BUILD)/$(1) VIEWS=$(FLOW_VIEWS) FLOW_DIR=flow CONSTRAINTS_DIR=constraints THREADS=$(FLOW_THREADS) TMPDIR=/tmp
 FLOW_YOSYS_RUN = $(YOSYS) -c
 FLOW_OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
+# flow_run: level, command, log name, output file, environment
 define flow_run
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs
-	@rm -f $(FLOW_BUILD)/$(1)/$(4)
+	@rm -f $(4)
 	@echo "$(3) $(1)"
 	@start=$$(date +%s); \
 	  $(call FLOW_ENV,$(1)) $(5) $(2) > $(FLOW_BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -n 30 $(FLOW_BUILD)/$(1)/logs/$(3).log; exit 1; }; \
 	  echo "$(3) $(1): $$(( $$(date +%s) - start )) s" > $(FLOW_BUILD)/$(1)/logs/$(3).time
-	@grep -E '^(scan|floorplan|pdn|gpl|stitch|place|timing|check): ' $(FLOW_BUILD)/$(1)/logs/$(3).log || true
+	@grep -E '^(scan|floorplan|pdn|gpl|stitch|place|timing|check|views|route): ' $(FLOW_BUILD)/$(1)/logs/$(3).log || true
 	@cat $(FLOW_BUILD)/$(1)/logs/$(3).time
-	@test -s $(FLOW_BUILD)/$(1)/$(4)
+	@test -s $(4)
 endef
 
 # SYNTHESIS, EVERY LEVEL
@@ -57,7 +59,7 @@ $(FLOW_BUILD)/$(1)/stamps/1_synth: FORCE
 	$$(call flow_stamp,$$($(1)_RTL) $$($(1)_BLACKBOX) flow/synth.tcl flow/settings_synth.tcl flow/kit.tcl,$$($(1)_PARAMETERS))
 
 $(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/stamps/1_synth
-	$$(call flow_run,$(1),$(FLOW_YOSYS_RUN) flow/synth.tcl,1_synth,1_synth.v,RTL_FILES="$$($(1)_RTL)" BLACKBOX_FILES="$$($(1)_BLACKBOX)" PARAMETERS="$$($(1)_PARAMETERS)")
+	$$(call flow_run,$(1),$(FLOW_YOSYS_RUN) flow/synth.tcl,1_synth,$$@,RTL_FILES="$$($(1)_RTL)" BLACKBOX_FILES="$$($(1)_BLACKBOX)" PARAMETERS="$$($(1)_PARAMETERS)")
 	@cat $$(@D)/1_synth.cells
 
 .PHONY: synth-$(1)
@@ -69,11 +71,11 @@ endef
 # flow_stage: level, stage, script, input database, further inputs
 define flow_stage
 
-$(FLOW_BUILD)/$(1)/stamps/$(2): $(FLOW_BUILD)/$(1)/$(4) FORCE
+$(FLOW_BUILD)/$(1)/stamps/$(2): $(FLOW_BUILD)/$(1)/$(4) $(5) FORCE
 	$$(call flow_stamp,$$< flow/$(3) $(5) $(FLOW_OPEN))
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/stamps/$(2)
-	$$(call flow_run,$(1),$(FLOW_OPENROAD_RUN) flow/$(3),$(2),$(2).odb)
+	$$(call flow_run,$(1),$(FLOW_OPENROAD_RUN) flow/$(3),$(2),$$@)
 
 endef
 
@@ -84,7 +86,7 @@ $(FLOW_BUILD)/$(1)/stamps/$(2).$(3).$(5): $(FLOW_BUILD)/$(1)/$(2).odb FORCE
 	$$(call flow_stamp,$$< flow/$(4) constraints/$(1).$(3).sdc $(FLOW_OPEN))
 
 $(FLOW_BUILD)/$(1)/$(2).$(3).$(5): $(FLOW_BUILD)/$(1)/stamps/$(2).$(3).$(5)
-	$$(call flow_run,$(1),$(FLOW_OPENROAD_RUN) flow/$(4),$(2).$(3).$(5),$(2).$(3).$(5),MODE=$(3) STAGE=$(2))
+	$$(call flow_run,$(1),$(FLOW_OPENROAD_RUN) flow/$(4),$(2).$(3).$(5),$$@,MODE=$(3) STAGE=$(2))
 
 endef
 
@@ -106,13 +108,83 @@ place-$(1): gpl-$(1) $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_BUILD)/$(1)/4_place.f
 
 endef
 
+# PARTITION VIEWS
+# The abstract and one timing model per corner, written from the placed
+# partition for the top.
+FLOW_CORNERS := slow typical fast
+
+define flow_view_lib
+
+$(FLOW_VIEWS)/$(1)/stamps/$(2): $(FLOW_BUILD)/$(1)/4_place.odb FORCE
+	$$(call flow_stamp,$$< flow/timing_model.tcl constraints/$(1).func.sdc flow/kit.tcl flow/settings_place.tcl)
+
+$(FLOW_VIEWS)/$(1)/$(1)_$(2).lib: $(FLOW_VIEWS)/$(1)/stamps/$(2)
+	$$(call flow_run,$(1),$(FLOW_OPENROAD_RUN) flow/timing_model.tcl,views_$(2),$$@,CORNER=$(2))
+
+endef
+
+define flow_views
+
+$(FLOW_VIEWS)/$(1)/stamps/lef: $(FLOW_BUILD)/$(1)/4_place.odb FORCE
+	$$(call flow_stamp,$$< flow/abstract_lef.tcl flow/kit.tcl)
+
+$(FLOW_VIEWS)/$(1)/$(1).lef: $(FLOW_VIEWS)/$(1)/stamps/lef
+	$$(call flow_run,$(1),$(FLOW_OPENROAD_RUN) flow/abstract_lef.tcl,views_lef,$$@)
+$(foreach corner,$(FLOW_CORNERS),$(call flow_view_lib,$(1),$(corner)))
+.PHONY: views-$(1)
+views-$(1): $(FLOW_VIEWS)/$(1)/$(1).lef $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEWS)/$(1)/$(1)_$(corner).lib)
+
+endef
+
+# TOP LEVEL
+# The top reads each partition by its abstract and its slow timing model.
+mdu_top_VIEWS := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_VIEWS)/$(level)/$(level).lef $(FLOW_VIEWS)/$(level)/$(level)_slow.lib)
+
+define flow_top
+$(call flow_stage,mdu_top,2_scan,scan_replace.tcl,1_synth.v,$(mdu_top_VIEWS))
+$(call flow_stage,mdu_top,3_floorplan,floorplan_mdu_top.tcl,2_scan.odb,flow/settings_floorplan.tcl $(mdu_top_VIEWS))
+$(call flow_stage,mdu_top,3_pdn,pdn_mdu_top.tcl,3_floorplan.odb,$(mdu_top_VIEWS))
+$(call flow_stage,mdu_top,4_gpl,global_place.tcl,3_pdn.odb,flow/scan_stitch.tcl constraints/mdu_top.func.sdc $(mdu_top_VIEWS))
+$(call flow_stage,mdu_top,4_place,detail_place.tcl,4_gpl.odb,constraints/mdu_top.func.sdc $(mdu_top_VIEWS))
+$(foreach mode,$(FLOW_MODES),$(call flow_report,mdu_top,4_gpl,$(mode),check_constraints.tcl,check))
+$(call flow_report,mdu_top,4_place,func,report_timing.tcl,timing)
+$(call flow_report,mdu_top,4_place,func,congestion.tcl,congestion)
+
+.PHONY: scan-mdu_top floorplan-mdu_top pdn-mdu_top gpl-mdu_top place-mdu_top congestion-mdu_top
+scan-mdu_top: $(FLOW_BUILD)/mdu_top/2_scan.odb
+floorplan-mdu_top: $(FLOW_BUILD)/mdu_top/3_floorplan.odb
+pdn-mdu_top: $(FLOW_BUILD)/mdu_top/3_pdn.odb
+gpl-mdu_top: $(FLOW_BUILD)/mdu_top/4_gpl.odb $(foreach mode,$(FLOW_MODES),$(FLOW_BUILD)/mdu_top/4_gpl.$(mode).check)
+place-mdu_top: gpl-mdu_top $(FLOW_BUILD)/mdu_top/4_place.odb $(FLOW_BUILD)/mdu_top/4_place.func.timing
+congestion-mdu_top: $(FLOW_BUILD)/mdu_top/4_place.func.congestion
+
+endef
+
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_synth,$(level))))
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_partition,$(level))))
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level))))
+$(eval $(call flow_top))
+
+# PICTURES
+# One picture of each placed level, drawn from its placed database.
+FLOW_PICTURES := $(foreach level,$(FLOW_LEVELS),runs/$(level)_placed.png)
+PYTHON_EXE ?= python3
+
+runs/%_placed.png: $(FLOW_BUILD)/%/4_place.odb flow/picture.tcl flow/picture.py
+	@mkdir -p $(FLOW_BUILD)/$*/logs
+	$(call FLOW_ENV,$*) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(FLOW_BUILD)/$*/logs/picture.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/$*/logs/picture.log; exit 1; }
+	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/$*/4_place.shapes $@
+
+runs/mdu_top_placed.png: $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/4_place.odb)
+
+.PHONY: pictures
+pictures: $(FLOW_PICTURES)
 
 # LEVEL GROUPS
-.PHONY: synth place
+.PHONY: synth place views
 synth: $(foreach level,$(FLOW_LEVELS),synth-$(level))
-place: $(foreach level,$(FLOW_PARTITIONS),place-$(level))
+views: $(foreach level,$(FLOW_PARTITIONS),views-$(level))
+place: $(foreach level,$(FLOW_PARTITIONS),place-$(level)) place-mdu_top
 
 .PHONY: FORCE
 FORCE:

@@ -7,7 +7,9 @@ set_thread_count $::env(THREADS)
 # TIMING VIEWS
 # Kit cells are read first, so that the constraints are in ps and fF.
 source $platform_dir/liberty_suppressions.tcl
-foreach lib [concat [kit_liberty SS $place_flavours] $macro_liberty] {
+set partition_liberty [lmap name $partitions {format %s/%s/%s_slow.lib $::env(VIEWS) $name $name}]
+set partition_lef [lmap name $partitions {format %s/%s/%s.lef $::env(VIEWS) $name $name}]
+foreach lib [concat [kit_liberty SS $place_flavours] $macro_liberty $partition_liberty] {
   read_liberty $lib
 }
 

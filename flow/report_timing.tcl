@@ -39,7 +39,7 @@ puts $channel [format "%-22s %s" worst_end $end]
 set sram_lines {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![[$inst getMaster] isBlock]} {
+  if {$master ni $macro_names} {
     continue
   }
   set name [$inst getName]

@@ -9,6 +9,12 @@ set dont_use_place {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFHQN* DFFASRHQNx1_* DFF
 set place_density 0.66
 set place_padding 1
 
+# DETAILED PLACEMENT
+# Repair buffers on nets that cross a partition land on it, so at the top
+# the legalizer may carry a cell up to 60 um to the nearest rows. Zero
+# keeps the placer's own limit.
+set place_max_displacement [dict get {mdu_bank 0 mdu_dispatch 0 mdu_top 60} $::env(LEVEL)]
+
 # SCAN CHAINS
 set scan_chains 2
 set scan_stripe_um 5.4
@@ -16,6 +22,10 @@ set scan_stripe_um 5.4
 # REPAIR
 set repair_slew_margin 20
 set repair_cap_margin 20
+
+# HARDENED PARTITIONS
+# The top reads each partition by its abstract and its slow timing model.
+set partitions [dict get {mdu_bank {} mdu_dispatch {} mdu_top {mdu_bank mdu_dispatch}} $::env(LEVEL)]
 
 # ROUTING LAYERS
 # Partitions route on M2 to M6, the top adds M7.

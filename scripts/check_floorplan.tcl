@@ -44,7 +44,7 @@ if {$top_routing_layer ne $target_routing_layer} {
 if {$scan_chains != $target_chains} {
   fail "flow stitches $scan_chains chains, target $target_chains"
 }
-if {abs($target_utilization - $target_starting_utilization) > 1e-9} {
+if {$target_starting_utilization ne "none" && abs($target_utilization - $target_starting_utilization) > 1e-9} {
   fail "flow aims at utilization $target_utilization, target $target_starting_utilization"
 }
 
@@ -110,8 +110,10 @@ set halo [expr {round($target_keep_out_um * $dbu)}]
 foreach inst $macros {
   set name [$inst getName]
   # fakeram pins are on the master's west edge, so MY turns them east. Rows
-  # must lie in front of the pins, or the pins face the core's edge.
+  # must lie in front of the pins, or the pins face the core's edge. A
+  # hardened partition's own check holds its pin side.
   set box [$inst getBBox]
+  set fakeram [string match fakeram* [[$inst getMaster] getName]]
   set facing [expr {[$inst getOrient] eq "MY" ? "east" : "west"}]
   set reach [expr {round(2 * $pin_channel * $dbu)}]
   set front_x0 [expr {$facing eq "east" ? [$box xMax] : [$box xMin] - $reach}]
@@ -125,7 +127,7 @@ foreach inst $macros {
   }
   if {[$inst getOrient] ni $target_macro_orients} {
     fail "macro $name is [$inst getOrient], target one of $target_macro_orients"
-  } elseif {!$rows_in_front} {
+  } elseif {$fakeram && !$rows_in_front} {
     fail "macro $name has its pins to the $facing with no rows in front of them"
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
@@ -175,7 +177,9 @@ foreach row [$floorplan_block getRows] {
   set box [$row getBBox]
   set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
 }
-if {$row_area <= 0} {
+if {$target_starting_utilization eq "none"} {
+  puts "check: skip utilization, no starting utilization target at this level"
+} elseif {$row_area <= 0} {
   fail "no rows"
 } else {
   set utilization [expr {$cell_area / $row_area}]
@@ -186,7 +190,19 @@ if {$row_area <= 0} {
   }
 }
 
+# OUTLINE
+if {[info exists target_aspect]} {
+  set aspect [expr {[$die dx] / double([$die dy])}]
+  if {abs($aspect - $target_aspect) > 0.001 * $target_aspect} {
+    fail [format "die is %.3f x %.3f um, aspect %.4f, target %.1f" [um [$die dx]] [um [$die dy]] $aspect $target_aspect]
+  } else {
+    pass [format "die %.3f x %.3f um, aspect %.4f" [um [$die dx]] [um [$die dy]] $aspect]
+  }
+}
+
 # PIN SIDES
+# target_pin_sides pairs a port pattern with its die edge; the first pattern
+# that matches a port decides.
 set wrong_side 0
 set signal_pins 0
 foreach bterm [$block getBTerms] {
@@ -194,13 +210,20 @@ foreach bterm [$block getBTerms] {
     continue
   }
   incr signal_pins
+  set edge ""
+  foreach {pattern side} $target_pin_sides {
+    if {[string match $pattern [$bterm getName]]} {
+      set edge $side
+      break
+    }
+  }
   set bpins [$bterm getBPins]
-  if {![llength $bpins]} {
+  if {$edge eq "" || ![llength $bpins]} {
     incr wrong_side
     continue
   }
   set box [[lindex $bpins 0] getBBox]
-  set on_edge [switch $target_pin_edge {
+  set on_edge [switch $edge {
     left {expr {[$box xMin] == [$die xMin]}}
     right {expr {[$box xMax] == [$die xMax]}}
     bottom {expr {[$box yMin] == [$die yMin]}}
@@ -211,9 +234,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$wrong_side} {
-  fail "$wrong_side of $signal_pins signal pins are not on the $target_pin_edge edge"
+  fail "$wrong_side of $signal_pins signal pins are not on their edge ($target_pin_sides)"
 } else {
-  pass "$signal_pins signal pins on the $target_pin_edge edge"
+  pass "$signal_pins signal pins on their edges ($target_pin_sides)"
 }
 
 # SCAN CHAINS

@@ -1,7 +1,7 @@
 # FLOORPLAN
 set target_starting_utilization 0.56
 set target_utilization_tolerance 0.01
-set target_pin_edge bottom
+set target_pin_sides {* bottom}
 set target_macros 2
 set target_macro_orients {R0 MY}
 set target_keep_out_um 1.08

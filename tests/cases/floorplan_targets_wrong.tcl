@@ -2,7 +2,7 @@
 # three chains, routing to M7 and a higher utilization.
 set target_starting_utilization 0.70
 set target_utilization_tolerance 0.01
-set target_pin_edge left
+set target_pin_sides {* left}
 set target_macros 3
 set target_macro_orients {R0}
 set target_keep_out_um 1.08

@@ -48,16 +48,16 @@ not produced the figure.
      - \-
      - \-
      - \-
-   * - ``make synth-mdu_top``
-     - 9bdccf8
+   * - ``make place-mdu_top``
+     - 6899346
      - mdu_top
-     - synthesis
+     - detailed placement, ideal clocks, trial views
+     - 0 (worst +6.4)
+     - 0
      - \-
+     - 0
      - \-
-     - \-
-     - \-
-     - \-
-     - \-
+     - 394.200 x 197.100
 
 Records
 -------
@@ -68,3 +68,4 @@ Records
 - ``bench_throughput.rst``: the context turnaround that held the workload
   below one flit per cycle, and its fix.
 - ``mutants.rst``: the first mutant and coverage runs.
+- ``top_placement.rst``: the top's outline, lanes and placed timing.

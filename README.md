@@ -11,6 +11,8 @@ crossbar and release their contexts. The design is hardened in ASAP7 at
 `u_bank0` to `u_bank3`) and a dispatch partition (`mdu_dispatch`), 14 SRAM
 macros and about 100,000 cells.
 
+![mdu_top placed](runs/mdu_top_placed.png)
+
 The specification is in `doc/` (specification, interface, integration notes,
 design review), the RTL in `rtl/`, the testbench in `tb/`, the reference
 model in `model/`, the flow in `flow/` with its constraints in
@@ -33,11 +35,16 @@ below are from RTL simulation, synthesis and placement.
 | Top's own logic | 12,000 cells (estimate) | 7,894 | `make synth-mdu_top` | 9bdccf8 |
 | Starting utilization | 56% in every partition | bank 56.1%, dispatch 56.4% | `make floorplan-LEVEL` | 9bdccf8 |
 | Setup at SS, 1.111 ns, 5% OCV, 33 ps | no negative slack | placed, ideal clocks: bank +94.3 ps, dispatch +86.2 ps | `make place-LEVEL` | 9bdccf8 |
+| Setup at the top, same conditions | no negative slack | placed with trial partition views: +6.4 ps | `make place-mdu_top` | 6899346 |
+| Top outline | 2:1 rectangle | 394.200 x 197.100 um | `make floorplan-mdu_top`, `scripts/check_floorplan.tcl` | 6899346 |
+| Plain channels between partitions | at most 10 um | 8.86 to 9.07 um; lanes 35.96 and 30.94 um | `make floorplan-mdu_top` | 6899346 |
+| Top congestion | no overflow | 0 at trial global route | `make congestion-mdu_top` | 6899346 |
+| Scan chains | every chain shifts | all 14 own chains flush (2 per partition, 2 at the top) | `make scan-flush-LEVEL` | a9b36e4 |
 | Handler address register to SRAM pins | at least 350 ps spare for the ECO | 696.3 ps | `make place-mdu_dispatch` | 9bdccf8 |
 | SLVT share | at most 28% of cells | 0% | `make synth` | 9bdccf8 |
 | Coverage, lines and branches | at least 90% | pass at every level | `signoff run --only coverage,mutants` | f3e1784 |
 | Mutants | 26 of 30 and 14 of 20 | top and bank pass; dispatch 23 of 30 (open) | `signoff run --only coverage,mutants` | f3e1784 |
-| Hold at FF, IR drop, DRC, LVS, top outline 2:1, channels, flat timing | see the statement of work | not measured yet | | |
+| Hold at FF, IR drop, DRC, LVS, flat timing | see the statement of work | not measured yet | | |
 
 ## Closed and open
 
@@ -46,16 +53,17 @@ Closed:
   R9 and S1 to S5).
 - Full RTL of every level, the self-checking bench (11 runs, all passing),
   the four-state reset simulation and the reference model with its tests.
-- Flow from synthesis through detailed placement for both partitions,
-  constraints by level and mode, CI.
+- Flow from synthesis through detailed placement for every level, the top
+  on a 2:1 floorplan with lanes sized from their nets, constraints by level
+  and mode, CI.
+- Scan shift simulation of every chain, and the floorplan and scan check.
 
 Open:
 - The dispatch's mutant score (23 of 30), listed in `signoff/pending`.
-- Placement of the top with the partitions' abstracts, clock trees,
-  routing, GDS and a full sign-off run at every level.
-- Flat timing across the hierarchy, the scan shift simulation and the
-  project's own checks for targets that the sign-off command does not
-  measure.
+- Clock trees, routing, GDS and a full sign-off run at every level.
+- Flat timing across the hierarchy and the project's own checks for the
+  remaining targets that the sign-off command does not measure (SLVT share
+  after repair, port-register skew across levels, IR split).
 
 ## Tools
 
@@ -78,6 +86,9 @@ The project needs these installed tools:
 | `make model` | the reference model's tests |
 | `make synth` | synthesis of every level |
 | `make place-mdu_bank`, `make place-mdu_dispatch` | a partition through detailed placement |
+| `make views`, `make place-mdu_top` | trial partition views, then the top through detailed placement |
+| `make pictures` | the placed pictures in `runs/` |
+| `make scan-flush-LEVEL` | flushes every scan chain of a placed level |
 | `make gpl-mdu_bank` | the bank through global placement, with the constraint checks |
 
 Build results go to `build/`, which a developer can point at a cache folder.

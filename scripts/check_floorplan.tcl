@@ -156,6 +156,22 @@ foreach inst $macros {
 }
 pass "[llength $macros] macros checked for orientation and a $target_keep_out_um um keep-out"
 
+# THRESHOLD MIX
+set slvt 0
+foreach cell $cells {
+  if {[string match *_ASAP7_75t_SL [[$cell getMaster] getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {[llength $cells] ? $slvt / double([llength $cells]) : 0}]
+if {![llength $cells]} {
+  fail "no standard cells"
+} elseif {$slvt_share > $target_slvt_share} {
+  fail [format "SLVT %.1f%% of %d cells, target at most %.0f%%" [expr {100 * $slvt_share}] [llength $cells] [expr {100 * $target_slvt_share}]]
+} else {
+  pass [format "SLVT %.1f%% of %d cells" [expr {100 * $slvt_share}] [llength $cells]]
+}
+
 # UTILIZATION
 # Starting utilization is judged on the floorplan, before placement adds
 # buffers.

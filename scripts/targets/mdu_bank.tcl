@@ -6,6 +6,9 @@ set target_macros 3
 set target_macro_orients {R0 MY}
 set target_keep_out_um 1.08
 
+# THRESHOLD MIX
+set target_slvt_share 0.28
+
 # LAYERS
 set target_routing_layer M6
 set target_supply_layer M6

@@ -8,6 +8,9 @@ set target_macros 5
 set target_macro_orients {R0 MY}
 set target_keep_out_um 0
 
+# THRESHOLD MIX
+set target_slvt_share 0.28
+
 # LAYERS
 set target_routing_layer M7
 set target_supply_layer M9

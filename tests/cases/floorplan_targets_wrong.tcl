@@ -1,5 +1,5 @@
 # Targets that the bank's floorplan does not meet: pins on the wrong edge,
-# three chains, routing to M7 and a higher utilization.
+# three chains, routing to M7, a higher utilization and a negative SLVT bound.
 set target_starting_utilization 0.70
 set target_utilization_tolerance 0.01
 set target_pin_sides {* left}

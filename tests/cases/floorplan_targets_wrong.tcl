@@ -10,3 +10,4 @@ set target_routing_layer M7
 set target_supply_layer M6
 set target_chains 3
 set target_chain_bits {0 1 2}
+set target_slvt_share -0.01

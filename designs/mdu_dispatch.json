@@ -39,7 +39,8 @@
       "+test=reset",
       "+test=stale",
       "+test=config",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=contention"
     ],
     "instance": "dut.u_dispatch"
   },

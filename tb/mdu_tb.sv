@@ -13,6 +13,7 @@ module mdu_tb;
   localparam int RECORDS      = 16;
   localparam int NEVER        = 32'h3fff_ffff;
   localparam int MAX_ERRORS   = 10;
+  localparam int READ_QUIET   = 64;   // cycles after a read before the dispatch count is surely zero
 
   // PLANS OF A LAUNCHED CONTEXT
   localparam int PLAN_READ     = 0;
@@ -126,6 +127,7 @@ module mdu_tb;
   bit drain_mode;
   int burst_release;
   bit burst_with_read;
+  bit capacity_read;           // the capacity check reads its held messages before the release
 
   // MESSAGES
   int          message_count;
@@ -225,6 +227,8 @@ module mdu_tb;
   int record_accept [4][RECORDS];
   int record_retire [4][RECORDS];
   int record_next [4];
+  int read_event [4];                // last request taken, read finished or read cancelled
+  logic [2:0] ready_log [4];         // rd_req_ready of the last three cycles, newest in bit 0
 
   // LAUNCH LOG FOR THE AGING CHECK
   int launch_log_cycle [LAUNCH_LOG];
@@ -243,6 +247,7 @@ module mdu_tb;
   int reset_count;
   int cancels;
   int cancels_beside_read;
+  int ready_checks;
   logic [3:0] capacity_banks;    // banks filled to their last slot after the test
 
   // NEXT INPUTS
@@ -562,6 +567,7 @@ module mdu_tb;
       active_count[c] = 0;
       pop_turn[c] = 0;
       record_next[c] = 0;
+      read_event[c] = -NEVER;
       for (int i = 0; i < 8; i++)
         pop_sent[c][i] = 0;
       for (int i = 0; i < RECORDS; i++) begin
@@ -838,6 +844,7 @@ module mdu_tb;
         ctx_read[g] = READ_DONE;
         retire_record(c, ctx_record[g], seen - 4);
         remove_active(c, g);
+        read_event[c] = seen;
         if (ctx_plan[g] != PLAN_HOLD)
           ctx_release_due[g] = seen + 1 + release_delay();
       end else if (ctx_plan[g] == PLAN_CANCEL && j + 1 == ctx_cancel_at[g]) begin
@@ -851,6 +858,8 @@ module mdu_tb;
     int g;
     int record;
     int m;
+    if (core_rd_req_valid[c] && core_rd_req_ready[c])
+      read_event[c] = seen;
     if (!(core_rd_req_valid[c] && core_rd_req_ready[c]) || request_ctx[c] < 0)
       return;
     last_progress = seen;
@@ -900,6 +909,27 @@ module mdu_tb;
     end
   endtask
 
+  // READ REQUEST READY
+  // Ready is 0 up to R+3. While the dispatch counts no read of the core, ready is high exactly when
+  // it was high in at most one of the last three cycles, which gives 1100 from reset. A read counts
+  // from its request until it ends, and a cancelled one up to 40 cycles longer.
+  task automatic check_ready(int c, int seen);
+    int recent;
+    bit expected;
+    if (seen <= reset_end + 3) begin
+      if (core_rd_req_ready[c])
+        fail($sformatf("core %0d: rd_req_ready high %0d cycles after reset", c, seen - reset_end));
+      return;
+    end
+    if (seen < reset_end + 5 || active_count[c] != 0 || seen - read_event[c] <= READ_QUIET)
+      return;
+    ready_checks = ready_checks + 1;
+    recent = ready_log[c][0] + ready_log[c][1] + ready_log[c][2];
+    expected = recent <= 1;
+    if (core_rd_req_ready[c] != expected)
+      fail($sformatf("core %0d with no read in flight: rd_req_ready %0d after %b, expected %0d", c, core_rd_req_ready[c], ready_log[c], expected));
+  endtask
+
   // OUTPUTS OF ONE CYCLE
   task automatic observe(int seen);
     int launches;
@@ -920,6 +950,7 @@ module mdu_tb;
       if (core_launch_valid[c])
         observe_launch(c, seen);
     for (int c = 0; c < 4; c++) begin
+      check_ready(c, seen);
       observe_read_data(c, seen);
       observe_accept(c, seen);
       check_reads_in_flight(c, seen);
@@ -1169,6 +1200,7 @@ module mdu_tb;
         cancels_beside_read = cancels_beside_read + 1;
       retire_record(c, ctx_record[g], d);
       remove_active(c, g);
+      read_event[c] = d;
     end
     ctx_read[g] = READ_NONE;
     if (ctx_double_release[g]) begin
@@ -1185,6 +1217,8 @@ module mdu_tb;
     d = cycle + 1;
 
     observe(seen);
+    for (int c = 0; c < 4; c++)
+      ready_log[c] = {ready_log[c][1:0], core_rd_req_ready[c]};
 
     if (reset_request > 0) begin
       reset_start = d;
@@ -1360,7 +1394,7 @@ module mdu_tb;
     if (msg_left_cycle[last] != NEVER || router_credits != 7)
       fail($sformatf("bank %0d: a 33rd message passed the ingress with 16 launched and 16 queued", p));
     set_plans(1, 0, 0, 0, 0);
-    burst_with_read = 0;
+    burst_with_read = capacity_read;
     burst_release = 16;
     wait_launched(last, 3000);
     drain($sformatf("capacity check of bank %0d", p));
@@ -1618,6 +1652,227 @@ module mdu_tb;
     release_delay_max = 0;
   endtask
 
+  // Releases the context that holds message m at the next edge.
+  task automatic release_message(int m);
+    for (int g = 0; g < 16; g++)
+      if (ctx_busy[g] && ctx_msg[g] == m)
+        ctx_release_due[g] = cycle;
+  endtask
+
+  task automatic wait_read_active(int m, int limit);
+    int start;
+    bit active;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      active = 0;
+      for (int g = 0; g < 16; g++)
+        if (ctx_busy[g] && ctx_msg[g] == m && ctx_read[g] == READ_ACTIVE)
+          active = 1;
+      if (cycle - start > limit)
+        stop_run($sformatf("read of message %0d not taken within %0d cycles", m, limit));
+    end while (!active);
+  endtask
+
+  // Two or three reads of one core in bank 0. The second read takes the second record of the engine
+  // and is released while it waits with flits buffered, waits with nothing fetched, has fetched
+  // every flit, or is being popped with a third read waiting in the first record. Pops are held
+  // back while the release is made, so the buffer contents are known.
+  task automatic second_read_cancels();
+    int first;
+    int second;
+    int third;
+    int kind;
+    int handler;
+    for (int round = 0; round < 24; round++) begin
+      set_core_enable(4'(1 << (round % 4)), 60'h0);
+      wait_cycles(30);
+      kind = (round / 4) % 6;
+      handler = handler_set[sequence_random(64)];
+      read_gate = 1;
+      case (kind)
+        0: begin
+          // waiting, two flits buffered behind two of the first read
+          first = make_message(0, 2, handler, 11, PLAN_READ, 0);
+          second = make_message(0, 13, handler, 12, PLAN_READ, 0);
+        end
+        1: begin
+          // waiting, nothing fetched while the first read fills the buffer
+          first = make_message(0, 15, handler, 13, PLAN_READ, 0);
+          second = make_message(0, 14, handler, 14, PLAN_READ, 0);
+        end
+        2: begin
+          // every flit fetched, none popped
+          first = make_message(0, 1, handler, 15, PLAN_READ, 0);
+          second = make_message(0, 3, handler, 16, PLAN_READ, 0);
+        end
+        default: begin
+          // being popped past its first slot, with a third read in the first record
+          first = make_message(0, 1 + round % 3, handler, 17, PLAN_READ, 0);
+          second = make_message(0, (kind == 3) ? 15 : 13, handler, 18, PLAN_CANCEL, 3 + 2 * (kind - 3) + round % 2);
+          third = make_message(0, 5 + round % 4, handler, 19, PLAN_READ, 0);
+        end
+      endcase
+      wait_launched(first, 600);
+      wait_launched(second, 600);
+      if (kind < 3) begin
+        pop_percent = 0;
+        read_gate = 0;
+        wait_read_active(second, 200);
+        wait_cycles(30);
+        release_message(second);
+        wait_cycles(20);
+        pop_percent = 100;
+      end else begin
+        wait_launched(third, 600);
+        read_gate = 0;
+      end
+      wait_idle(1000, "second read cancel");
+    end
+    set_core_enable(4'b1111, 60'h0);
+    drain("second read cancels");
+  endtask
+
+  // Every context holds a long message of one bank. Each core reads one while held contexts are
+  // released unread, so the four engines and the walker free slots of the bank in the same cycles.
+  task automatic shared_frees();
+    int first;
+    for (int round = 0; round < 8; round++) begin
+      read_gate = 1;
+      first = message_count;
+      for (int i = 0; i < 16; i++)
+        void'(make_message(round % 4, i < 4 ? 7 + sequence_random(9) : 15, handler_set[sequence_random(64)], sequence_random(64), i < 4 ? PLAN_READ : PLAN_HOLD, 0));
+      for (int i = 0; i < 16; i++)
+        wait_launched(first + i, 2000);
+      burst_with_read = 0;
+      burst_release = 4 + sequence_random(5);
+      read_gate = 0;
+      wait_cycles(60 + sequence_random(20));
+      burst_with_read = round % 2;
+      burst_release = 16;
+      wait_idle(3000, "slot frees from every port");
+    end
+    drain("slot frees from every port");
+  endtask
+
+  // Held long messages keep the low slots of bank p taken while short messages come and go on the
+  // other contexts, so headers take the lowest free slot among slots freed out of order.
+  task automatic scattered_slots(int p);
+    int first;
+    int held;
+    for (int round = 0; round < 4; round++) begin
+      held = 11 + round % 3;
+      first = message_count;
+      for (int i = 0; i < held; i++)
+        void'(make_message(p, 13 + sequence_random(3), handler_set[sequence_random(64)], sequence_random(64), PLAN_HOLD, 0));
+      for (int i = 0; i < held; i++)
+        wait_launched(first + i, 2000);
+      set_traffic(p == 0, p == 1, p == 2, p == 3, 1, 6, 0);
+      set_plans(2, 2, 0, 0, 0);
+      release_delay_min = 0;
+      release_delay_max = 40;
+      traffic_on = 1;
+      wait_cycles(800);
+      traffic_on = 0;
+      drain("scattered slots");
+    end
+    release_delay_max = 0;
+  endtask
+
+  // Reads and releases of messages still being received, with gaps in the router traffic
+  task automatic slow_link();
+    set_traffic(1, 1, 1, 1, 6, 15, 5);
+    set_plans(4, 2, 2, 0, 1);
+    release_delay_min = 0;
+    release_delay_max = 2;
+    router_gap_percent = 60;
+    traffic_on = 1;
+    wait_cycles(3000);
+    traffic_on = 0;
+    drain("slow link");
+    release_delay_max = 0;
+  endtask
+
+  // Waits, at most limit cycles, for a falling edge after which every core shows ready in the next
+  // two cycles. That needs the 1100 pattern in phase on all cores, which a reset gives.
+  task automatic wait_ready_phase(int limit, output bit aligned);
+    int start;
+    start = cycle;
+    do begin
+      @(negedge clk);
+      aligned = 1;
+      for (int c = 0; c < 4; c++)
+        if (core_rd_req_ready[c] || ready_log[c][1:0] != 2'b10)
+          aligned = 0;
+    end while (!aligned && cycle - start < limit);
+  endtask
+
+  // All four cores read and release contexts of one bank in the same cycles, so that a bank queue
+  // takes up to 8 commands a cycle. Each core sends one release a cycle and reads the same context
+  // with it while ready lets it. Every epoch starts with a reset, which puts the ready patterns of
+  // the cores in phase, and fills all 16 contexts before the cores start. Traffic then keeps the
+  // contexts coming back while the cores release them in pulses.
+  task automatic command_bursts();
+    int epochs;
+    int p;
+    int first;
+    int len;
+    int aligned_epochs;
+    bit aligned;
+    epochs = 16;
+    aligned_epochs = 0;
+    for (int epoch = 0; epoch < epochs; epoch++) begin
+      p = epoch % 4;
+      if (epoch > 0)
+        reset_dut(4 + sequence_random(3));
+
+      // every context of bank p, the first two of each core read in the same cycles on all cores
+      read_gate = 1;
+      first = message_count;
+      for (int i = 0; i < 16; i++) begin
+        len = (i < 8 || sequence_random(10) != 0) ? 1 + sequence_random(7) : 0;
+        void'(make_message(p, len, handler_set[sequence_random(64)], sequence_random(64), PLAN_WITH_REQ, 0));
+      end
+      for (int i = 0; i < 16; i++)
+        wait_launched(first + i, 2000);
+      wait_ready_phase(8, aligned);
+      aligned_epochs = aligned_epochs + aligned;
+      read_gate = 0;
+      wait_cycles(2);
+      read_gate = 1;
+      wait_cycles(2 + sequence_random(24));
+
+      // pulses of one cycle while the traffic refills the contexts
+      set_traffic(p == 0 ? 18 : 1, p == 1 ? 18 : 1, p == 2 ? 18 : 1, p == 3 ? 18 : 1, 1, 4, 5);
+      set_plans(1, 1, 0, 0, 12);
+      traffic_on = 1;
+      for (int pulse = 0; pulse < 100; pulse++) begin
+        read_gate = 0;
+        wait_cycles(1);
+        read_gate = 1;
+        wait_cycles(4 + sequence_random(14));
+      end
+      traffic_on = 0;
+      read_gate = 0;
+      wait_idle(3000, "command pulses");
+    end
+    $display("command bursts: %0d epochs, %0d with the cores in phase", epochs, aligned_epochs);
+    drain("command bursts");
+  endtask
+
+  // Contention for the command queues, the read records, the slot frees and the writer, then every
+  // bank filled to its last slot with all of its messages read
+  task automatic test_contention();
+    command_bursts();
+    second_read_cancels();
+    shared_frees();
+    slow_link();
+    scattered_slots(0);
+    scattered_slots(2);
+    capacity_read = 1;
+    capacity_banks = 4'b1111;
+  endtask
+
   // Long random traffic with every kind of core behaviour
   task automatic test_mixed();
     int bursts;
@@ -1665,6 +1920,7 @@ module mdu_tb;
     read_gate = 0;
     reset_junk = 0;
     drain_mode = 0;
+    capacity_read = 0;
     burst_release = 0;
     burst_with_read = 0;
     message_count = 0;
@@ -1684,6 +1940,7 @@ module mdu_tb;
     reset_count = 0;
     cancels = 0;
     cancels_beside_read = 0;
+    ready_checks = 0;
     for (int h = 0; h < 512; h++)
       table_count[h] = 0;
     for (int i = 0; i < 64; i++)
@@ -1742,6 +1999,7 @@ module mdu_tb;
       "stale":         test_stale();
       "config":        test_config();
       "mixed":         test_mixed();
+      "contention":    test_contention();
       default:         stop_run($sformatf("unknown test %s", test_name));
     endcase
     drain(test_name);
@@ -1754,8 +2012,8 @@ module mdu_tb;
       bank = bank + 1;
     end
 
-    $display("%s: %0d cycles, %0d resets, %0d launches, %0d payload flits, %0d reads, %0d releases, %0d cancels (%0d beside another read)",
-             test_name, cycle, reset_count, launched_total, flits_checked, reads_accepted, releases_sent, cancels, cancels_beside_read);
+    $display("%s: %0d cycles, %0d resets, %0d launches, %0d payload flits, %0d reads, %0d releases, %0d cancels (%0d beside another read), %0d idle ready checks",
+             test_name, cycle, reset_count, launched_total, flits_checked, reads_accepted, releases_sent, cancels, cancels_beside_read, ready_checks);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -39,5 +39,45 @@ Among the bank's survivors, a payload SRAM's write enable stuck at 1 writes
 stale data into a word that is being read for the last time; no later read
 can see it, so no port can show it.
 
-The dispatch's miss stands in ``signoff/pending`` until the bench drives
-four cores into one bank's queue at once and checks the ready pattern.
+Better tests
+------------
+
+The bench gained a twelfth run, ``contention``, that drives all four cores
+into one bank's command queue in the same cycles (up to 8 commands a cycle,
+moving the queue position over all 24 entries), cancels a core's second read
+in every state, frees slots from the four engines and the walker at once and
+runs a slow link with reads of messages still arriving. Every run now checks
+``rd_req_ready`` cycle by cycle against the rule in the interface
+specification. ``signoff run --only mutants`` with that bench (commit
+cf74be7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control
+   * - mdu_top
+     - 28 of 30
+     - 20 of 20
+   * - mdu_bank
+     - 28 of 30
+     - 20 of 20
+   * - mdu_dispatch
+     - 28 of 30
+     - 20 of 20
+
+Survivors left, each read against the specification:
+
+- Dispatch: an output clock gate stuck open (power only), and a command
+  queue lane flag stuck at 1 in one entry, where the lane's word is zero
+  whenever the lane is empty; its proof timed out, so it stays a survivor.
+- Bank: the arbiter's round-robin reset value, which only changes which
+  core is served first, an order the specification leaves free; and a
+  cancel raised again for a context that is already released.
+- Top: the payload write enable stuck at 1 (above), and a read record's slot
+  register updating while invalid, which the walk has already read.
+
+One bank mutant is caught by an RTL assertion in the top's steering rather
+than by a bench check, and the ready check starts at R+5, so R+4 is not
+checked.

@@ -43,7 +43,7 @@ below are from RTL simulation, synthesis and placement.
 | Handler address register to SRAM pins | at least 350 ps spare for the ECO | 696.3 ps | `make place-mdu_dispatch` | 9bdccf8 |
 | SLVT share | at most 28% of cells | 0% | `make synth` | 9bdccf8 |
 | Coverage, lines and branches | at least 90% | pass at every level | `signoff run --only coverage,mutants` | f3e1784 |
-| Mutants | 26 of 30 and 14 of 20 | top and bank pass; dispatch 23 of 30 (open) | `signoff run --only coverage,mutants` | f3e1784 |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 at every level | `signoff run --only mutants` | cf74be7 |
 | Hold at FF, IR drop, DRC, LVS, flat timing | see the statement of work | not measured yet | | |
 
 ## Closed and open
@@ -51,7 +51,7 @@ below are from RTL simulation, synthesis and placement.
 Closed:
 - Specification, interface, integration notes and the review table (R1 to
   R9 and S1 to S5).
-- Full RTL of every level, the self-checking bench (11 runs, all passing),
+- Full RTL of every level, the self-checking bench (12 runs, all passing),
   the four-state reset simulation and the reference model with its tests.
 - Flow from synthesis through detailed placement for every level, the top
   on a 2:1 floorplan with lanes sized from their nets, constraints by level
@@ -59,7 +59,6 @@ Closed:
 - Scan shift simulation of every chain, and the floorplan and scan check.
 
 Open:
-- The dispatch's mutant score (23 of 30), listed in `signoff/pending`.
 - Clock trees, routing, GDS and a full sign-off run at every level.
 - Flat timing across the hierarchy and the project's own checks for the
   remaining targets that the sign-off command does not measure (SLVT share

@@ -1,0 +1,60 @@
+BACKEND_OPEN := flow/kit.tcl flow/settings_place.tcl flow/settings_route.tcl
+BACKEND_CORNERS := slow typical fast
+export PYTHON_EXE
+
+# BACKEND STAGES
+# backend_stage: level, stage, script, input database, further inputs. The
+# stages open their databases with both corners themselves, so open.tcl is
+# not among their inputs.
+define backend_stage
+
+$(FLOW_BUILD)/$(1)/stamps/$(2): $(FLOW_BUILD)/$(1)/$(4) $(5) FORCE
+	$$(call flow_stamp,$$< flow/$(3) $(5) $(BACKEND_OPEN))
+
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/stamps/$(2)
+	$$(call flow_run,$(1),$(FLOW_OPENROAD_RUN) flow/$(3),$(2),$$@)
+
+endef
+
+# HAND-OFF VIEWS
+# One session a corner. The slow one also writes the abstract, netlist,
+# SPEF, SDC and GDS.
+define backend_view
+
+$(FLOW_BUILD)/$(1)/stamps/views_$(2): $(FLOW_BUILD)/$(1)/6_final.odb constraints/$(1).func.sdc FORCE
+	$$(call flow_stamp,$$< $(FLOW_BUILD)/$(1)/6_final.spef flow/write_views.tcl constraints/$(1).func.sdc $(BACKEND_OPEN))
+
+$(FLOW_BUILD)/$(1)/views/$(1)_$(2).lib: $(FLOW_BUILD)/$(1)/stamps/views_$(2)
+	$$(call flow_run,$(1),$(FLOW_OPENROAD_RUN) flow/write_views.tcl,views_$(2),$$@,CORNER=$(2))
+
+endef
+
+define backend_partition
+$(call backend_stage,$(1),5_cts,cts.tcl,4_place.odb,constraints/$(1).func.sdc)
+$(call backend_stage,$(1),5_grt,global_route.tcl,5_cts.odb,constraints/$(1).func.sdc)
+$(call backend_stage,$(1),5_route,detail_route.tcl,5_grt.odb,)
+$(call backend_stage,$(1),6_final,finish.tcl,5_route.odb,constraints/$(1).func.sdc)
+$(foreach corner,$(BACKEND_CORNERS),$(call backend_view,$(1),$(corner)))
+
+$(FLOW_BUILD)/$(1)/6_final.gds $(FLOW_BUILD)/$(1)/6_final.spef: $(FLOW_BUILD)/$(1)/6_final.odb
+	@test -s $$@
+
+$(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1).gds: $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib
+	@test -s $$@
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) handoff-$(1)
+cts-$(1): $(FLOW_BUILD)/$(1)/5_cts.odb
+grt-$(1): $(FLOW_BUILD)/$(1)/5_grt.odb
+route-$(1): $(FLOW_BUILD)/$(1)/5_route.odb
+final-$(1): $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.gds
+handoff-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1).gds $(foreach corner,$(BACKEND_CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_$(corner).lib)
+
+endef
+
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call backend_partition,$(level))))
+
+# LEVEL GROUPS
+.PHONY: route final handoff
+route: $(foreach level,$(FLOW_PARTITIONS),route-$(level))
+final: $(foreach level,$(FLOW_PARTITIONS),final-$(level))
+handoff: $(foreach level,$(FLOW_PARTITIONS),handoff-$(level))

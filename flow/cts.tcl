@@ -1,0 +1,198 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/settings_place.tcl
+source $::env(FLOW_DIR)/settings_route.tcl
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set_thread_count $::env(THREADS)
+open_route_stage 4_place
+read_sdc $::env(CONSTRAINTS_DIR)/$level.func.sdc
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# Each SRAM keeps the flops that shared its clock net, to find its tap later.
+set sram_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_names} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set flops {}
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend flops [$iterm getInst]
+    }
+  }
+  if {![llength $flops]} {
+    error "[$inst getName] shares its clock net with no flop"
+  }
+  dict set sram_flops $inst $flops
+  $pin disconnect
+}
+
+# SCAN ENABLE
+# Placement timed the functional mode with scan_en held low, which left its
+# net to every scan flop unbuffered. It is repaired here, before the tree.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+
+# CLOCK TREE
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -macro_clustering_size $clock_gate_cluster_size \
+  -macro_clustering_max_diameter $clock_gate_cluster_diameter \
+  -balance_levels \
+  -repair_clock_nets
+
+# SRAM TAPS
+# The nearest flop's leaf net leads up through sram_tap_levels buffers to a
+# branch, which drives a buffer of the SRAM's own in front of its clock pin.
+# The pin's 25 fF would otherwise slow every leaf on that branch.
+proc driver_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input eq "NULL"} {
+        return NULL
+      }
+      return [$input getNet]
+    }
+  }
+  return NULL
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+dict for {sram flops} $sram_flops {
+  set pin [$sram findITerm clk]
+  lassign [centre [$pin getBBox]] pin_x pin_y
+  set nearest {}
+  foreach flop $flops {
+    lassign [centre [$flop getBBox]] x y
+    lappend nearest [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $flop]
+  }
+  set flop [lindex [lsort -integer -index 0 $nearest] 0 1]
+  set net [[$flop findITerm CLK] getNet]
+  for {set step 0} {$step < $sram_tap_levels} {incr step} {
+    set upper [driver_input $net]
+    if {$upper eq "NULL"} {
+      error "the clock of [$flop getName] has fewer than $sram_tap_levels buffer levels"
+    }
+    set net $upper
+  }
+
+  set name [string map {. _} [$sram getName]]
+  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_$name]
+  set sram_net [odb::dbNet_create $block clknet_$name]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  lassign [centre [$sram getBBox]] sram_x sram_y
+  set offset [expr {2 * [$block getDbUnitsPerMicron]}]
+  if {$pin_x > $sram_x} {
+    set x [expr {$pin_x + $offset}]
+  } else {
+    set x [expr {$pin_x - $offset - [$sram_buffer_master getWidth]}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "check: [$sram getName] clocked through [$buffer getName] from [$net getName], $step levels above [$flop getName]"
+}
+
+# PORT BUDGETS FROM THE TREE
+read_route_constraints
+estimate_parasitics -placement
+
+# GATED BRANCHES
+# The tree builder leaves the flops behind many clock gates 20 to 30 ps
+# earlier than the ungated ones, which costs hold buffers on every path
+# between them. Each gate whose flops arrive early at the slow corner gets
+# buffers in front of its clock pin, one for every balance step.
+proc clock_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set all_flops [lmap inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  format %s/CLK [$inst getName]
+}]
+set mean [mean_arrival $all_flops]
+set balance_master [[ord::get_db] findMaster $clock_balance_buffer]
+set balanced 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+  if {![llength $sinks]} {
+    continue
+  }
+  set steps [expr {round(($mean - [mean_arrival $sinks]) / $clock_balance_step_ps)}]
+  set pin [$gate findITerm CLK]
+  lassign [centre [$gate getBBox]] x y
+  for {set step 0} {$step < $steps} {incr step} {
+    set name [string map {. _} [$gate getName]]_$step
+    set buffer [odb::dbInst_create $block $balance_master clkbuf_balance_$name]
+    set net [odb::dbNet_create $block clknet_balance_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$pin getNet]
+    $pin disconnect
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr balanced
+  }
+}
+puts "check: $balanced balance buffers in front of clock gates, mean flop arrival [format %.1f $mean] ps at the slow corner"
+estimate_parasitics -placement
+report_route_stage 5_cts_built
+
+# TIMING REPAIR
+# Legalizing the hold buffers next to the pins moves many of them away, so
+# each repair is followed by detailed placement and a second round.
+foreach round {1 2} {
+  repair_timing -setup -setup_margin $setup_margin_ps
+  repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
+  detailed_placement
+  estimate_parasitics -placement
+}
+check_placement -verbose
+global_connect
+
+report_route_stage 5_cts
+write_db $results/5_cts.odb

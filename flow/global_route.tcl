@@ -1,0 +1,41 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/settings_place.tcl
+source $::env(FLOW_DIR)/settings_route.tcl
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set_thread_count $::env(THREADS)
+open_route_stage 5_cts
+read_route_constraints
+
+# LAYERS
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
+foreach {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+# Overflow stops the stage, with the congestion map left for the viewer.
+pin_access
+global_route -congestion_report_file $results/5_grt.congestion.rpt -verbose
+
+# REPAIR ON ROUTED WIRES
+set_placement_padding -global -left $place_padding -right $place_padding
+estimate_parasitics -global_routing
+report_route_stage 5_grt_routed
+
+# Hold buffers on the input ports and the legalizer each undo part of the
+# setup repair, so the round runs three times.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+foreach round {1 2 3} {
+  repair_timing -setup -setup_margin $setup_margin_ps
+  repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $results/5_grt.congestion_$round.rpt
+  estimate_parasitics -global_routing
+}
+check_placement -verbose
+global_connect
+
+report_route_stage 5_grt
+write_db $results/5_grt.odb

@@ -1,0 +1,146 @@
+# CORNERS
+# From the clock tree on, setup is repaired and judged at the slow corner and
+# hold at the fast one, both loaded in one session.
+set route_corners {SS FF}
+
+# CLOCK TREE
+# LVT buffers cut the insertion delay by about 80 ps against RVT at the slow
+# corner. Clusters of 20 flops within 25 um keep the leaf wires short, which
+# took 30% of the hold endpoints off the dispatch against 30 within 60 um.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_cluster_size 20
+set clock_cluster_diameter 25
+set clock_gate_cluster_size 8
+set clock_gate_cluster_diameter 25
+set clock_wire_layer M5
+set clock_bottom_layer M4
+
+# SRAM clock pins are left off the tree and then fed by a buffer of their
+# own from the branch this many levels above the nearest flops. Their own
+# buffer keeps the 25 fF clock pin off the flops' leaves, and the macros are
+# clocked 10 to 15 ps before the mean flop, which eases the 50 ps hold of
+# their inputs and gives their read data the same time.
+set sram_tap_levels 2
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+
+# Gates whose flops arrive early get a buffer in front for each step.
+set clock_balance_buffer BUFx2_ASAP7_75t_L
+set clock_balance_step_ps 20
+
+# REPAIR
+# The platform bars every xp cell, the HB delay cells too. HB1 and HB2 are
+# freed for hold repair, which then needs about half the cells that BUFx2
+# does and keeps the rows behind the input pins legal. HB3 and HB4 stay
+# barred, since on the input ports they took more than the setup budget at
+# the slow corner.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+set setup_margin_ps 10
+set hold_margin_ps 5
+
+# GLOBAL ROUTING
+set routing_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# DETAILED ROUTING
+set droute_end_iteration 64
+
+# FILL
+# Decap cells are left out, since after routing they can break spacing to
+# the wires. The finish adds the same cells in every threshold flavour used.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# HAND-OFF VIEWS
+set view_corners {slow SS typical TT fast FF}
+
+# SESSION
+# Both corners are read before the database. open.tcl reads the slow corner
+# alone, and OpenSTA can't add a corner once a library is loaded.
+proc open_route_stage {stage} {
+  global route_corners platform_dir place_flavours macro_liberty dont_use_place clock_wire_layer hold_cells
+  define_corners {*}$route_corners
+  source $platform_dir/liberty_suppressions.tcl
+  suppress_message STA 1111
+  suppress_message STA 1140
+  foreach corner $route_corners {
+    foreach lib [concat [kit_liberty $corner $place_flavours] $macro_liberty] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $::env(RESULTS)/$stage.odb
+  source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  set_dont_use $dont_use_place
+  unset_dont_use [get_lib_cells [lmap cell $hold_cells {format */%s $cell}]]
+}
+
+# The constraints as sign-off reads them, with port budgets counted from the
+# built tree. Scan_en is then left free, so that repair also sees the hold
+# paths of shift mode, and its setup is dropped, because sign-off times it in
+# shift mode at 10 ns only.
+proc read_route_constraints {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(CONSTRAINTS_DIR)/$::env(LEVEL).func.sdc
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+}
+
+# STAGE REPORT
+# Slack at both corners, the tree at the slow one, and the worst paths.
+proc report_route_stage {stage} {
+  global results level
+  set block [ord::get_db_block]
+  set report $results/$stage.timing
+  set setup_wns [worst_slack -scene SS -max]
+  set setup_tns [total_negative_slack -scene SS -max]
+  set hold_wns [worst_slack -scene FF -min]
+  set hold_tns [total_negative_slack -scene FF -min]
+
+  sta::redirect_string_begin
+  report_clock_latency -scenes SS
+  set latency_text [sta::redirect_string_end]
+  if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n\s*([-0-9.]+) skew} $latency_text -> earliest latest skew]} {
+    error "no clock latency found in the report of $stage"
+  }
+
+  set clock_cells 0
+  set hold_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf* $name] || [string match clkload* $name] || [string match delaybuf* $name]} {
+      incr clock_cells
+    } elseif {[string match hold* $name]} {
+      incr hold_cells
+    }
+  }
+  set cells [llength [$block getInsts]]
+
+  set channel [open $report w]
+  puts $channel "SUMMARY"
+  puts $channel [format "%-22s %s" level $level]
+  puts $channel [format "%-22s %s" stage $stage]
+  puts $channel [format "%-22s %d" instances $cells]
+  puts $channel [format "%-22s %d" clock_tree_cells $clock_cells]
+  puts $channel [format "%-22s %d" hold_buffers $hold_cells]
+  puts $channel [format "%-22s %.1f ps" setup_wns_ss [expr {min(0, $setup_wns)}]]
+  puts $channel [format "%-22s %.1f ps" setup_tns_ss $setup_tns]
+  puts $channel [format "%-22s %.1f ps" setup_worst_ss $setup_wns]
+  puts $channel [format "%-22s %.1f ps" setup_worst_ff [worst_slack -scene FF -max]]
+  puts $channel [format "%-22s %.1f ps" hold_wns_ff [expr {min(0, $hold_wns)}]]
+  puts $channel [format "%-22s %.1f ps" hold_tns_ff $hold_tns]
+  puts $channel [format "%-22s %.1f ps" hold_worst_ff $hold_wns]
+  puts $channel [format "%-22s %.1f ps" hold_worst_ss [worst_slack -scene SS -min]]
+  puts $channel [format "%-22s %s to %s ps" clock_latency_ss $earliest $latest]
+  puts $channel [format "%-22s %s ps" clock_skew_ss $skew]
+  puts $channel ""
+  puts $channel $latency_text
+  close $channel
+
+  report_clock_skew -scenes SS >> $report
+  report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -scenes FF -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+  puts [format "timing: %s %s, %d instances, %d in the clock tree, setup %.1f ps (tns %.1f) at SS, hold %.1f ps (tns %.1f) at FF, clock latency %s to %s ps, skew %s ps at SS" \
+    $level $stage $cells $clock_cells $setup_wns $setup_tns $hold_wns $hold_tns $earliest $latest $skew]
+}

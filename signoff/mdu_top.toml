@@ -17,15 +17,15 @@ sdc = ["constraints/mdu_top.shift.sdc"]
 
 [[macro]]
 name = "mdu_bank"
-lef = "build/views/mdu_bank/mdu_bank.lef"
-gds = "build/views/mdu_bank/mdu_bank.gds"
-lib = { slow = "build/views/mdu_bank/mdu_bank_slow.lib", typical = "build/views/mdu_bank/mdu_bank_typical.lib", fast = "build/views/mdu_bank/mdu_bank_fast.lib" }
+lef = "build/flow/mdu_bank/views/mdu_bank.lef"
+gds = "build/flow/mdu_bank/views/mdu_bank.gds"
+lib = { slow = "build/flow/mdu_bank/views/mdu_bank_slow.lib", typical = "build/flow/mdu_bank/views/mdu_bank_typical.lib", fast = "build/flow/mdu_bank/views/mdu_bank_fast.lib" }
 
 [[macro]]
 name = "mdu_dispatch"
-lef = "build/views/mdu_dispatch/mdu_dispatch.lef"
-gds = "build/views/mdu_dispatch/mdu_dispatch.gds"
-lib = { slow = "build/views/mdu_dispatch/mdu_dispatch_slow.lib", typical = "build/views/mdu_dispatch/mdu_dispatch_typical.lib", fast = "build/views/mdu_dispatch/mdu_dispatch_fast.lib" }
+lef = "build/flow/mdu_dispatch/views/mdu_dispatch.lef"
+gds = "build/flow/mdu_dispatch/views/mdu_dispatch.gds"
+lib = { slow = "build/flow/mdu_dispatch/views/mdu_dispatch_slow.lib", typical = "build/flow/mdu_dispatch/views/mdu_dispatch_typical.lib", fast = "build/flow/mdu_dispatch/views/mdu_dispatch_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

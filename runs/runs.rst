@@ -58,6 +58,26 @@ not produced the figure.
      - 0
      - \-
      - 394.200 x 197.100
+   * - ``make final-mdu_bank``, ``signoff run signoff/mdu_bank.toml``
+     - dfdaddb
+     - mdu_bank
+     - GDS, whole sign-off run (FAIL: slack, gatesim, record)
+     - -18.0
+     - -20.5
+     - +0.8
+     - 0
+     - 0 beyond stock
+     - 105.246 x 96.660
+   * - ``make final-mdu_dispatch``
+     - dfdaddb
+     - mdu_dispatch
+     - GDS, no sign-off run
+     - -28.7
+     - -794.4
+     - +3.0
+     - 0
+     - 0 router violations
+     - 78.894 x 89.640
 
 Records
 -------
@@ -69,3 +89,5 @@ Records
   below one flit per cycle, and its fix.
 - ``mutants.rst``: the first mutant and coverage runs.
 - ``top_placement.rst``: the top's outline, lanes and placed timing.
+- ``partition_route.rst``: both partitions routed to GDS and the bank's
+  first whole sign-off run.

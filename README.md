@@ -19,8 +19,11 @@ model in `model/`, the flow in `flow/` with its constraints in
 `constraints/`, the sign-off configuration in `signoff/` and the run records
 in `runs/`.
 
-**The design is not signed off.** No level has been routed yet; the figures
-below are from RTL simulation, synthesis and placement.
+**The design is not signed off.** Both partitions are routed to GDS, and the
+bank's first whole sign-off run ends in SIGNOFF FAIL on three items listed in
+`signoff/pending` (setup -18 ps on two output paths, gate-level simulation
+stopped by RTL assertions from a random start, no recorded figures). The
+dispatch has not had a sign-off run, and the top is placed but not routed.
 
 ## Targets and results
 
@@ -44,7 +47,12 @@ below are from RTL simulation, synthesis and placement.
 | SLVT share | at most 28% of cells | 0% | `make synth` | 9bdccf8 |
 | Coverage, lines and branches | at least 90% | pass at every level | `signoff run --only coverage,mutants` | f3e1784 |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 at every level | `signoff run --only mutants` | cf74be7 |
-| Hold at FF, IR drop, DRC, LVS, flat timing | see the statement of work | not measured yet | | |
+| Setup at SS after routing | no negative slack | bank -17.97 ps (sign-off), dispatch -28.7 ps (flow extraction) | `signoff run signoff/mdu_bank.toml`, `make final-mdu_dispatch` | dfdaddb |
+| Hold at FF after routing | no negative slack | bank +0.83 ps (sign-off), dispatch +3.0 ps (flow extraction) | as above | dfdaddb |
+| Static IR drop | 1.0% per partition rail | bank 0.43% | `signoff run signoff/mdu_bank.toml` | dfdaddb |
+| DRC and LVS | no error beyond a stock block's | bank: 0 beyond stock, LVS pass | `signoff run signoff/mdu_bank.toml` | dfdaddb |
+| Clock slew at registers | at most 60 ps at TT | bank 38.5 ps | `signoff run signoff/mdu_bank.toml` | dfdaddb |
+| Flat timing across levels, top routing, dispatch and top sign-off | see the statement of work | not run yet | | |
 
 ## Closed and open
 
@@ -59,7 +67,8 @@ Closed:
 - Scan shift simulation of every chain, and the floorplan and scan check.
 
 Open:
-- Clock trees, routing, GDS and a full sign-off run at every level.
+- Clock tree, routing and GDS of the top; sign-off runs of the dispatch and
+  the top; the bank's three pending items.
 - Flat timing across the hierarchy and the project's own checks for the
   remaining targets that the sign-off command does not measure (SLVT share
   after repair, port-register skew across levels, IR split).
@@ -88,6 +97,7 @@ The project needs these installed tools:
 | `make views`, `make place-mdu_top` | trial partition views, then the top through detailed placement |
 | `make pictures` | the placed pictures in `runs/` |
 | `make scan-flush-LEVEL` | flushes every scan chain of a placed level |
+| `make final-LEVEL`, `make handoff-LEVEL` | a partition through routing to GDS, and its hand-off views |
 | `make gpl-mdu_bank` | the bank through global placement, with the constraint checks |
 
 Build results go to `build/`, which a developer can point at a cache folder.

@@ -4,7 +4,8 @@
     "rtl/mdu_bank*.v",
     "rtl/mdu_sram_payload.v",
     "rtl/mdu_sram_link.v",
-    "rtl/mdu_clock_gate.v"
+    "rtl/mdu_clock_gate.v",
+    "rtl/mdu_check_enable.v"
   ],
   "inc": [],
   "clocks": [

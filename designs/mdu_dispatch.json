@@ -3,7 +3,8 @@
   "files": [
     "rtl/mdu_dispatch*.v",
     "rtl/mdu_sram_handler.v",
-    "rtl/mdu_clock_gate.v"
+    "rtl/mdu_clock_gate.v",
+    "rtl/mdu_check_enable.v"
   ],
   "inc": [],
   "clocks": [

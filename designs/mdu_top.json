@@ -7,7 +7,8 @@
     "rtl/mdu_sram_link.v",
     "rtl/mdu_dispatch*.v",
     "rtl/mdu_sram_handler.v",
-    "rtl/mdu_clock_gate.v"
+    "rtl/mdu_clock_gate.v",
+    "rtl/mdu_check_enable.v"
   ],
   "inc": [],
   "clocks": [

@@ -10,9 +10,9 @@ FLOW_LEVELS := $(FLOW_PARTITIONS) mdu_top
 FLOW_MODES := func shift
 
 # LEVEL INPUTS
-mdu_bank_RTL := $(sort $(wildcard rtl/mdu_bank*.v)) rtl/mdu_sram_payload.v rtl/mdu_sram_link.v rtl/mdu_clock_gate.v
-mdu_dispatch_RTL := $(sort $(wildcard rtl/mdu_dispatch*.v)) rtl/mdu_sram_handler.v rtl/mdu_clock_gate.v
-mdu_top_RTL := $(sort $(wildcard rtl/mdu_top*.v)) rtl/mdu_clock_gate.v
+mdu_bank_RTL := $(sort $(wildcard rtl/mdu_bank*.v)) rtl/mdu_sram_payload.v rtl/mdu_sram_link.v rtl/mdu_clock_gate.v rtl/mdu_check_enable.v
+mdu_dispatch_RTL := $(sort $(wildcard rtl/mdu_dispatch*.v)) rtl/mdu_sram_handler.v rtl/mdu_clock_gate.v rtl/mdu_check_enable.v
+mdu_top_RTL := $(sort $(wildcard rtl/mdu_top*.v)) rtl/mdu_clock_gate.v rtl/mdu_check_enable.v
 mdu_top_BLACKBOX := rtl/mdu_bank.v rtl/mdu_dispatch.v
 
 # Parameter overrides for trial runs, such as mdu_bank_PARAMETERS=RD_DEPTH=5

@@ -172,9 +172,17 @@ module mdu_bank_allocator #(
     end
   end
 
+  wire checks_on;
+
+  mdu_check_enable u_checks (
+    .clk    (clk),
+    .reset  (reset),
+    .enable (checks_on)
+  );
+
   // CHECKS
   always @(posedge clk) begin
-    if (!reset && take) begin
+    if (checks_on && take) begin
       assert (alloc_valid);
     end
   end

@@ -67,6 +67,14 @@ module mdu_dispatch (
   always @(posedge clk)
     reset <= ~rst_n;
 
+  wire checks_on;
+
+  mdu_check_enable u_checks (
+    .clk    (clk),
+    .reset  (reset),
+    .enable (checks_on)
+  );
+
   // INPUT REGISTERS
   reg          cfg_valid_q;
   reg  [11:0]  cfg_addr_q;
@@ -534,7 +542,7 @@ module mdu_dispatch (
       end
 
       always @(posedge clk) begin
-        if (!reset) begin
+        if (checks_on) begin
           assert (inflight_next <= 4'd2);
           assert ({1'b0, retire_count} <= {2'b00, inflight} + {3'b000, read_command});
         end
@@ -606,7 +614,7 @@ module mdu_dispatch (
 
   // CHECKS
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checks_on) begin
       assert (!(lookup_valid && !pick_found));
       assert ((pick_mark & busy) == 16'h0000);
       assert ((held_set & (held | ~busy)) == 16'h0000);

@@ -218,9 +218,17 @@ module mdu_dispatch_command_queue #(
       cmd_valid <= pop | bypass;
   end
 
+  wire checks_on;
+
+  mdu_check_enable u_checks (
+    .clk    (clk),
+    .reset  (reset),
+    .enable (checks_on)
+  );
+
   // CHECKS
   always @(posedge clk) begin
-    if (!reset)
+    if (checks_on)
       assert ({1'b0, count} + {2'b00, push_count} - {5'b00000, pop} - {5'b00000, bypass} <= DEPTH);
   end
 

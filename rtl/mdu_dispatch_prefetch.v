@@ -111,9 +111,17 @@ module mdu_dispatch_prefetch #(
       desc_credit <= head_pop;
   end
 
+  wire checks_on;
+
+  mdu_check_enable u_checks (
+    .clk    (clk),
+    .reset  (reset),
+    .enable (checks_on)
+  );
+
   // CHECKS
   always @(posedge clk) begin
-    if (!reset) begin
+    if (checks_on) begin
       assert (!(push && !pop && count == DEPTH));
       assert (!(head_pop && !head_valid));
     end

@@ -165,9 +165,17 @@ module mdu_top_ingress (
     end
   end
 
+  wire checks_on;
+
+  mdu_check_enable u_checks (
+    .clk    (clk),
+    .reset  (~rst_n),
+    .enable (checks_on)
+  );
+
   // CHECKS
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert (!(store_push & !store_pop & (store_count == STORE_DEPTH)));
       assert (!(head_take & !head_valid));
     end

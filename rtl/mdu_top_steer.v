@@ -51,6 +51,14 @@ module mdu_top_steer (
   assign head_take = head_valid & (!needs_credit | (|take_credit));
 
   genvar p;
+  wire checks_on;
+
+  mdu_check_enable u_checks (
+    .clk    (clk),
+    .reset  (~rst_n),
+    .enable (checks_on)
+  );
+
   generate
     for (p = 0; p < 4; p = p + 1) begin : bank
       reg  [4:0] messages;
@@ -113,7 +121,7 @@ module mdu_top_steer (
       assign wr_flit[128*p +: 128] = bus_flit;
 
       always @(posedge clk) begin
-        if (rst_n) begin
+        if (checks_on) begin
           assert (messages_next <= {1'b0, MESSAGE_CREDITS});
           assert (slots_next <= {1'b0, SLOT_CREDITS});
           assert (messages_left == (messages != 5'd0));

@@ -268,28 +268,35 @@ proc loads_of {net} {
   return $found
 }
 
-proc next_scan_input {net} {
-  set seen {}
+# The nets that a net reaches through cells whose master matches pattern.
+proc nets_through {net pattern} {
+  set seen [dict create [$net getName] $net]
   set nets [list $net]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
     foreach iterm [loads_of $net] {
       set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        return $inst
+      if {![regexp $pattern [[$inst getMaster] getName]]} {
+        continue
       }
-      if {[regexp {^(BUF|INV|HB)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] $next
+          lappend nets $next
         }
+      }
+    }
+  }
+  return [dict values $seen]
+}
+
+proc next_scan_input {net} {
+  foreach reached [nets_through $net {^(BUF|INV|HB)}] {
+    foreach iterm [loads_of $reached] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [$iterm getInst]
       }
     }
   }
@@ -297,28 +304,10 @@ proc next_scan_input {net} {
 }
 
 proc reaches_port {net port} {
-  set nets [list $net]
-  set seen {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach bterm [$net getBTerms] {
+  foreach reached [nets_through $net {^(BUF|INV|HB)}] {
+    foreach bterm [$reached getBTerms] {
       if {[$bterm getName] eq $port} {
         return 1
-      }
-    }
-    foreach iterm [loads_of $net] {
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
       }
     }
   }
@@ -387,27 +376,10 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
 set scan_enable [$block findBTerm scan_en]
 set enabled 0
 if {$scan_enable ne "NULL" && [$scan_enable getNet] ne "NULL"} {
-  set nets [list [$scan_enable getNet]]
-  set seen {}
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [loads_of $net] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SE" && [dict exists $scan_flops [$inst getName]]} {
+  foreach reached [nets_through [$scan_enable getNet] {^(BUF|HB)}] {
+    foreach iterm [loads_of $reached] {
+      if {[[$iterm getMTerm] getName] eq "SE" && [dict exists $scan_flops [[$iterm getInst] getName]]} {
         incr enabled
-      }
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
       }
     }
   }

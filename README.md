@@ -42,7 +42,7 @@ dispatch has not had a sign-off run, and the top is placed but not routed.
 | Top outline | 2:1 rectangle | 394.200 x 197.100 um | `make floorplan-mdu_top`, `scripts/check_floorplan.tcl` | 6899346 |
 | Plain channels between partitions | at most 10 um | 8.86 to 9.07 um; lanes 35.96 and 30.94 um | `make floorplan-mdu_top` | 6899346 |
 | Top congestion | no overflow | 0 at trial global route | `make congestion-mdu_top` | 6899346 |
-| Scan chains | every chain shifts | all 14 own chains flush (2 per partition, 2 at the top) | `make scan-flush-LEVEL` | a9b36e4 |
+| Scan chains | every chain shifts | every chain flushes: the bank's 2 (its four copies share one netlist), the dispatch's 2 and the top's own 2; the top's 12 scan ports are traced to the right partition pins | `make scan-flush-LEVEL` | a9b36e4 |
 | Handler address register to SRAM pins | at least 350 ps spare for the ECO | 696.3 ps | `make place-mdu_dispatch` | 9bdccf8 |
 | SLVT share | at most 28% of cells | 0% | `make synth` | 9bdccf8 |
 | Coverage, lines and branches | at least 90% | pass at every level | `signoff run --only coverage,mutants` | f3e1784 |

@@ -83,6 +83,16 @@ power passed. The three failures are listed in ``signoff/pending``:
   reset has not cleared yet.
 - record: no figures are recorded yet.
 
+Gate-level simulation after the fix
+-----------------------------------
+
+A shared enable that rises only once reset has loaded a 16-bit key now
+guards every assertion (commit 0fee819). ``signoff run
+signoff/mdu_bank.toml --only gatesim`` on the same databases then passed
+every run on the synthesized and the final netlist from three random starts
+and from all ones (24 of 25 items; the 25th only asked for the pending row
+to be removed, which it was).
+
 Not done: the dispatch's sign-off run, and the top's clock tree and routing.
 The ``scan_en`` net became a chain of about 45 buffers (2.5 ns at SS) in the
 repair before the tree; sign-off holds ``scan_en`` constant in both modes so

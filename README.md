@@ -20,9 +20,11 @@ model in `model/`, the flow in `flow/` with its constraints in
 in `runs/`.
 
 **The design is not signed off.** Both partitions are routed to GDS, and the
-bank's first whole sign-off run ends in SIGNOFF FAIL on three items listed in
-`signoff/pending` (setup -18 ps on two output paths, gate-level simulation
-stopped by RTL assertions from a random start, no recorded figures). The
+bank's first whole sign-off run ended in SIGNOFF FAIL on three items: setup
+-18 ps on two output paths, gate-level simulation stopped by RTL assertions
+from a random start, and no recorded figures. The assertions now wait for
+reset (commit 0fee819, after which `signoff run --only gatesim` on the bank
+passes), and the other two stand in `signoff/pending`. The
 dispatch has not had a sign-off run, and the top is placed but not routed.
 
 ## Targets and results
@@ -68,7 +70,7 @@ Closed:
 
 Open:
 - Clock tree, routing and GDS of the top; sign-off runs of the dispatch and
-  the top; the bank's three pending items.
+  the top; the bank's two pending items (setup on two output paths, record).
 - Flat timing across the hierarchy and the project's own checks for the
   remaining targets that the sign-off command does not measure (SLVT share
   after repair, port-register skew across levels, IR split).

@@ -22,7 +22,7 @@ endef
 define backend_view
 
 $(FLOW_BUILD)/$(1)/stamps/views_$(2): $(FLOW_BUILD)/$(1)/6_final.odb constraints/$(1).func.sdc FORCE
-	$$(call flow_stamp,$$< $(FLOW_BUILD)/$(1)/6_final.spef flow/write_views.tcl constraints/$(1).func.sdc $(BACKEND_OPEN))
+	$$(call flow_stamp,$$< $(FLOW_BUILD)/$(1)/6_final.spef flow/write_views.tcl flow/view_constraints.tcl constraints/$(1).func.sdc $(BACKEND_OPEN))
 
 $(FLOW_BUILD)/$(1)/views/$(1)_$(2).lib: $(FLOW_BUILD)/$(1)/stamps/views_$(2)
 	$$(call flow_run,$(1),$(FLOW_OPENROAD_RUN) flow/write_views.tcl,views_$(2),$$@,CORNER=$(2))

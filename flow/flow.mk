@@ -116,7 +116,7 @@ FLOW_CORNERS := slow typical fast
 define flow_view_lib
 
 $(FLOW_VIEWS)/$(1)/stamps/$(2): $(FLOW_BUILD)/$(1)/4_place.odb FORCE
-	$$(call flow_stamp,$$< flow/timing_model.tcl constraints/$(1).func.sdc flow/kit.tcl flow/settings_place.tcl)
+	$$(call flow_stamp,$$< flow/timing_model.tcl flow/view_constraints.tcl constraints/$(1).func.sdc flow/kit.tcl flow/settings_place.tcl)
 
 $(FLOW_VIEWS)/$(1)/$(1)_$(2).lib: $(FLOW_VIEWS)/$(1)/stamps/$(2)
 	$$(call flow_run,$(1),$(FLOW_OPENROAD_RUN) flow/timing_model.tcl,views_$(2),$$@,CORNER=$(2))

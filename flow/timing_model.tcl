@@ -18,22 +18,8 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
 
 # VIEW CONSTRAINTS
-# The functional constraints without the driving cell, which would add its
-# delay to every arc, and without the case value on scan_en, so that the
-# view keeps the shift arcs that the top's shift mode times.
-set channel [open $::env(CONSTRAINTS_DIR)/$level.func.sdc]
-set lines [split [read $channel] "\n"]
-close $channel
-set kept [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_case_analysis)\s}]
-if {[llength $lines] - [llength $kept] != 2} {
-  error "expected one set_driving_cell and one set_case_analysis in $level.func.sdc"
-}
-set view_sdc $views/${level}_$corner.sdc
-file mkdir $views
-set channel [open $view_sdc w]
-puts $channel [join $kept "\n"]
-close $channel
-read_sdc $view_sdc
+source $::env(FLOW_DIR)/view_constraints.tcl
+read_sdc [write_view_constraints $level $views/${level}_$corner.sdc]
 
 # TIMING MODEL
 # Placed and unrouted, with an ideal clock, so the arcs are estimates.

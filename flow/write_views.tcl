@@ -20,23 +20,11 @@ read_db $results/6_final.odb
 read_spef $results/6_final.spef
 
 # VIEW CONSTRAINTS
-# The functional constraints without the driving cell, which would add its
-# delay to every arc, and without the case value on scan_en, so that the
-# model keeps the shift arcs that the top's shift mode times. The SPEF is
-# read again because a load set after it is timed wrongly until then.
-set channel [open $::env(CONSTRAINTS_DIR)/$level.func.sdc]
-set lines [split [read $channel] "\n"]
-close $channel
-set kept [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell|set_case_analysis)\s}]
-if {[llength $lines] - [llength $kept] != 2} {
-  error "expected one set_driving_cell and one set_case_analysis in $level.func.sdc"
-}
-set view_sdc $views/${level}_$role.sdc
-set channel [open $view_sdc w]
-puts $channel [join $kept "\n"]
-close $channel
+# The SPEF is read again because a load set after it is timed wrongly until
+# then.
+source $::env(FLOW_DIR)/view_constraints.tcl
 set ::clock_tree_built 1
-read_sdc $view_sdc
+read_sdc [write_view_constraints $level $views/${level}_$role.sdc]
 read_spef $results/6_final.spef
 
 # TIMING MODEL

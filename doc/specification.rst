@@ -550,85 +550,187 @@ partition-to-partition paths see little skew.
 Floorplan
 ---------
 
-The die is 2:1. The partition outlines now come from the flow (see sizes). The
-top outline of 390 x 195 um (76,050 um2) in the picture and the region table
-is still the first cut. It is being derived from the partition outlines by the
-rule at the end of sizes, keeping the arrangement.
+The die is 394.200 x 197.100 um (77,697 um2), twice as wide as it is high,
+and the core is inset by 1.08 um on each side (``make place-mdu_top``, commit
+6899346). The banks stand in the four corners with their ports facing the
+centre column, the west pair in R0 and the east pair in MY. The dispatch
+stands in R0 at the north end of the centre column between the two lanes,
+and the spine takes the rest of the column below it. The narrow columns
+marked ch are plain channels. The picture is not to scale and leaves out the
+core margin.
 
 ::
 
-  y=195 +------------+-----+------------+-----+------------+
-        |            |     |            |     |            |
-        |  u_bank0   |west | u_dispatch |east |  u_bank2   |
-        |  R0        |lane |            |lane |  MY        |
-  y=100 +------------+     |            |     +------------+
-        |  channel   |     |            |     |  channel   |
-  y=95  +------------+     |            |     +------------+
-        |            |     |            |     |            |
-  y=88  |            +-----+------------+-----+            |
-        |  u_bank1   |                        |  u_bank3   |
-        |  R0        |         spine          |  MY        |
-        |            |                        |            |
-  y=0   +------------+------------------------+------------+
-       x=0          125   155          235   265          390
+  y=197.10 +------------+--+-------+--+------------+--+------+--+------------+
+           |            |  |       |  |            |  |      |  |            |
+           |  u_bank0   |ch| west  |ch| u_dispatch |ch| east |ch|  u_bank2   |
+           |  R0        |  | lane  |  | R0         |  | lane |  |  MY        |
+           |            |  |       |  |            |  |      |  |            |
+  y=106.38 |            +--+-------+--+------------+--+------+--+            |
+  y=99.36  +------------+                                       +------------+
+  y=98.82  +------------+                                       +------------+
+           |            |                                       |            |
+           |  u_bank1   |                 spine                 |  u_bank3   |
+           |  R0        |                                       |  MY        |
+           |            |                                       |            |
+  y=0      +------------+---------------------------------------+------------+
+         x=0         106.33        160.27       239.17       287.87       394.20
 
-================ ==================== ============= ==================================
-Region           x (um)               y (um)        Contents
-================ ==================== ============= ==================================
-``u_bank0``      0 to 125             100 to 195    bank, R0
-``u_bank1``      0 to 125             0 to 95       bank, R0
-``u_bank2``      265 to 390           100 to 195    bank, MY
-``u_bank3``      265 to 390           0 to 95       bank, MY
-``u_dispatch``   155 to 235           88 to 195     dispatch
-west lane        125 to 155           88 to 195     top: router path, bank 0 registers
-east lane        235 to 265           88 to 195     top: bank 2 registers and repeaters
-spine            125 to 265           0 to 88       top: ingress, steering, crossbar,
-                                                    core port registers
-channels         0 to 125, 265 to 390 95 to 100     top power only
-================ ==================== ============= ==================================
+The coordinates are those of the top floorplan in the same run. A partition
+is given by its die edges, and the flow keeps a 1.08 um halo clear of top
+cells around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 18 36
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - ``u_bank0``
+     - 1.08 to 106.33
+     - 99.36 to 196.02
+     - bank, R0
+   * - ``u_bank1``
+     - 1.08 to 106.33
+     - 2.16 to 98.82
+     - bank, R0
+   * - ``u_bank2``
+     - 287.87 to 393.12
+     - 99.36 to 196.02
+     - bank, MY
+   * - ``u_bank3``
+     - 287.87 to 393.12
+     - 2.16 to 98.82
+     - bank, MY
+   * - ``u_dispatch``
+     - 160.27 to 239.17
+     - 106.38 to 196.02
+     - dispatch, R0
+   * - west lane
+     - 115.24 to 151.20
+     - 106.38 to 196.02
+     - top logic for the router path and bank 0
+   * - east lane
+     - 248.02 to 278.96
+     - 106.38 to 196.02
+     - top logic for bank 2, repeaters
+   * - channels
+     - 106.33 to 115.24, 151.20 to 160.27, 239.17 to 248.02, 278.96 to 287.87
+     - 106.38 to 196.02
+     - spare top rows, and the outer two take the nets that leave the bank pins
+   * - spine
+     - 106.33 to 287.87
+     - 1.08 to 106.38
+     - ingress, steering, crossbar, core port registers
+
+The lanes, channels and spine are recorded by the flow for reports and
+pictures, and they are not fences. Global placement puts top cells wherever
+they fit outside the partitions and their halos. In the run above
+the ingress FIFO was placed at the north end of the west lane rather than in
+the spine. A fence for it made global placement diverge, so none is used.
 
 Sizes
 ~~~~~
 
-The flow sizes each partition from its scan netlist, with core area = macro
-area with keep-outs + cell area / 0.56. ``make place-mdu_bank
-place-mdu_dispatch`` at commit 9bdccf8 gave these outlines:
+We size the partitions from their netlists first and then fit the top around
+them. The partition figures are from ``make place-mdu_bank
+place-mdu_dispatch`` at commit 9bdccf8, and the top figures from ``make
+place-mdu_top`` at commit 6899346.
 
-================ ================ ================== ======================
-Partition        First cut (um)   Flow die (um)      Starting utilization
-================ ================ ================== ======================
-``mdu_bank``     125 x 95         105.246 x 96.660   56.1%
-``mdu_dispatch`` 80 x 107         78.894 x 89.640    56.4%
-================ ================ ================== ======================
+The core of a partition holds its macros, each with a 1.08 um keep-out, and
+its standard cells at a starting utilization of 56%. The flow stops if the result
+is off by more than one percentage point. The cell area is that of the scan netlist, which is the
+synthesized area plus 0.0729 um2 per flop, because ``SDFHx1_ASAP7_75t_R`` is
+five sites wider than the flop it replaces. One side of the core is fixed by
+the macros or by the pins. The other follows from the area and is rounded up
+to whole sites (0.054 um) or rows (0.27 um). The die adds the 1.08 um core
+margin on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Fixed side
+     - Macros + keep-outs (um2)
+     - Scan cells (um2)
+     - Core (um)
+     - Die (um)
+     - Utilization
+   * - ``mdu_bank``
+     - height
+     - 3,160.1 + 464.8
+     - 3,424
+     - 103.086 x 94.500
+     - 105.246 x 96.660
+     - 56.1%
+   * - ``mdu_dispatch``
+     - width
+     - 1,404.5 + 129.2
+     - 2,896
+     - 76.734 x 87.480
+     - 78.894 x 89.640
+     - 56.4%
+
+The cell areas are the utilizations applied to the rows that each outline
+leaves beside its macros (6,102.8 um2 in the bank and 5,134.6 um2 in the
+dispatch).
 
 - **Bank height.** The payload macro stands upright (see macros) and is 84 um
-  tall. The flow leaves at least 5.2 um of rows above and below it for the
-  halo and for the wires and buffers that pass the macro row. Rounded to
-  whole rows and with the 1.08 um core margin this gives 96.660 um. The width
-  follows from the area.
+  tall. The core is sized for it and for 5.2 um of rows above and below it,
+  which hold the halo and the wires and buffers that pass the macro row. This
+  rounds up to 350 rows (94.500 um). The macros stand on the 2.16 um macro
+  grid at y = 6.48 um, which leaves 5.40 um of rows below them and 5.10 um
+  above.
+- **Bank width.** The core is (3,424 / 0.56 + 3,624.9) / 94.5 = 103.060 um
+  wide, rounded up to 1,909 sites (103.086 um). The keep-out of the westmost
+  payload macro is clipped by the core edge.
 - **Dispatch width.** It is set by the pins. The 761 ports on the south edge
-  at two M5 tracks (0.096 um) each need 73 um, and 5% to spare with the core
-  margin gives 78.894 um. The height follows from the area.
-- **Centre column, 140 um (first cut).** The dispatch and two lanes of 30 um.
-- **Lanes, 30 um.** The west lane carries about 920 vertical nets (bank 0's
-  788 signal ports and the 130 nets of the router link) and the east lane
-  about 790. M3, M5 and M7 give 27.8 + 20.8 + 15.6 = 64 vertical tracks per
-  um, so 920 nets fill 14.3 um of tracks. We let through-nets use half of the
-  tracks, leaving the rest to the power straps and to the pins and local wires
-  of the lane's registers and repeaters, which gives 28.7 um, rounded up to
-  30. Both lanes are the same width so that the dispatch stays centred. A lane
-  holds cells, so it is a top region and not a plain channel. A 10 um plain
-  channel would give only 640 tracks.
-- **Channel between north and south banks, 5 um.** It carries no bus, only the
-  top's power straps and the gap between the two partitions, well under the
-  10 um limit for plain channels.
-- **Spine, 140 x 88 um.** It is the rest of the centre column. 16 read buses
-  of 130 nets converge there, so it is sized for wires, not cells. It has
-  5,600 horizontal tracks on M2, M4 and M6 for the south banks' 1,580 nets.
+  at two M5 tracks (0.096 um) each need 73.06 um, and 5% to spare gives a core
+  of 1,421 sites (76.734 um).
+- **Dispatch height.** The core is (2,896 / 0.56 + 1,533.6) / 76.734 =
+  87.38 um high, rounded up to 324 rows (87.480 um). The two tables stand in
+  the north corners, so each keep-out is clipped by the core on two sides.
 
-The lanes, the channel and the spine above are first-cut figures. For the top
-outline the banks and the dispatch keep their flow outlines and the lanes stay
-30 um. The die follows at 2:1 and the top regions take what is left.
+The top is sized by its partitions and its wires. Its logic (1,338.6 um2 at
+synthesis, 1,684.8 um2 after the scan swap and with taps) fills 6.1% of its
+rows.
+
+- **Die height.** Bank pins are on M4 (0.048 um pitch) and rows are 0.27 um
+  high, so the banks stand on a 2.16 um grid in y. The south banks start at
+  the first grid step inside the core (2.16 um) and the north banks at the
+  first step above the south banks (99.36 um). The two are 0.54 um apart, and
+  there is no channel between them. The core ends at 99.36 + 96.66 =
+  196.02 um and the die at 197.100 um.
+- **Die width.** The die is twice its height, 394.200 um (7,300 sites), and
+  the flow stops if that width is off the site grid. The centre column between
+  the banks is 392.040 - 2 x 105.246 = 181.548 um wide.
+- **Lanes.** A lane carries the signal nets of its north bank from north to
+  south on M3, M5 and M7, which give 27.8 + 20.8 + 15.6 = 64.2 vertical tracks
+  per um. We plan 40% of these tracks for the lane nets. The rest is left to
+  the local wiring of the registers and repeaters in the lane on M2 and M3, to
+  the power straps on M7 and to the nets that leave the bank edge on M4 and
+  turn. The west lane carries the 794 nets of bank 0 (all its signal ports
+  except ``clk``) and the 130 nets of the router link. These 924 nets need
+  924 / (64.2 x 0.40) = 35.96 um, rounded up to 35.964 um. The east lane
+  carries the 794 nets of bank 2 and is 30.942 um wide. A lane holds cells, so
+  it is a top region and not a plain channel. A plain channel is limited to
+  10 um, which gives 642 tracks, fewer than the nets of the west lane.
+- **Channels.** The centre column less the dispatch and both lanes leaves
+  35.748 um. It is split into four plain channels, one on each side of each
+  lane, of 8.937 um rounded down to 8.910 um. The dispatch is then moved to
+  the nearest step of its 0.432 um grid (1.296 um plus a multiple of 0.432 um),
+  which puts its M5 pins on tracks and its rows on sites. This widens the
+  channel west of it to 9.072 um and narrows the one east of it to 8.856 um.
+  The outer channels lie in front of the bank pins, where the nets leave on M4
+  and turn. The flow stops if a channel comes out negative or wider than
+  10 um. Because the west lane is 5.02 um wider, the dispatch sits 2.62 um
+  east of the centre line of the die.
+- **Spine.** The spine is the rest of the centre column, 181.548 x 105.300 um
+  below the dispatch. The 16 read buses of 130 nets converge there, so it is
+  sized for wires, not cells. It has about 6,570 horizontal tracks on M2, M4
+  and M6 for the 1,588 nets of the south banks.
 
 Macros
 ~~~~~~
@@ -645,7 +747,7 @@ R0 and MY are used.
   ``u_payload_1`` and ``u_link`` stand in a row at the outer (west) edge, each
   MY so that its pins face east, toward the logic: ``u_payload_0``
   (16.72 x 84 um), a pin channel, ``u_payload_1``, a pin channel, then
-  ``u_link`` (8.36 x 42 um), centred in y. Nets of the outer macros cross the
+  ``u_link`` (8.36 x 42 um), level with the top of the payload pair. Nets of the outer macros cross the
   inner ones on M5 and M6. The macro row ends about 65 um from the outer edge,
   and the logic fills the rest of the bank, including the pin channels.
 - Banks 2 and 3 are the same block placed MY, so their macros stand on the
@@ -660,7 +762,7 @@ Pins
 
 - The bank's 795 ports (788 signals with clock, reset and scan) are on its
   east edge, the edge facing the lane or spine, on M4 at two-track spacing
-  over the middle 91 um, grouped by bus in the order the lane needs them.
+  (about 76 um in the middle of the edge), grouped by bus in the order the lane needs them.
 - The dispatch's 761 ports are on its south edge, facing the spine, on M5 at
   two-track spacing, grouped west to east as the buses arrive: configuration
   and message credits, banks 0 and 1, clock, reset and scan, the core ports,

@@ -29,32 +29,48 @@ $(FLOW_BUILD)/$(1)/views/$(1)_$(2).lib: $(FLOW_BUILD)/$(1)/stamps/views_$(2)
 
 endef
 
-define backend_partition
-$(call backend_stage,$(1),5_cts,cts.tcl,4_place.odb,constraints/$(1).func.sdc)
-$(call backend_stage,$(1),5_grt,global_route.tcl,5_cts.odb,constraints/$(1).func.sdc)
+# backend_level: level, further inputs of the timed stages, further inputs of
+# the finish.
+define backend_level
+$(call backend_stage,$(1),5_cts,cts.tcl,4_place.odb,constraints/$(1).func.sdc $(2))
+$(call backend_stage,$(1),5_grt,global_route.tcl,5_cts.odb,constraints/$(1).func.sdc $(2))
 $(call backend_stage,$(1),5_route,detail_route.tcl,5_grt.odb,)
-$(call backend_stage,$(1),6_final,finish.tcl,5_route.odb,constraints/$(1).func.sdc)
-$(foreach corner,$(BACKEND_CORNERS),$(call backend_view,$(1),$(corner)))
+$(call backend_stage,$(1),6_final,finish.tcl,5_route.odb,constraints/$(1).func.sdc $(2) $(3))
 
-$(FLOW_BUILD)/$(1)/6_final.gds $(FLOW_BUILD)/$(1)/6_final.spef: $(FLOW_BUILD)/$(1)/6_final.odb
+$(FLOW_BUILD)/$(1)/6_final.gds $(FLOW_BUILD)/$(1)/6_final.spef $(FLOW_BUILD)/$(1)/6_final.v: $(FLOW_BUILD)/$(1)/6_final.odb
 	@test -s $$@
 
-$(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1).gds: $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib
-	@test -s $$@
-
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) handoff-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
 cts-$(1): $(FLOW_BUILD)/$(1)/5_cts.odb
 grt-$(1): $(FLOW_BUILD)/$(1)/5_grt.odb
 route-$(1): $(FLOW_BUILD)/$(1)/5_route.odb
 final-$(1): $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.gds
+
+endef
+
+define backend_partition
+$(call backend_level,$(1),,)
+$(foreach corner,$(BACKEND_CORNERS),$(call backend_view,$(1),$(corner)))
+
+$(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1).gds: $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib
+	@test -s $$@
+
+.PHONY: handoff-$(1)
 handoff-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1).gds $(foreach corner,$(BACKEND_CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_$(corner).lib)
 
 endef
 
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call backend_partition,$(level))))
 
+# TOP LEVEL
+# From the clock tree on, the top reads the partitions' hand-off timing views
+# at the slow and fast corners, and its GDS takes in their layouts.
+BACKEND_TOP_TIMING := $(foreach level,$(FLOW_PARTITIONS),$(foreach corner,slow fast,$(FLOW_BUILD)/$(level)/views/$(level)_$(corner).lib))
+BACKEND_TOP_LAYOUT := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level).lef $(FLOW_BUILD)/$(level)/views/$(level).gds)
+$(eval $(call backend_level,mdu_top,$(BACKEND_TOP_TIMING),$(BACKEND_TOP_LAYOUT)))
+
 # LEVEL GROUPS
 .PHONY: route final handoff
-route: $(foreach level,$(FLOW_PARTITIONS),route-$(level))
-final: $(foreach level,$(FLOW_PARTITIONS),final-$(level))
+route: $(foreach level,$(FLOW_LEVELS),route-$(level))
+final: $(foreach level,$(FLOW_LEVELS),final-$(level))
 handoff: $(foreach level,$(FLOW_PARTITIONS),handoff-$(level))

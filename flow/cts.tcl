@@ -36,7 +36,7 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_placement_padding -global -left $place_padding -right $place_padding
-detailed_placement
+detailed_placement -max_displacement $place_max_displacement
 
 # CLOCK TREE
 clock_tree_synthesis \
@@ -110,7 +110,7 @@ dict for {sram flops} $sram_flops {
 }
 
 # PORT BUDGETS FROM THE TREE
-read_route_constraints
+read_route_constraints $port_guard_ps
 estimate_parasitics -placement
 
 # GATED BRANCHES
@@ -188,7 +188,7 @@ report_route_stage 5_cts_built
 foreach round {1 2} {
   repair_timing -setup -setup_margin $setup_margin_ps
   repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
-  detailed_placement
+  detailed_placement -max_displacement $place_max_displacement
   estimate_parasitics -placement
 }
 check_placement -verbose

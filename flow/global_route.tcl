@@ -5,7 +5,7 @@ set level $::env(LEVEL)
 set results $::env(RESULTS)
 set_thread_count $::env(THREADS)
 open_route_stage 5_cts
-read_route_constraints
+read_route_constraints $port_guard_ps
 
 # LAYERS
 set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
@@ -30,7 +30,7 @@ foreach round {1 2 3} {
   repair_timing -setup -setup_margin $setup_margin_ps
   repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement $place_max_displacement
   global_route -end_incremental -congestion_report_file $results/5_grt.congestion_$round.rpt
   estimate_parasitics -global_routing
 }

@@ -55,6 +55,18 @@ set view_corners {slow SS typical TT fast FF}
 # SESSION
 # Both corners are read before the database. open.tcl reads the slow corner
 # alone, and OpenSTA can't add a corner once a library is loaded.
+# From the clock tree on, the top reads each partition by its hand-off timing
+# views, one per corner, whose clock tree paths the tree builder balances.
+# Placement used the views of the placed partitions, whose abstracts are the
+# same.
+proc partition_liberty {corner} {
+  global partitions view_corners
+  set role [dict get [lreverse $view_corners] $corner]
+  lmap name $partitions {
+    format %s/%s/views/%s_%s.lib [file dirname $::env(RESULTS)] $name $name $role
+  }
+}
+
 proc open_route_stage {stage} {
   global route_corners platform_dir place_flavours macro_liberty dont_use_place clock_wire_layer hold_cells
   define_corners {*}$route_corners
@@ -62,7 +74,7 @@ proc open_route_stage {stage} {
   suppress_message STA 1111
   suppress_message STA 1140
   foreach corner $route_corners {
-    foreach lib [concat [kit_liberty $corner $place_flavours] $macro_liberty] {
+    foreach lib [concat [kit_liberty $corner $place_flavours] $macro_liberty [partition_liberty $corner]] {
       read_liberty -corner $corner $lib
     }
   }
@@ -73,16 +85,44 @@ proc open_route_stage {stage} {
   unset_dont_use [get_lib_cells [lmap cell $hold_cells {format */%s $cell}]]
 }
 
+# PORT GUARD BAND
+# A partition's port paths lost 18 to 40 ps of setup between global and
+# detailed routing at commit dfdaddb: the capture tree came out faster than
+# its estimate, and the wire from a register to its pin slower. While the
+# clock tree and global route stages repair, each outside budget is widened
+# by this much, so the repaired port paths keep that margin. The reports of
+# the finish stage, like sign-off, read the budgets alone.
+set port_guard_ps 30
+
 # The constraints as sign-off reads them, with port budgets counted from the
 # built tree. Scan_en is then left free, so that repair also sees the hold
 # paths of shift mode, and its setup is dropped, because sign-off times it in
-# shift mode at 10 ns only.
-proc read_route_constraints {} {
+# shift mode at 10 ns only. With a guard above zero, a partition's -max port
+# delays are set again, from the share that its constraints give the outside
+# (their PARTITION PORTS section), plus the guard.
+proc read_route_constraints {{guard_ps 0}} {
   set ::clock_tree_built 1
-  read_sdc $::env(CONSTRAINTS_DIR)/$::env(LEVEL).func.sdc
+  set sdc $::env(CONSTRAINTS_DIR)/$::env(LEVEL).func.sdc
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+  if {$guard_ps == 0 || $::env(LEVEL) eq "mdu_top"} {
+    return
+  }
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  if {![regexp {set budget \[expr \{([0-9.]+) \* \$period\}\]} $text -> share]} {
+    error "no outside share of the period found in $sdc"
+  }
+  source /opt/signoff/sdc.tcl
+  set outside [at_mean_arrival clk]
+  set guarded [expr {$share * [get_property [get_clocks clk] period] + $guard_ps}]
+  set inputs [delete_from_list [all_inputs] [get_ports clk]]
+  set_input_delay {*}$outside -max $guarded $inputs
+  set_output_delay {*}$outside -max $guarded [all_outputs]
+  puts "check: port budgets widened by $guard_ps ps to [format %.1f $guarded] ps for repair"
 }
 
 # STAGE REPORT

@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/scan.mk
+include scripts/flat.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks of the sign-off command at every level, the flow through
@@ -23,3 +24,11 @@ export SIGNOFF_FUNCTION
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# SIGN-OFF
+# Every level from its RTL to GDS, the sign-off command at each level, and the
+# project's own checks of the targets that the command does not measure.
+# SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh

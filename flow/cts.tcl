@@ -179,6 +179,9 @@ foreach gate [$block getInsts] {
   }
 }
 puts "check: $balanced balance buffers in front of clock gates, mean flop arrival [format %.1f $mean] ps at the slow corner"
+if {$crowded_lanes} {
+  detailed_placement -max_displacement $place_max_displacement
+}
 estimate_parasitics -placement
 report_route_stage 5_cts_built
 
@@ -188,7 +191,7 @@ report_route_stage 5_cts_built
 foreach round {1 2} {
   repair_timing -setup -setup_margin $setup_margin_ps
   repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
-  detailed_placement -max_displacement $place_max_displacement
+  legalize_repair
   estimate_parasitics -placement
 }
 check_placement -verbose

@@ -27,10 +27,13 @@ report_route_stage 5_grt_routed
 # setup repair, so the round runs three times.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 foreach round {1 2 3} {
+  if {$crowded_lanes} {
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  }
   repair_timing -setup -setup_margin $setup_margin_ps
   repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
   global_route -start_incremental
-  detailed_placement -max_displacement $place_max_displacement
+  legalize_repair
   global_route -end_incremental -congestion_report_file $results/5_grt.congestion_$round.rpt
   estimate_parasitics -global_routing
 }

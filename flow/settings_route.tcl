@@ -36,7 +36,42 @@ set clock_balance_step_ps 20
 # the slow corner.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set setup_margin_ps 10
-set hold_margin_ps 5
+# A trial route of the top lost up to 10 ps of hold at FF between global and
+# detailed routing, on shift paths from gated to free branches, so the top
+# keeps 10. At 15 its hold cells nearly doubled and crowded the lanes.
+set hold_margin_ps [dict get {mdu_bank 5 mdu_dispatch 5 mdu_top 10} $::env(LEVEL)]
+
+# CROWDED LANES
+# At the top, repair cells crowd the lanes and the legalizer may carry a cell
+# up to 60 um, which once left a clock buffer 166 ps of wire from its flops
+# and a scan input with 633 ps of slew. The top therefore legalizes its
+# clock tree once, keeps it locked while repair cells are legalized, and
+# repairs slew again in every round of global route.
+set crowded_lanes [dict get {mdu_bank 0 mdu_dispatch 0 mdu_top 1} $::env(LEVEL)]
+
+proc legalize_repair {} {
+  global place_max_displacement crowded_lanes
+  set locked {}
+  if {$crowded_lanes} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+          break
+        }
+      }
+    }
+  }
+  detailed_placement -max_displacement $place_max_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # GLOBAL ROUTING
 set routing_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}

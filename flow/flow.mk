@@ -177,8 +177,14 @@ runs/%_placed.png: $(FLOW_BUILD)/%/4_place.odb flow/picture.tcl flow/picture.py
 
 runs/mdu_top_placed.png: $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/4_place.odb)
 
+# The routed top with the partitions' routed cells, fill left out.
+runs/mdu_top_routed.png: $(FLOW_BUILD)/mdu_top/6_final.odb $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/6_final.odb) flow/picture.tcl flow/picture.py
+	@mkdir -p $(FLOW_BUILD)/mdu_top/logs
+	$(call FLOW_ENV,mdu_top) STAGE=6_final $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(FLOW_BUILD)/mdu_top/logs/picture_routed.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/mdu_top/logs/picture_routed.log; exit 1; }
+	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/mdu_top/6_final.shapes $@ routed
+
 .PHONY: pictures
-pictures: $(FLOW_PICTURES)
+pictures: $(FLOW_PICTURES) runs/mdu_top_routed.png
 
 # LEVEL GROUPS
 .PHONY: synth place views

@@ -4,6 +4,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 shapes_path, picture_path = sys.argv[1:3]
+state = sys.argv[3] if len(sys.argv) > 3 else "placed"
 
 # STYLE
 # Kind of shape: GDS layer, fill, frame, dither pattern (0 solid, 1 hollow).
@@ -141,7 +142,7 @@ for kind, text in LEGEND:
     label.valign = db.VAlign.VAlignCenter
     top.shapes(layers["label"]).insert(label)
     x += step
-title = f"{level} placed, {die_box.width():.3f} x {die_box.height():.3f} um"
+title = f"{level} {state}, {die_box.width():.3f} x {die_box.height():.3f} um"
 add_label(title, die_box.center().x, die_box.top + 3 * pin_reach + text_size * 0.6, 0.8)
 
 # RENDER

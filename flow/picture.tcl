@@ -1,10 +1,11 @@
 source $::env(FLOW_DIR)/kit.tcl
 set level $::env(LEVEL)
 set results $::env(RESULTS)
-read_db $results/4_place.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "4_place"}]
+read_db $results/$stage.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set output [open $results/4_place.shapes w]
+set output [open $results/$stage.shapes w]
 
 proc um {value} {
   global dbu
@@ -23,6 +24,7 @@ proc cell_kind {master} {
   }
   switch -glob $name {
     TAPCELL* {return tap}
+    FILLER* {return fill}
     SDF* - DFF* {return flop}
     ICG* {return gate}
     BUF* - HB* {return buffer}
@@ -37,7 +39,7 @@ proc cell_kind {master} {
 proc write_cells {channel block dx dy mirror_width {prefix ""}} {
   foreach inst [$block getInsts] {
     set kind [cell_kind [$inst getMaster]]
-    if {$kind eq "partition"} {
+    if {$kind in {partition fill}} {
       continue
     }
     if {$kind ne "macro"} {
@@ -77,7 +79,7 @@ foreach inst [$block getInsts] {
   puts $output "partition [$inst getName] [box_um $box] [$inst getOrient]"
   if {![info exists partition_blocks($name)]} {
     set partition_db [odb::dbDatabase_create]
-    odb::read_db $partition_db [file dirname $results]/$name/4_place.odb
+    odb::read_db $partition_db [file dirname $results]/$name/$stage.odb
     set partition_blocks($name) [[$partition_db getChip] getBlock]
   }
   set partition_block $partition_blocks($name)

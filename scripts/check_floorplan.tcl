@@ -216,6 +216,89 @@ if {[info exists target_aspect]} {
   }
 }
 
+# CHANNELS AND LANES
+# Between two neighbouring partitions the gap is either a plain channel no
+# wider than the target, or it holds a lane or spine of the top's regions
+# with plain channels no wider than the target on each side.
+if {[info exists target_max_channel_um]} {
+  set regions {}
+  set regions_file [file rootname $::env(FLOORPLAN)].regions
+  if {![file exists $regions_file]} {
+    fail "no regions file $regions_file"
+  } else {
+    set channel [open $regions_file]
+    foreach line [split [string trim [read $channel]] "\n"] {
+      if {[llength $line] != 5 || ![string is double -strict [lindex $line 1]]} {
+        fail "unreadable line in $regions_file: $line"
+        continue
+      }
+      lappend regions $line
+    }
+    close $channel
+  }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && ![string match fakeram* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$inst getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  set gaps 0
+  foreach axis {x y} {
+    set low [expr {$axis eq "x" ? 1 : 2}]
+    set high [expr {$low + 2}]
+    set other_low [expr {$axis eq "x" ? 2 : 1}]
+    set other_high [expr {$other_low + 2}]
+    foreach first $boxes {
+      set nearest {}
+      foreach second $boxes {
+        set overlap [expr {min([lindex $first $other_high], [lindex $second $other_high]) - max([lindex $first $other_low], [lindex $second $other_low])}]
+        set gap [expr {[lindex $second $low] - [lindex $first $high]}]
+        if {$overlap > 0 && $gap >= 0 && ($nearest eq "" || $gap < [lindex $nearest 0])} {
+          set nearest [list $gap $second]
+        }
+      }
+      if {$nearest eq ""} {
+        continue
+      }
+      lassign $nearest gap second
+      incr gaps
+      set pair "[lindex $first 0] to [lindex $second 0]"
+      if {$gap <= $target_max_channel_um + 1e-6} {
+        pass [format "%s: plain channel %.3f um" $pair $gap]
+        continue
+      }
+      set start [lindex $first $high]
+      set end [lindex $second $low]
+      set band_low [expr {max([lindex $first $other_low], [lindex $second $other_low])}]
+      set band_high [expr {min([lindex $first $other_high], [lindex $second $other_high])}]
+      set inside {}
+      foreach region $regions {
+        if {[lindex $region $low] >= $start - 1e-6 && [lindex $region $high] <= $end + 1e-6 &&
+            [lindex $region $other_low] < $band_high && [lindex $region $other_high] > $band_low} {
+          lappend inside $region
+        }
+      }
+      if {[llength $inside] != 1} {
+        fail [format "%s: gap of %.3f um holds %d regions, not one lane or spine" $pair $gap [llength $inside]]
+        continue
+      }
+      set region [lindex $inside 0]
+      set before [expr {[lindex $region $low] - $start}]
+      set after [expr {$end - [lindex $region $high]}]
+      set width [expr {[lindex $region $high] - [lindex $region $low]}]
+      if {max($before, $after) > $target_max_channel_um + 1e-6} {
+        fail [format "%s: %s of %.3f um leaves plain channels of %.3f and %.3f um, target at most %.1f" $pair [lindex $region 0] $width $before $after $target_max_channel_um]
+      } else {
+        pass [format "%s: %s of %.3f um, plain channels %.3f and %.3f um" $pair [lindex $region 0] $width $before $after]
+      }
+    }
+  }
+  if {!$gaps} {
+    fail "no gaps between partitions found"
+  }
+}
+
 # PIN SIDES
 # target_pin_sides pairs a port pattern with its die edge; the first pattern
 # that matches a port decides.

@@ -36,6 +36,7 @@ for level in mdu_bank mdu_dispatch mdu_top; do
   step "floorplan-$level" floorplan_check "$level" 6_final "scripts/targets/$level.tcl" 1
   step "scan-$level" make "scan-flush-$level" SCAN_STAGE=6_final SCAN_DIR=build/scan-final
 done
+step floorplan-bad-input expect_failure floorplan_check mdu_top 6_final tests/cases/floorplan_channel_narrow.tcl 1
 step flat-timing make -j 4 flat-timing
 step flat-timing-selftest make flat-timing-selftest
 step ir-split python3 scripts/ir_split.py build/signoff/mdu_bank build/signoff/mdu_dispatch build/signoff/mdu_top

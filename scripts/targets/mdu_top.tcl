@@ -8,6 +8,9 @@ set target_macros 5
 set target_macro_orients {R0 MY}
 set target_keep_out_um 0
 
+# CHANNELS
+set target_max_channel_um 10
+
 # THRESHOLD MIX
 set target_slvt_share 0.28
 

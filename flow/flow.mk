@@ -1,5 +1,4 @@
 FLOW_BUILD ?= $(BUILD)/flow
-FLOW_VIEWS ?= $(BUILD)/views
 FLOW_THREADS ?= 4
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -35,7 +34,7 @@ endef
 # TOOL RUNS
 # The log goes to logs/, the scripts' summary lines to the terminal, and the
 # end of the log on a failure.
-FLOW_ENV = LEVEL=$(1) RESULTS=$(FLOW_BUILD)/$(1) VIEWS=$(FLOW_VIEWS) FLOW_DIR=flow CONSTRAINTS_DIR=constraints THREADS=$(FLOW_THREADS) TMPDIR=/tmp
+FLOW_ENV = LEVEL=$(1) RESULTS=$(FLOW_BUILD)/$(1) FLOW_DIR=flow CONSTRAINTS_DIR=constraints THREADS=$(FLOW_THREADS) TMPDIR=/tmp
 FLOW_YOSYS_RUN = $(YOSYS) -c
 FLOW_OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
@@ -108,37 +107,11 @@ place-$(1): gpl-$(1) $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_BUILD)/$(1)/4_place.f
 
 endef
 
-# PARTITION VIEWS
-# The abstract and one timing model per corner, written from the placed
-# partition for the top.
-FLOW_CORNERS := slow typical fast
-
-define flow_view_lib
-
-$(FLOW_VIEWS)/$(1)/stamps/$(2): $(FLOW_BUILD)/$(1)/4_place.odb FORCE
-	$$(call flow_stamp,$$< flow/timing_model.tcl flow/view_constraints.tcl constraints/$(1).func.sdc flow/kit.tcl flow/settings_place.tcl)
-
-$(FLOW_VIEWS)/$(1)/$(1)_$(2).lib: $(FLOW_VIEWS)/$(1)/stamps/$(2)
-	$$(call flow_run,$(1),$(FLOW_OPENROAD_RUN) flow/timing_model.tcl,views_$(2),$$@,CORNER=$(2))
-
-endef
-
-define flow_views
-
-$(FLOW_VIEWS)/$(1)/stamps/lef: $(FLOW_BUILD)/$(1)/4_place.odb FORCE
-	$$(call flow_stamp,$$< flow/abstract_lef.tcl flow/kit.tcl)
-
-$(FLOW_VIEWS)/$(1)/$(1).lef: $(FLOW_VIEWS)/$(1)/stamps/lef
-	$$(call flow_run,$(1),$(FLOW_OPENROAD_RUN) flow/abstract_lef.tcl,views_lef,$$@)
-$(foreach corner,$(FLOW_CORNERS),$(call flow_view_lib,$(1),$(corner)))
-.PHONY: views-$(1)
-views-$(1): $(FLOW_VIEWS)/$(1)/$(1).lef $(foreach corner,$(FLOW_CORNERS),$(FLOW_VIEWS)/$(1)/$(1)_$(corner).lib)
-
-endef
-
 # TOP LEVEL
-# The top reads each partition by its abstract and its slow timing model.
-mdu_top_VIEWS := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_VIEWS)/$(level)/$(level).lef $(FLOW_VIEWS)/$(level)/$(level)_slow.lib)
+# The top reads each partition by its hand-off abstract and slow timing model.
+# Trial views of the placed partitions gave an abstract whose obstructions
+# missed the routed metal, and the top routed into it.
+mdu_top_VIEWS := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level).lef $(FLOW_BUILD)/$(level)/views/$(level)_slow.lib)
 
 define flow_top
 $(call flow_stage,mdu_top,2_scan,scan_replace.tcl,1_synth.v,$(mdu_top_VIEWS))
@@ -162,7 +135,6 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_synth,$(level))))
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_partition,$(level))))
-$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level))))
 $(eval $(call flow_top))
 
 # PICTURES
@@ -187,9 +159,8 @@ runs/mdu_top_routed.png: $(FLOW_BUILD)/mdu_top/6_final.odb $(foreach level,$(FLO
 pictures: $(FLOW_PICTURES) runs/mdu_top_routed.png
 
 # LEVEL GROUPS
-.PHONY: synth place views
+.PHONY: synth place
 synth: $(foreach level,$(FLOW_LEVELS),synth-$(level))
-views: $(foreach level,$(FLOW_PARTITIONS),views-$(level))
 place: $(foreach level,$(FLOW_PARTITIONS),place-$(level)) place-mdu_top
 
 .PHONY: FORCE

@@ -7,8 +7,11 @@ set_thread_count $::env(THREADS)
 # TIMING VIEWS
 # Kit cells are read first, so that the constraints are in ps and fF.
 source $platform_dir/liberty_suppressions.tcl
-set partition_liberty [lmap name $partitions {format %s/%s/%s_slow.lib $::env(VIEWS) $name $name}]
-set partition_lef [lmap name $partitions {format %s/%s/%s.lef $::env(VIEWS) $name $name}]
+# The top is built on the partitions' hand-off abstracts, so that its routing
+# sees the partitions' routed metal.
+set handoff_dir [file dirname $::env(RESULTS)]
+set partition_liberty [lmap name $partitions {format %s/%s/views/%s_slow.lib $handoff_dir $name $name}]
+set partition_lef [lmap name $partitions {format %s/%s/views/%s.lef $handoff_dir $name $name}]
 foreach lib [concat [kit_liberty SS $place_flavours] $macro_liberty $partition_liberty] {
   read_liberty $lib
 }

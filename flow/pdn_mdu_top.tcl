@@ -28,13 +28,16 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
 # The default V6 arrays break the spacing rule, so their cuts are spread.
+# The halo is half the partitions' keep-out: at the full 1.08 um it reached
+# down to the ground rail of the spine's top row under the dispatch, which
+# then had no via to the straps for 78 um and dropped 3.7%.
 set partition_cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $partitions} {
     lappend partition_cells [[$inst getMaster] getName]
   }
 }
-define_pdn_grid -name partitions -macro -cells [lsort -unique $partition_cells] -orient {R0 MY} -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
+define_pdn_grid -name partitions -macro -cells [lsort -unique $partition_cells] -orient {R0 MY} -halo {0.54 0.54 0.54 0.54} -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

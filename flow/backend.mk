@@ -68,9 +68,16 @@ $(foreach level,$(FLOW_PARTITIONS),$(eval $(call backend_partition,$(level))))
 BACKEND_TOP_TIMING := $(foreach level,$(FLOW_PARTITIONS),$(foreach corner,slow fast,$(FLOW_BUILD)/$(level)/views/$(level)_$(corner).lib))
 BACKEND_TOP_LAYOUT := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level).lef $(FLOW_BUILD)/$(level)/views/$(level).gds)
 $(eval $(call backend_level,mdu_top,$(BACKEND_TOP_TIMING),$(BACKEND_TOP_LAYOUT)))
+$(foreach corner,$(BACKEND_CORNERS),$(eval $(call backend_view,mdu_top,$(corner))))
+
+$(FLOW_BUILD)/mdu_top/views/mdu_top.lef $(FLOW_BUILD)/mdu_top/views/mdu_top.gds: $(FLOW_BUILD)/mdu_top/views/mdu_top_slow.lib
+	@test -s $@
+
+.PHONY: handoff-mdu_top
+handoff-mdu_top: $(FLOW_BUILD)/mdu_top/views/mdu_top.lef $(FLOW_BUILD)/mdu_top/views/mdu_top.gds $(foreach corner,$(BACKEND_CORNERS),$(FLOW_BUILD)/mdu_top/views/mdu_top_$(corner).lib)
 
 # LEVEL GROUPS
-.PHONY: route final handoff
+.PHONY: route final handoff views
 route: $(foreach level,$(FLOW_LEVELS),route-$(level))
 final: $(foreach level,$(FLOW_LEVELS),final-$(level))
-handoff: $(foreach level,$(FLOW_PARTITIONS),handoff-$(level))
+handoff views: $(foreach level,$(FLOW_LEVELS),handoff-$(level))

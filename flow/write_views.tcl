@@ -13,7 +13,7 @@ file mkdir $views
 # corners loaded, every model would carry the slow clock-to-output.
 set corner [dict get $view_corners $role]
 source $platform_dir/liberty_suppressions.tcl
-foreach lib [concat [kit_liberty $corner $place_flavours] $macro_liberty] {
+foreach lib [concat [kit_liberty $corner $place_flavours] $macro_liberty [partition_liberty $corner]] {
   read_liberty $lib
 }
 read_db $results/6_final.odb
@@ -44,9 +44,10 @@ if {$role eq "slow"} {
   set channel [open $views/$level.lef]
   set text [read $channel]
   close $channel
+  set supply_layer [dict get {mdu_bank M6 mdu_dispatch M6 mdu_top M9} $level]
   foreach net {VDD VSS} {
-    if {![regexp "PIN $net.*?LAYER M6 ;.*?END $net" $text]} {
-      error "the abstract of $level has no $net pin on M6"
+    if {![regexp "PIN $net.*?LAYER $supply_layer ;.*?END $net" $text]} {
+      error "the abstract of $level has no $net pin on $supply_layer"
     }
   }
   puts "views: $level abstract with [regexp -all {\n  PIN } $text] pins, netlist, SPEF, SDC and GDS"

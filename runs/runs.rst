@@ -79,6 +79,47 @@ not produced the figure.
      - 0 router violations
      - 78.894 x 89.640
 
+   * - ``make final-mdu_bank handoff-mdu_bank``, ``signoff run signoff/mdu_bank.toml --record``
+     - 1a0a332 (flow), 61c3521 (sign-off)
+     - mdu_bank
+     - GDS, whole sign-off run (PASS)
+     - 0 (worst +13.4)
+     - 0
+     - +1.9
+     - 0
+     - 0 beyond stock
+     - 105.246 x 96.660
+   * - ``make final-mdu_dispatch handoff-mdu_dispatch``, ``signoff run signoff/mdu_dispatch.toml --record``
+     - 1a0a332 (flow), 61c3521 (sign-off)
+     - mdu_dispatch
+     - GDS, whole sign-off run (PASS)
+     - 0 (worst +14.3)
+     - 0
+     - +2.0
+     - 0
+     - 0 beyond stock
+     - 78.894 x 89.640
+   * - ``make final-mdu_top``, ``signoff run signoff/mdu_top.toml --record``
+     - bcf0c25 (flow)
+     - mdu_top
+     - GDS, whole sign-off run (FAIL: macros, ir, drc, lvs, slack, clocks, electrical)
+     - 0 (worst +2.5)
+     - 0
+     - -5.1
+     - 0
+     - 15 beyond stock (160 of 800 windows)
+     - 394.200 x 197.100
+   * - ``make flat-timing``
+     - bcf0c25 (layout), 84494b2 (script)
+     - all three, flat
+     - flat timing, four sessions
+     - 0 (worst +2.5)
+     - 0
+     - -11.9
+     - \-
+     - \-
+     - \-
+
 Records
 -------
 
@@ -91,3 +132,6 @@ Records
 - ``top_placement.rst``: the top's outline, lanes and placed timing.
 - ``partition_route.rst``: both partitions routed to GDS and the bank's
   first whole sign-off run.
+- ``route_signoff.rst``: the port guard band, both partitions signed off,
+  the routed top and its first sign-off run, and flat timing.
+- ``signoff.csv``: the figures that ``signoff run --record`` wrote.

@@ -35,3 +35,21 @@ mdu_dispatch,setup_slack_ns,0.014329
 mdu_dispatch,synth_cells,16368
 mdu_dispatch,timed_endpoints,19120
 mdu_dispatch,wire_length_um,172502
+mdu_top,bench_dispatches_per_kcycle,500
+mdu_top,bench_l0_flits_per_kcycle,1000
+mdu_top,bench_l15_flits_per_kcycle,1000
+mdu_top,bench_l1_flits_per_kcycle,1000
+mdu_top,bench_launch_latency_max_cycles,10
+mdu_top,bench_link_flits_per_kcycle,1000
+mdu_top,cell_area_um2,2347.51
+mdu_top,core_area_um2,76424.3
+mdu_top,die_area_um2,77696.8
+mdu_top,excepted_endpoints,0
+mdu_top,exceptions,2
+mdu_top,hold_slack_ns,-0.005077
+mdu_top,period_ns,1.111
+mdu_top,power_mw,121.897
+mdu_top,setup_slack_ns,0.002465
+mdu_top,synth_cells,7762
+mdu_top,timed_endpoints,17304
+mdu_top,wire_length_um,568060

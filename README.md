@@ -11,7 +11,7 @@ crossbar and release their contexts. The design is hardened in ASAP7 at
 `u_bank0` to `u_bank3`) and a dispatch partition (`mdu_dispatch`), 14 SRAM
 macros and about 100,000 cells.
 
-![mdu_top placed](runs/mdu_top_placed.png)
+![mdu_top routed](runs/mdu_top_routed.png)
 
 The specification is in `doc/` (specification, interface, integration notes,
 design review), the RTL in `rtl/`, the testbench in `tb/`, the reference
@@ -19,69 +19,101 @@ model in `model/`, the flow in `flow/` with its constraints in
 `constraints/`, the sign-off configuration in `signoff/` and the run records
 in `runs/`.
 
-**The design is not signed off.** Both partitions are routed to GDS, and the
-bank's first whole sign-off run ended in SIGNOFF FAIL on three items: setup
--18 ps on two output paths, gate-level simulation stopped by RTL assertions
-from a random start, and no recorded figures. The assertions now wait for
-reset (commit 0fee819, after which `signoff run --only gatesim` on the bank
-passes), and the other two stand in `signoff/pending`. The
-dispatch has not had a sign-off run, and the top is placed but not routed.
+**Both partitions are signed off; the top is not.** `signoff run` gives
+SIGNOFF PASS for `mdu_bank` and `mdu_dispatch` on their routed databases
+(commit 61c3521, flow of commit 1a0a332). The top is routed to GDS with
+both partitions inside it. Its first whole sign-off run (flow of commit
+bcf0c25) failed seven checks, which are listed in `signoff/pending` and
+explained in `runs/route_signoff.rst`. The flow has changed since then to
+remove the cause of four of them (macros, IR drop, and most likely LVS and
+DRC, commits 478cbe7 and f8c454c), which no sign-off run has confirmed
+yet. The RTL is ready to freeze at commit 0fee819: no RTL file
+has changed since, and both partitions sign off on it.
 
 ## Targets and results
 
+Partition figures come from the whole sign-off runs of commit 61c3521 (flow
+of commit 1a0a332), top figures from the top's first whole sign-off run
+(flow of commit bcf0c25), and flat figures from `make flat-timing` on the
+same databases. Figures through the SRAMs, and power and IR drop, are estimates
+because the fakeram views are typical only.
+
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Router link throughput | at least 1000 flits per 1000 cycles | 1000 | bench `workload`, `signoff run --only lock,design,bench` | f3e1784 |
-| Dispatch rate, two-flit messages | at least 500 per 1000 cycles | 500 | bench `workload` | f3e1784 |
-| Header to launch latency | at most 12 cycles | 10 | bench `latency` | f3e1784 |
-| Single priority, L = 0, 1, 15 | 1000 flits per 1000 cycles each | 1000, 1000, 1000 | bench `l0`, `l1`, `l15` | f3e1784 |
-| Bank size, `RD_DEPTH` in 4 to 6 | nearest 19,000 cells | 18,830 at `RD_DEPTH` 4 (19,670 at 5, 21,225 at 6) | `make synth-mdu_bank` | 9bdccf8 |
-| Dispatch size | 20,000 cells (estimate) | 16,428 | `make synth-mdu_dispatch` | 33d652e |
-| Top's own logic | 12,000 cells (estimate) | 7,894 | `make synth-mdu_top` | 9bdccf8 |
-| Starting utilization | 56% in every partition | bank 56.1%, dispatch 56.4% | `make floorplan-LEVEL` | 9bdccf8 |
-| Setup at SS, 1.111 ns, 5% OCV, 33 ps | no negative slack | placed, ideal clocks: bank +94.3 ps, dispatch +86.2 ps | `make place-LEVEL` | 9bdccf8 |
-| Setup at the top, same conditions | no negative slack | placed with trial partition views: +6.4 ps | `make place-mdu_top` | 6899346 |
-| Top outline | 2:1 rectangle | 394.200 x 197.100 um | `make floorplan-mdu_top`, `scripts/check_floorplan.tcl` | 6899346 |
-| Plain channels between partitions | at most 10 um | 8.86 to 9.07 um; lanes 35.96 and 30.94 um | `make floorplan-mdu_top` | 6899346 |
-| Top congestion | no overflow | 0 at trial global route | `make congestion-mdu_top` | 6899346 |
-| Scan chains | every chain shifts | every chain flushes: the bank's 2 (its four copies share one netlist), the dispatch's 2 and the top's own 2; the top's 12 scan ports are traced to the right partition pins | `make scan-flush-LEVEL` | a9b36e4 |
-| Handler address register to SRAM pins | at least 350 ps spare for the ECO | 696.3 ps | `make place-mdu_dispatch` | 9bdccf8 |
-| SLVT share | at most 28% of cells | 0% | `make synth` | 9bdccf8 |
-| Coverage, lines and branches | at least 90% | pass at every level | `signoff run --only coverage,mutants` | f3e1784 |
-| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 20 of 20 at every level | `signoff run --only mutants` | cf74be7 |
-| Setup at SS after routing | no negative slack | bank -17.97 ps (sign-off), dispatch -28.7 ps (flow extraction) | `signoff run signoff/mdu_bank.toml`, `make final-mdu_dispatch` | dfdaddb |
-| Hold at FF after routing | no negative slack | bank +0.83 ps (sign-off), dispatch +3.0 ps (flow extraction) | as above | dfdaddb |
-| Static IR drop | 1.0% per partition rail | bank 0.43% | `signoff run signoff/mdu_bank.toml` | dfdaddb |
-| DRC and LVS | no error beyond a stock block's | bank: 0 beyond stock, LVS pass | `signoff run signoff/mdu_bank.toml` | dfdaddb |
-| Clock slew at registers | at most 60 ps at TT | bank 38.5 ps | `signoff run signoff/mdu_bank.toml` | dfdaddb |
-| Flat timing across levels, top routing, dispatch and top sign-off | see the statement of work | not run yet | | |
+| Router link throughput | at least 1000 flits per 1000 cycles | 1000 | bench `workload` in `signoff run` at every level | 61c3521 |
+| Dispatch rate, two-flit messages | at least 500 per 1000 cycles | 500 | bench `workload` | 61c3521 |
+| Header to launch latency | at most 12 cycles | 10 | bench `latency` | 61c3521 |
+| Single priority, L = 0, 1, 15 | 1000 flits per 1000 cycles each | 1000, 1000, 1000 | bench `l0`, `l1`, `l15` | 61c3521 |
+| Bank size, `RD_DEPTH` in 4 to 6 | nearest 19,000 cells | 18,834 at `RD_DEPTH` 4 (19,670 at 5 and 21,225 at 6 at 9bdccf8) | `signoff run signoff/mdu_bank.toml` (size) | 61c3521 |
+| Dispatch size | 20,000 cells (estimate) | 16,368 | `signoff run signoff/mdu_dispatch.toml` (size) | 61c3521 |
+| Top's own logic | 12,000 cells (estimate) | 7,762 | `make synth-mdu_top` | bcf0c25 |
+| Starting utilization | 56% in every partition | bank 56.1%, dispatch 56.3% | `scripts/check_floorplan.tcl` on the routed partitions | 6297118 |
+| Top outline | 2:1 rectangle | 394.200 x 197.100 um | `scripts/check_floorplan.tcl` on the routed top | bcf0c25 |
+| Plain channels between partitions | at most 10 um | 8.856 to 9.072 um beside the lanes, 0.540 um between north and south banks; lanes 35.964 and 30.942 um | `scripts/check_floorplan.tcl` on the routed top | bcf0c25 |
+| Top congestion | no overflow | 0 overflow at global route | `make final-mdu_top` (global route) | bcf0c25 |
+| Setup at SS, 1.111 ns, 5% OCV, 33 ps | no negative slack | bank +13.4 ps, dispatch +14.3 ps, top +2.5 ps | `signoff run signoff/LEVEL.toml` | 61c3521, bcf0c25 |
+| Hold at FF | no negative slack | bank +1.9 ps, dispatch +2.0 ps, top -5.1 ps (one endpoint, pending) | `signoff run signoff/LEVEL.toml` | 61c3521, bcf0c25 |
+| Flat timing across the levels | no negative slack | setup +2.5 ps at SS; hold -11.9 ps in func and -6.6 ps in shift mode at FF (open) | `make flat-timing` | bcf0c25 |
+| Port registers across the levels | within 30 ps of the flat mean clock arrival | u_dispatch up to +81.3 ps and u_bank1 down to -44.8 ps at SS (open) | `make flat-timing` | bcf0c25 |
+| Port skew within a level | 5% of the period (55.6 ps) | bank 20 ps, dispatch 19 ps, top 49.6 ps | `signoff run signoff/LEVEL.toml` | 61c3521, bcf0c25 |
+| Clock slew at registers | at most 60 ps at TT | bank 44.1 ps, dispatch 28.7 ps, top 477.6 ps on one leaf (pending) | `signoff run signoff/LEVEL.toml` | 61c3521, bcf0c25 |
+| Static IR drop | 1.0% per partition rail, 2.0% at the top, 3% together | bank 0.58%, dispatch 0.32%, top 3.67% on VSS (pending); worst partition and top together 4.24% | `signoff run signoff/LEVEL.toml`, `scripts/ir_split.py` | 61c3521, bcf0c25 |
+| DRC and LVS | no error beyond a stock block's | bank and dispatch 0 beyond stock, LVS pass; top 15 markers beyond stock and 12 LVS shorts (pending) | `signoff run signoff/LEVEL.toml` | 61c3521, bcf0c25 |
+| Power on the workload | (reported) | bank 24.3 mW, dispatch 16.0 mW, top 121.9 mW with each partition at its own run's figure | `signoff run signoff/LEVEL.toml` | 61c3521, bcf0c25 |
+| Scan chains | every chain shifts | every chain flushes on the routed databases: the bank's 2 (its four copies share one netlist), the dispatch's 2 and the top's own 2; the top's 10 other chains are traced to the right partition pins | `make scan-flush-LEVEL SCAN_STAGE=6_final` | bcf0c25 |
+| Handler address register to SRAM pins | at least 350 ps spare for the ECO | 696.3 ps (placed, ideal clocks) | `make place-mdu_dispatch` | 9bdccf8 |
+| SLVT share | at most 28% of cells | 0% at every level after routing | `scripts/check_floorplan.tcl` | 6297118 |
+| Coverage, lines and branches | at least 90% | 100% and 100% at every level | `signoff run signoff/LEVEL.toml` | 61c3521 |
+| Mutants | 26 of 30 and 14 of 20 | 93.3% overall, every control mutant caught, at every level | `signoff run signoff/LEVEL.toml` | 61c3521 |
 
 ## Closed and open
 
 Closed:
 - Specification, interface, integration notes and the review table (R1 to
-  R9 and S1 to S5).
+  R9 and S1 to S5), and the die outline derived from the partition areas,
+  lanes and channels.
 - Full RTL of every level, the self-checking bench (12 runs, all passing),
   the four-state reset simulation and the reference model with its tests.
-- Flow from synthesis through detailed placement for every level, the top
-  on a 2:1 floorplan with lanes sized from their nets, constraints by level
-  and mode, CI.
-- Scan shift simulation of every chain, and the floorplan and scan check.
+- Flow from synthesis to GDS at every level, hand-off views of both
+  partitions, constraints by level and mode, CI.
+- `mdu_bank` and `mdu_dispatch` signed off (SIGNOFF PASS), with their
+  figures in `runs/signoff.csv`.
+- The project's own checks: scan flush of every chain, floorplan targets
+  (layers, macros, SLVT share, utilization, outline, channels and lanes,
+  pin sides, scan chains), flat timing with the cross-level clock check,
+  and the IR split, each seen to fail on a bad input.
 
 Open:
-- Clock tree, routing and GDS of the top; sign-off runs of the dispatch and
-  the top; the bank's two pending items (setup on two output paths, record).
-- Flat timing across the hierarchy and the project's own checks for the
-  remaining targets that the sign-off command does not measure (SLVT share
-  after repair, port-register skew across levels, IR split).
+- The top's sign-off. The bank 2 bus registers sit on both sides of the
+  dispatch and share one clock leaf, whose wire crosses the dispatch (slew
+  478 ps at TT, limit 60 ps, and 483 ps at SS against 320 ps). Each lane's
+  registers must be kept in their lane. One top input misses hold by
+  5.1 ps at FF.
+- The top's macros, LVS, DRC and IR failures of the first run. The flow now
+  builds the top on the hand-off abstracts and with a halved grid halo, and
+  a second top run had not finished its sign-off when these figures were
+  written.
+- Flat timing: hold at FF misses by 11.9 ps on a top input (counted from the
+  flat mean clock arrival, which lies about 70 ps before the top's own
+  registers) and by 3.4 to 5.7 ps inside `u_bank2`, where the bank alone
+  has +1.9 ps. The partitions need about 6 ps more hold margin.
+- Port registers across the levels: the top's tree reaches `u_dispatch`
+  about 70 ps after the banks, so its port registers lie up to 81 ps after
+  the flat mean (limit 30 ps, the stricter reading of the kit's rule).
+- `scan_en` inside the partitions is repaired into a chain of buffers, not a
+  tree. Sign-off holds it constant in both modes, so it is not timed.
+- A routing ECO stage: an incremental detailed route on the routed top took
+  every net again, so the last hold misses have no scripted fix yet.
+- `make signoff` has not been run end to end from a clean checkout. Each of
+  its steps was run on its own on the databases above.
 
 ## Tools
 
 The project needs these installed tools:
 
 - `signoff`, the sign-off command. Only its `SIGNOFF PASS` signs a level off.
-- Yosys (with `read_slang` built in), OpenROAD with OpenSTA, KLayout and the
-  OpenROAD flow's ASAP7 platform under `$FLOW_HOME`.
+- Yosys (with `read_slang` built in), OpenROAD, the OpenSTA binary `sta`,
+  KLayout and the OpenROAD flow's ASAP7 platform under `$FLOW_HOME`.
 - Verilator 5 and Icarus Verilog 13.
 - Python 3.11 (standard library only).
 
@@ -96,10 +128,12 @@ The project needs these installed tools:
 | `make model` | the reference model's tests |
 | `make synth` | synthesis of every level |
 | `make place-mdu_bank`, `make place-mdu_dispatch` | a partition through detailed placement |
-| `make views`, `make place-mdu_top` | trial partition views, then the top through detailed placement |
-| `make pictures` | the placed pictures in `runs/` |
-| `make scan-flush-LEVEL` | flushes every scan chain of a placed level |
-| `make final-LEVEL`, `make handoff-LEVEL` | a partition through routing to GDS, and its hand-off views |
+| `make place-mdu_top` | the top through detailed placement, on the partitions' hand-off views |
+| `make pictures` | the placed pictures and the routed top in `runs/` |
+| `make scan-flush-LEVEL` | flushes every scan chain of a placed level (`SCAN_STAGE=6_final` for the routed one) |
+| `make final-LEVEL`, `make handoff-LEVEL` | a level through routing to GDS, and its hand-off views (`make views` for every level) |
+| `make flat-timing`, `make flat-timing-selftest` | flat timing of the routed levels in OpenSTA, and its bad-input cases |
+| `make signoff` | every level to GDS, `signoff run` at each level and the project's own checks (`SIGNOFF_RECORD=1` records the figures) |
 | `make gpl-mdu_bank` | the bank through global placement, with the constraint checks |
 
 Build results go to `build/`, which a developer can point at a cache folder.

@@ -186,7 +186,7 @@ The global route of the routed top before repair, from ``logs/5_grt.log``
     M7              752878          6407            0.85%             0 /  0 /  0
     Total          4809816        985800           20.50%             0 /  0 /  0
 
-The picture of the routed top is ``runs/mdu_top_routed.png``.
+The picture of the routed top (second run, below) is ``runs/mdu_top_routed.png``.
 
 A routing ECO was tried on a trial top: repair on the extracted wires, the
 touched nets' wires destroyed, then an incremental global route and a
@@ -242,11 +242,63 @@ partition counted at its own run's figure. The failures:
        60 ps), all on the bank 2 bus clock leaf
      - Open (see above).
 
+Second sign-off run of the top
+------------------------------
+
+``make place-mdu_top final-mdu_top`` with the flow of commit f8c454c (the
+hand-off abstracts from synthesis on, and the halved grid halo), then
+``signoff run signoff/mdu_top.toml -j 11 --record`` (25 min 17 s)::
+
+    SIGNOFF FAIL mdu_top (not signed off): 22 passed; failed: macros, ir, drc, lvs; open: slack, clocks, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+Macros, IR drop, DRC and LVS failed only because nothing failed under their
+pending rows any more, so the two fixes are confirmed and those rows are
+removed. LVS passes with no short, DRC shows 0 markers beyond stock blocks
+in the 160 windows checked, and the VSS drop is 1.89% (limit 2.0%). With
+the partitions' 0.58% and 0.32%, ``scripts/ir_split.py`` gives 2.47% for
+the worst partition and the top together (limit 3%).
+
+Timing is worse than in the first run: the detailed route of this layout
+left the ingress read mux 38 ps short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - first run
+     - second run
+   * - setup at SS
+     - +2.5 ps
+     - -38.0 ps (8 endpoints, ``u_ingress.read_pointer[2]_reg`` to ``head_flit``)
+   * - hold at FF
+     - -5.1 ps (1 endpoint)
+     - -6.3 ps (10 endpoints, router inputs to ``u_ingress.in_entry``)
+   * - clock slew at TT, bank 2 bus leaf (limit 60 ps)
+     - 477.6 ps
+     - 568.9 ps, with minimum pulse width missed by up to 24.1 ps
+   * - port skew (limit 55.6 ps)
+     - 49.6 ps
+     - 85.0 ps, at three bank 2 bus registers
+   * - IR drop (limit 2.0%)
+     - 3.67%
+     - 1.89%
+   * - DRC beyond stock / LVS
+     - 15 / 12 shorts
+     - 0 / pass
+   * - power on the workload
+     - 121.9 mW
+     - 122.1 mW
+
+The rows that stay in ``signoff/pending`` are slack, clocks and
+electrical. All three go back to the bank 2 bus clock leaf and to the
+timing of the top's own paths, which the next run must close.
+
 Flat timing
 -----------
 
-``make -j 4 flat-timing`` on the same layout reads the three levels' final
-netlists and SPEFs
+``make -j 4 flat-timing`` on the first top layout reads the three levels'
+final netlists and SPEFs
 (the bank's SPEF once for each of its four copies) in OpenSTA with the top's
 constraints, one session per mode and corner (about 2 minutes and 2.9 GB
 each)::
@@ -303,4 +355,10 @@ partition's clock pin):
      - 284.1 ps
      - 508.7 ps
      - +81.3 ps
+
+On the second top layout (``make -j 4 flat-timing FLAT_DIR=build/flat2``)
+setup is -38.0 ps, the same path as in sign-off, hold at FF is -20.8 ps in
+func and -10.5 ps in shift mode, and the worst port register is
+``u_dispatch/retire_q[11]_reg`` at +93.1 ps at SS. The same three causes
+hold.
 

@@ -109,6 +109,16 @@ not produced the figure.
      - 0
      - 15 beyond stock (160 of 800 windows)
      - 394.200 x 197.100
+   * - ``make place-mdu_top final-mdu_top``, ``signoff run signoff/mdu_top.toml --record``
+     - f8c454c (flow)
+     - mdu_top
+     - GDS, second whole sign-off run (FAIL on stale rows; open: slack, clocks, electrical)
+     - -38.0
+     - -133.6
+     - -6.3
+     - 0
+     - 0 beyond stock (160 of 800 windows)
+     - 394.200 x 197.100
    * - ``make flat-timing``
      - bcf0c25 (layout), 84494b2 (script)
      - all three, flat
@@ -135,3 +145,5 @@ Records
 - ``route_signoff.rst``: the port guard band, both partitions signed off,
   the routed top and its first sign-off run, and flat timing.
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote.
+- ``flat_paths.txt``: the worst flat paths and the cross-level clock table
+  of the first top layout, excerpts of the reports of ``make flat-timing``.

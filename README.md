@@ -22,21 +22,21 @@ in `runs/`.
 **Both partitions are signed off; the top is not.** `signoff run` gives
 SIGNOFF PASS for `mdu_bank` and `mdu_dispatch` on their routed databases
 (commit 61c3521, flow of commit 1a0a332). The top is routed to GDS with
-both partitions inside it. Its first whole sign-off run (flow of commit
-bcf0c25) failed seven checks, which are listed in `signoff/pending` and
-explained in `runs/route_signoff.rst`. The flow has changed since then to
-remove the cause of four of them (macros, IR drop, and most likely LVS and
-DRC, commits 478cbe7 and f8c454c), which no sign-off run has confirmed
-yet. The RTL is ready to freeze at commit 0fee819: no RTL file
-has changed since, and both partitions sign off on it.
+both partitions inside it. Its second whole sign-off run (flow of commit
+f8c454c) passes DRC, LVS, IR drop and every function check, and leaves
+slack, clocks and electrical open in `signoff/pending`: one clock leaf of
+the bank 2 bus registers crosses the dispatch, and the top misses setup by
+38 ps and hold by 6 ps. `runs/route_signoff.rst` has both top runs. The
+RTL is ready to freeze at commit 0fee819: no RTL file has changed since,
+and both partitions sign off on it.
 
 ## Targets and results
 
 Partition figures come from the whole sign-off runs of commit 61c3521 (flow
-of commit 1a0a332), top figures from the top's first whole sign-off run
-(flow of commit bcf0c25), and flat figures from `make flat-timing` on the
-same databases. Figures through the SRAMs, and power and IR drop, are estimates
-because the fakeram views are typical only.
+of commit 1a0a332), top figures from the top's second whole sign-off run
+(flow of commit f8c454c), and flat figures from `make flat-timing` on the
+same databases. Figures through the SRAMs, and power and IR drop, are
+estimates because the fakeram views are typical only.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -48,19 +48,19 @@ because the fakeram views are typical only.
 | Dispatch size | 20,000 cells (estimate) | 16,368 | `signoff run signoff/mdu_dispatch.toml` (size) | 61c3521 |
 | Top's own logic | 12,000 cells (estimate) | 7,762 | `make synth-mdu_top` | bcf0c25 |
 | Starting utilization | 56% in every partition | bank 56.1%, dispatch 56.3% | `scripts/check_floorplan.tcl` on the routed partitions | 6297118 |
-| Top outline | 2:1 rectangle | 394.200 x 197.100 um | `scripts/check_floorplan.tcl` on the routed top | bcf0c25 |
-| Plain channels between partitions | at most 10 um | 8.856 to 9.072 um beside the lanes, 0.540 um between north and south banks; lanes 35.964 and 30.942 um | `scripts/check_floorplan.tcl` on the routed top | bcf0c25 |
-| Top congestion | no overflow | 0 overflow at global route | `make final-mdu_top` (global route) | bcf0c25 |
-| Setup at SS, 1.111 ns, 5% OCV, 33 ps | no negative slack | bank +13.4 ps, dispatch +14.3 ps, top +2.5 ps | `signoff run signoff/LEVEL.toml` | 61c3521, bcf0c25 |
-| Hold at FF | no negative slack | bank +1.9 ps, dispatch +2.0 ps, top -5.1 ps (one endpoint, pending) | `signoff run signoff/LEVEL.toml` | 61c3521, bcf0c25 |
-| Flat timing across the levels | no negative slack | setup +2.5 ps at SS; hold -11.9 ps in func and -6.6 ps in shift mode at FF (open) | `make flat-timing` | bcf0c25 |
-| Port registers across the levels | within 30 ps of the flat mean clock arrival | u_dispatch up to +81.3 ps and u_bank1 down to -44.8 ps at SS (open) | `make flat-timing` | bcf0c25 |
-| Port skew within a level | 5% of the period (55.6 ps) | bank 20 ps, dispatch 19 ps, top 49.6 ps | `signoff run signoff/LEVEL.toml` | 61c3521, bcf0c25 |
-| Clock slew at registers | at most 60 ps at TT | bank 44.1 ps, dispatch 28.7 ps, top 477.6 ps on one leaf (pending) | `signoff run signoff/LEVEL.toml` | 61c3521, bcf0c25 |
-| Static IR drop | 1.0% per partition rail, 2.0% at the top, 3% together | bank 0.58%, dispatch 0.32%, top 3.67% on VSS (pending); worst partition and top together 4.24% | `signoff run signoff/LEVEL.toml`, `scripts/ir_split.py` | 61c3521, bcf0c25 |
-| DRC and LVS | no error beyond a stock block's | bank and dispatch 0 beyond stock, LVS pass; top 15 markers beyond stock and 12 LVS shorts (pending) | `signoff run signoff/LEVEL.toml` | 61c3521, bcf0c25 |
-| Power on the workload | (reported) | bank 24.3 mW, dispatch 16.0 mW, top 121.9 mW with each partition at its own run's figure | `signoff run signoff/LEVEL.toml` | 61c3521, bcf0c25 |
-| Scan chains | every chain shifts | every chain flushes on the routed databases: the bank's 2 (its four copies share one netlist), the dispatch's 2 and the top's own 2; the top's 10 other chains are traced to the right partition pins | `make scan-flush-LEVEL SCAN_STAGE=6_final` | bcf0c25 |
+| Top outline | 2:1 rectangle | 394.200 x 197.100 um | `scripts/check_floorplan.tcl` on the routed top | f8c454c |
+| Plain channels between partitions | at most 10 um | 8.856 to 9.072 um beside the lanes, 0.540 um between north and south banks; lanes 35.964 and 30.942 um | `scripts/check_floorplan.tcl` on the routed top | f8c454c |
+| Top congestion | no overflow | 0 overflow at global route | `make final-mdu_top` (global route) | f8c454c |
+| Setup at SS, 1.111 ns, 5% OCV, 33 ps | no negative slack | bank +13.4 ps, dispatch +14.3 ps, top -38.0 ps at 8 endpoints (pending) | `signoff run signoff/LEVEL.toml` | 61c3521, f8c454c |
+| Hold at FF | no negative slack | bank +1.9 ps, dispatch +2.0 ps, top -6.3 ps at 10 endpoints (pending) | `signoff run signoff/LEVEL.toml` | 61c3521, f8c454c |
+| Flat timing across the levels | no negative slack | setup -38.0 ps at SS; hold -20.8 ps in func and -10.5 ps in shift mode at FF (open) | `make flat-timing` | f8c454c |
+| Port registers across the levels | within 30 ps of the flat mean clock arrival | u_dispatch up to +93.1 ps at SS (open) | `make flat-timing` | f8c454c |
+| Port skew within a level | 5% of the period (55.6 ps) | bank 20 ps, dispatch 19 ps, top 85.0 ps at three bank 2 bus registers (pending) | `signoff run signoff/LEVEL.toml` | 61c3521, f8c454c |
+| Clock slew at registers | at most 60 ps at TT | bank 44.1 ps, dispatch 28.7 ps, top 568.9 ps on one leaf (pending) | `signoff run signoff/LEVEL.toml` | 61c3521, f8c454c |
+| Static IR drop | 1.0% per partition rail, 2.0% at the top, 3% together | bank 0.58%, dispatch 0.32%, top 1.89%; worst partition and top together 2.47% | `signoff run signoff/LEVEL.toml`, `scripts/ir_split.py` | 61c3521, f8c454c |
+| DRC and LVS | no error beyond a stock block's | bank and dispatch 0 beyond stock, LVS pass; top 0 beyond stock in 160 of 800 windows, LVS pass | `signoff run signoff/LEVEL.toml` | 61c3521, f8c454c |
+| Power on the workload | (reported) | bank 24.3 mW, dispatch 16.0 mW, top 122.1 mW with each partition at its own run's figure | `signoff run signoff/LEVEL.toml` | 61c3521, f8c454c |
+| Scan chains | every chain shifts | every chain flushes on the routed databases: the bank's 2 (its four copies share one netlist), the dispatch's 2 and the top's own 2; the top's 10 other chains are traced to the right partition pins | `make scan-flush-LEVEL SCAN_STAGE=6_final` | f8c454c |
 | Handler address register to SRAM pins | at least 350 ps spare for the ECO | 696.3 ps (placed, ideal clocks) | `make place-mdu_dispatch` | 9bdccf8 |
 | SLVT share | at most 28% of cells | 0% at every level after routing | `scripts/check_floorplan.tcl` | 6297118 |
 | Coverage, lines and branches | at least 90% | 100% and 100% at every level | `signoff run signoff/LEVEL.toml` | 61c3521 |
@@ -84,26 +84,23 @@ Closed:
   and the IR split, each seen to fail on a bad input.
 
 Open:
-- The top's sign-off. The bank 2 bus registers sit on both sides of the
-  dispatch and share one clock leaf, whose wire crosses the dispatch (slew
-  478 ps at TT, limit 60 ps, and 483 ps at SS against 320 ps). Each lane's
-  registers must be kept in their lane. One top input misses hold by
-  5.1 ps at FF.
-- The top's macros, LVS, DRC and IR failures of the first run. The flow now
-  builds the top on the hand-off abstracts and with a halved grid halo, and
-  a second top run had not finished its sign-off when these figures were
-  written.
-- Flat timing: hold at FF misses by 11.9 ps on a top input (counted from the
-  flat mean clock arrival, which lies about 70 ps before the top's own
-  registers) and by 3.4 to 5.7 ps inside `u_bank2`, where the bank alone
-  has +1.9 ps. The partitions need about 6 ps more hold margin.
+- The top's sign-off (slack, clocks and electrical in `signoff/pending`).
+  The bank 2 bus registers sit on both sides of the dispatch and share one
+  clock leaf, whose wire crosses it (569 ps of slew at TT against 60 ps,
+  and 85 ps of port skew against 55.6 ps). Each lane's registers must be
+  kept in their lane. The top also misses setup by 38 ps on the ingress
+  read mux and hold by 6 ps on ten router inputs.
+- Flat timing: hold at FF misses by up to 20.8 ps on top inputs, counted
+  from the flat mean clock arrival, which lies before the top's own
+  registers, and by a few ps inside `u_bank2`, where the bank alone has
+  +1.9 ps. The partitions need about 6 ps more hold margin.
 - Port registers across the levels: the top's tree reaches `u_dispatch`
-  about 70 ps after the banks, so its port registers lie up to 81 ps after
+  about 70 ps after the banks, so its port registers lie up to 93 ps after
   the flat mean (limit 30 ps, the stricter reading of the kit's rule).
 - `scan_en` inside the partitions is repaired into a chain of buffers, not a
   tree. Sign-off holds it constant in both modes, so it is not timed.
 - A routing ECO stage: an incremental detailed route on the routed top took
-  every net again, so the last hold misses have no scripted fix yet.
+  every net again, so the last misses have no scripted fix yet.
 - `make signoff` has not been run end to end from a clean checkout. Each of
   its steps was run on its own on the databases above.
 

@@ -186,7 +186,7 @@ The global route of the routed top before repair, from ``logs/5_grt.log``
     M7              752878          6407            0.85%             0 /  0 /  0
     Total          4809816        985800           20.50%             0 /  0 /  0
 
-The picture of the routed top (second run, below) is ``runs/mdu_top_routed.png``.
+The picture of the routed top (second run) is ``runs/mdu_top_routed.png``.
 
 A routing ECO was tried on a trial top: repair on the extracted wires, the
 touched nets' wires destroyed, then an incremental global route and a

@@ -252,16 +252,17 @@ if {[info exists target_max_channel_um]} {
     foreach first $boxes {
       set nearest {}
       foreach second $boxes {
-        set overlap [expr {min([lindex $first $other_high], [lindex $second $other_high]) - max([lindex $first $other_low], [lindex $second $other_low])}]
+        set band_low [expr {max([lindex $first $other_low], [lindex $second $other_low])}]
+        set band_high [expr {min([lindex $first $other_high], [lindex $second $other_high])}]
         set gap [expr {[lindex $second $low] - [lindex $first $high]}]
-        if {$overlap > 0 && $gap >= 0 && ($nearest eq "" || $gap < [lindex $nearest 0])} {
-          set nearest [list $gap $second]
+        if {$band_high > $band_low && $gap >= 0 && ($nearest eq "" || $gap < [lindex $nearest 0])} {
+          set nearest [list $gap $second $band_low $band_high]
         }
       }
       if {$nearest eq ""} {
         continue
       }
-      lassign $nearest gap second
+      lassign $nearest gap second band_low band_high
       incr gaps
       set pair "[lindex $first 0] to [lindex $second 0]"
       if {$gap <= $target_max_channel_um + 1e-6} {
@@ -270,8 +271,6 @@ if {[info exists target_max_channel_um]} {
       }
       set start [lindex $first $high]
       set end [lindex $second $low]
-      set band_low [expr {max([lindex $first $other_low], [lindex $second $other_low])}]
-      set band_high [expr {min([lindex $first $other_high], [lindex $second $other_high])}]
       set inside {}
       foreach region $regions {
         if {[lindex $region $low] >= $start - 1e-6 && [lindex $region $high] <= $end + 1e-6 &&

@@ -31,7 +31,11 @@ foreach inst [$block getInsts] {
 
 # SCAN ENABLE
 # Placement timed the functional mode with scan_en held low, which left its
-# net to every scan flop unbuffered. It is repaired here, before the tree.
+# net to every scan flop unbuffered. Repair made a chain of it, up to 42
+# buffers deep, so it gets a buffer tree here, before the clock tree, whose
+# nets lie well inside the slew limit and which the repair below leaves alone.
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
+build_scan_enable_tree
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
@@ -117,7 +121,9 @@ estimate_parasitics -placement
 # The tree builder leaves the flops behind many clock gates 20 to 30 ps
 # earlier than the ungated ones, which costs hold buffers on every path
 # between them. Each gate whose flops arrive early at the slow corner gets
-# buffers in front of its clock pin, one for every balance step.
+# buffers in front of its clock pin, one for every balance step. At the top
+# some gates came out up to 94 ps late instead: each gate more than a step
+# late is first moved up the tree, one buffer level at a time.
 proc clock_sinks {net} {
   set sinks {}
   if {$net eq "NULL"} {
@@ -151,6 +157,60 @@ set all_flops [lmap inst [$block getInsts] {
   format %s/CLK [$inst getName]
 }]
 set mean [mean_arrival $all_flops]
+set raised 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+  if {![llength $sinks]} {
+    continue
+  }
+  set pin [$gate findITerm CLK]
+  while {[mean_arrival $sinks] - $mean > $clock_balance_step_ps} {
+    set upper [driver_input [$pin getNet]]
+    if {$upper eq "NULL"} {
+      break
+    }
+    $pin disconnect
+    $pin connect $upper
+    incr raised
+    estimate_parasitics -placement
+  }
+}
+puts "check: clock gates moved up $raised tree levels"
+
+# LATE LEAVES
+# At the top, a leaf buffer that the tree builder placed far from its branch
+# left the head registers 60 ps after the mean, which every entry of the
+# ingress store then had to make up in hold buffers. Each leaf whose flops
+# arrive more than a step late is moved up the tree like a gate.
+set raised 0
+if {$raise_late_leaves} {
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf* [$leaf getName]]} {
+      continue
+    }
+    set sinks [clock_sinks [[$leaf findITerm Y] getNet]]
+    if {![llength $sinks]} {
+      continue
+    }
+    set pin [$leaf findITerm A]
+    while {[mean_arrival $sinks] - $mean > $clock_balance_step_ps} {
+      set upper [driver_input [$pin getNet]]
+      if {$upper eq "NULL"} {
+        break
+      }
+      $pin disconnect
+      $pin connect $upper
+      incr raised
+      estimate_parasitics -placement
+    }
+  }
+}
+puts "check: clock leaves moved up $raised tree levels"
+
+set mean [mean_arrival $all_flops]
 set balance_master [[ord::get_db] findMaster $clock_balance_buffer]
 set balanced 0
 foreach gate [$block getInsts] {
@@ -179,7 +239,76 @@ foreach gate [$block getInsts] {
   }
 }
 puts "check: $balanced balance buffers in front of clock gates, mean flop arrival [format %.1f $mean] ps at the slow corner"
-if {$crowded_lanes} {
+
+# PARTITION CLOCKS
+# A partition clocks its flops a view's insertion delay after its clock pin,
+# taken as the mean of the slow view's shortest and longest clock tree
+# paths. The tree builder left the banks' flops about 80 ps ahead of the
+# top's own and the dispatch's 40 ps behind. A partition that is late moves
+# up the tree like a gate, and one that is early gets buffers in front of
+# its clock pin until it lies within half a step of the top's mean flop
+# arrival.
+proc view_insertion {name} {
+  set channel [open [handoff_view $name slow]]
+  set text [read $channel]
+  close $channel
+  set delays {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "pin\\(\"clk\"\\).*?timing_type : $type;\\s*cell_rise\\(scalar\\) \\S\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> delay]} {
+      error "no $type on the clock pin of the $name view"
+    }
+    lappend delays $delay
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+}
+
+if {[llength $partitions]} {
+  estimate_parasitics -placement
+  set mean [mean_arrival $all_flops]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $partitions} {
+      continue
+    }
+    set insertion [view_insertion [[$inst getMaster] getName]]
+    set pin [$inst findITerm clk]
+    lassign [centre [$pin getBBox]] x y
+    set name [string map {. _} [$inst getName]]
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    set raised 0
+    while {$arrival + $insertion - $mean > $clock_balance_step_ps} {
+      set upper [driver_input [$pin getNet]]
+      if {$upper eq "NULL"} {
+        break
+      }
+      $pin disconnect
+      $pin connect $upper
+      incr raised
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    }
+    set added 0
+    while {$mean - $arrival - $insertion > $clock_balance_step_ps / 2.0} {
+      if {$added == 20} {
+        error "[$inst getName] is still early after $added balance buffers"
+      }
+      set buffer [odb::dbInst_create $block $balance_master clkbuf_balance_${name}_$added]
+      set net [odb::dbNet_create $block clknet_balance_${name}_$added]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$pin getNet]
+      $pin disconnect
+      [$buffer findITerm Y] connect $net
+      $pin connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr added
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    }
+    puts [format "check: %s flops at %.1f ps against %.1f ps of the top's, %d balance buffers, moved up %d levels" \
+      [$inst getName] [expr {$arrival + $insertion}] $mean $added $raised]
+  }
+}
+if {$legalize_after_balance} {
   detailed_placement -max_displacement $place_max_displacement
 }
 estimate_parasitics -placement
@@ -190,7 +319,7 @@ report_route_stage 5_cts_built
 # each repair is followed by detailed placement and a second round.
 foreach round {1 2} {
   repair_timing -setup -setup_margin $setup_margin_ps
-  repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
+  repair_hold
   legalize_repair
   estimate_parasitics -placement
 }

@@ -70,18 +70,15 @@ write_verilog $results/6_final.v
 # folder, or the vias are lost with only a warning. The fakerams have no
 # layout and stay empty.
 # At the top, the partitions' hand-off abstracts and layouts join them.
-set handoff_dir [file dirname $results]
-set partition_lef [lmap name $partitions {format %s/%s/views/%s.lef $handoff_dir $name $name}]
-set partition_gds [lmap name $partitions {format %s/%s/views/%s.gds $handoff_dir $name $name}]
 set lyt $results/6_final.lyt
-set lef_files [concat $tech_lef [kit_cell_lef $place_flavours] $macro_lef $partition_lef]
+set lef_files [concat $tech_lef [kit_cell_lef $place_flavours] $macro_lef [lmap name $partitions {handoff_view $name lef}]]
 exec $::env(PYTHON_EXE) $::env(FLOW_HOME)/util/generate_klayout_tech.py \
   --template $platform_dir/KLayout/asap7.lyt \
   --output $lyt \
   --lef-files {*}$lef_files \
   --reference-dir $results
 set cell_gds [lmap flavour $place_flavours {format %s/gds/asap7sc7p5t_28_%s_220121a.gds $platform_dir $flavour}]
-lappend cell_gds {*}$partition_gds
+lappend cell_gds {*}[lmap name $partitions {handoff_view $name gds}]
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 file delete -force $results/6_final.gds
 exec klayout -zz \

@@ -159,7 +159,9 @@ foreach {name x y orient} $placements {
 
 # REGIONS OF TOP LOGIC
 # Lanes and channels run beside the dispatch, the spine below it between
-# the south banks. They are recorded for the reports and the picture.
+# the south banks. They go to a file for the checks and the picture. The
+# bank fronts, each a lane or an end of the spine with the channel in front
+# of that bank's pins, are kept in the database for the placer's lane step.
 set lane_bottom $dispatch_y
 set regions [list \
   west_lane $west_lane_x $lane_bottom [expr {$west_lane_x + $west_lane}] $core_top \
@@ -170,6 +172,15 @@ foreach {name x0 y0 x1 y1} $regions {
   puts $regions_file [format "%-10s %9.3f %9.3f %9.3f %9.3f" $name $x0 $y0 $x1 $y1]
 }
 close $regions_file
+
+set bank_fronts [list \
+  north_west $column_left $lane_bottom [expr {$west_lane_x + $west_lane}] $core_top \
+  south_west $column_left $core_margin [expr {$west_lane_x + $west_lane}] $lane_bottom \
+  north_east $east_lane_x $lane_bottom $column_right $core_top \
+  south_east $east_lane_x $core_margin $column_right $lane_bottom]
+foreach {name x0 y0 x1 y1} $bank_fronts {
+  odb::dbStringProperty_create $block region_$name [list $x0 $y0 $x1 $y1]
+}
 
 # ROWS AND TAPS
 # The halo cuts the rows around each partition, and a hard blockage over

@@ -1,5 +1,4 @@
 FLOW_BUILD ?= $(BUILD)/flow
-FLOW_THREADS ?= 4
 YOSYS ?= yosys
 OPENROAD ?= openroad
 export FLOW_HOME ?= /opt/orfs/flow
@@ -34,9 +33,14 @@ endef
 # TOOL RUNS
 # The log goes to logs/, the scripts' summary lines to the terminal, and the
 # end of the log on a failure.
-FLOW_ENV = LEVEL=$(1) RESULTS=$(FLOW_BUILD)/$(1) FLOW_DIR=flow CONSTRAINTS_DIR=constraints THREADS=$(FLOW_THREADS) TMPDIR=/tmp
+# Each level runs with a fixed thread count, so that a rerun repeats its
+# results exactly. The dispatch and the top have the longer detailed routes.
+FLOW_THREADS_mdu_bank := 4
+FLOW_THREADS_mdu_dispatch := 8
+FLOW_THREADS_mdu_top := 8
+FLOW_ENV = LEVEL=$(1) RESULTS=$(FLOW_BUILD)/$(1) FLOW_DIR=flow CONSTRAINTS_DIR=constraints THREADS=$(FLOW_THREADS_$(1)) TMPDIR=/tmp
 FLOW_YOSYS_RUN = $(YOSYS) -c
-FLOW_OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+FLOW_OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS_$(1)) -exit
 
 # flow_run: level, command, log name, output file, environment
 define flow_run
@@ -144,7 +148,7 @@ PYTHON_EXE ?= python3
 
 runs/%_placed.png: $(FLOW_BUILD)/%/4_place.odb flow/picture.tcl flow/picture.py
 	@mkdir -p $(FLOW_BUILD)/$*/logs
-	$(call FLOW_ENV,$*) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(FLOW_BUILD)/$*/logs/picture.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/$*/logs/picture.log; exit 1; }
+	$(call FLOW_ENV,$*) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS_$*) -exit flow/picture.tcl > $(FLOW_BUILD)/$*/logs/picture.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/$*/logs/picture.log; exit 1; }
 	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/$*/4_place.shapes $@
 
 runs/mdu_top_placed.png: $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/4_place.odb)
@@ -152,7 +156,7 @@ runs/mdu_top_placed.png: $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(leve
 # The routed top with the partitions' routed cells, fill left out.
 runs/mdu_top_routed.png: $(FLOW_BUILD)/mdu_top/6_final.odb $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/6_final.odb) flow/picture.tcl flow/picture.py
 	@mkdir -p $(FLOW_BUILD)/mdu_top/logs
-	$(call FLOW_ENV,mdu_top) STAGE=6_final $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/picture.tcl > $(FLOW_BUILD)/mdu_top/logs/picture_routed.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/mdu_top/logs/picture_routed.log; exit 1; }
+	$(call FLOW_ENV,mdu_top) STAGE=6_final $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS_mdu_top) -exit flow/picture.tcl > $(FLOW_BUILD)/mdu_top/logs/picture_routed.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/mdu_top/logs/picture_routed.log; exit 1; }
 	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/mdu_top/6_final.shapes $@ routed
 
 .PHONY: pictures

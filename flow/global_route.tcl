@@ -25,13 +25,12 @@ report_route_stage 5_grt_routed
 
 # Hold buffers on the input ports and the legalizer each undo part of the
 # setup repair, so the round runs three times.
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 foreach round {1 2 3} {
-  if {$crowded_lanes} {
+  if {$round in $slew_repair_rounds} {
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   }
   repair_timing -setup -setup_margin $setup_margin_ps
-  repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
+  repair_hold
   global_route -start_incremental
   legalize_repair
   global_route -end_incremental -congestion_report_file $results/5_grt.congestion_$round.rpt

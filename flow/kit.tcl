@@ -53,3 +53,14 @@ set buffer_cell BUFx2_ASAP7_75t_R
 set tie_high_cell TIEHIx1_ASAP7_75t_R
 set tie_low_cell TIELOx1_ASAP7_75t_R
 set tap_cell TAPCELL_ASAP7_75t_R
+
+# HAND-OFF VIEWS
+# A level's views lie in views/ of its results folder, beside the other
+# levels' folders. Kind is lef, gds, v, spef, sdc or a corner role.
+proc handoff_view {name kind} {
+  set folder [file dirname $::env(RESULTS)]/$name/views
+  if {$kind in {slow typical fast}} {
+    return $folder/${name}_$kind.lib
+  }
+  return $folder/$name.$kind
+}

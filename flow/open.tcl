@@ -9,10 +9,7 @@ set_thread_count $::env(THREADS)
 source $platform_dir/liberty_suppressions.tcl
 # The top is built on the partitions' hand-off abstracts, so that its routing
 # sees the partitions' routed metal.
-set handoff_dir [file dirname $::env(RESULTS)]
-set partition_liberty [lmap name $partitions {format %s/%s/views/%s_slow.lib $handoff_dir $name $name}]
-set partition_lef [lmap name $partitions {format %s/%s/views/%s.lef $handoff_dir $name $name}]
-foreach lib [concat [kit_liberty SS $place_flavours] $macro_liberty $partition_liberty] {
+foreach lib [concat [kit_liberty SS $place_flavours] $macro_liberty [lmap name $partitions {handoff_view $name slow}]] {
   read_liberty $lib
 }
 

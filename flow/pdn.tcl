@@ -11,7 +11,7 @@ set_voltage_domain -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 under the rows, M5 and M6 straps above, and the M6
 # straps are the partition's supply pins for the top.
-define_pdn_grid -name core -pins M6
+define_pdn_grid -name core -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3

@@ -13,7 +13,7 @@ set_voltage_domain -power VDD -ground VSS
 # whole die. The M9 straps are the supply pins of the chip. The M7 straps
 # run over the partitions as well, where they land on the partitions' M6
 # supply pins.
-define_pdn_grid -name top -pins M9
+define_pdn_grid -name top -pins $supply_pin_layer
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0

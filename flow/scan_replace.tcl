@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/open.tcl
 
 # NETLIST
 read_lef $tech_lef
-foreach lef [concat [kit_cell_lef $place_flavours] $macro_lef $partition_lef] {
+foreach lef [concat [kit_cell_lef $place_flavours] $macro_lef [lmap name $partitions {handoff_view $name lef}]] {
   read_lef $lef
 }
 read_verilog $results/1_synth.v

@@ -24,9 +24,11 @@ set clock_bottom_layer M4
 set sram_tap_levels 2
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 
-# Gates whose flops arrive early get a buffer in front for each step.
+# Gates whose flops arrive early get a buffer in front for each step, and
+# late gates move up the tree. At the top, late leaves move up as well.
 set clock_balance_buffer BUFx2_ASAP7_75t_L
 set clock_balance_step_ps 20
+set raise_late_leaves [dict get {mdu_bank 0 mdu_dispatch 0 mdu_top 1} $::env(LEVEL)]
 
 # REPAIR
 # The platform bars every xp cell, the HB delay cells too. HB1 and HB2 are
@@ -39,20 +41,44 @@ set setup_margin_ps 10
 # A trial route of the top lost up to 10 ps of hold at FF between global and
 # detailed routing, on shift paths from gated to free branches, so the top
 # keeps 10. At 15 its hold cells nearly doubled and crowded the lanes.
+# Inside the top, a partition's own paths time 3 to 6 ps worse than alone
+# (flat timing of the second top layout), and a partition lost about 3 ps
+# from repair to sign-off, so paths inside a bank keep 11. Its port paths
+# keep 5: at 11 the hold cells on the inputs took up to 92 ps of the setup
+# budget. The dispatch keeps 5 inside as well, since at 11 the legalizer
+# found no room for the hold cells behind its pins (DPL-0036).
 set hold_margin_ps [dict get {mdu_bank 5 mdu_dispatch 5 mdu_top 10} $::env(LEVEL)]
+set internal_hold_margin_ps [dict get {mdu_bank 11 mdu_dispatch 5 mdu_top 10} $::env(LEVEL)]
 
-# CROWDED LANES
+proc repair_hold {} {
+  global setup_margin_ps hold_margin_ps internal_hold_margin_ps
+  repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $hold_margin_ps
+  if {$internal_hold_margin_ps <= $hold_margin_ps} {
+    return
+  }
+  set inputs [delete_from_list [all_inputs] [get_ports clk]]
+  set_false_path -hold -from $inputs
+  set_false_path -hold -to [all_outputs]
+  repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $internal_hold_margin_ps
+  unset_path_exceptions -hold -from $inputs
+  unset_path_exceptions -hold -to [all_outputs]
+}
+
+# LEGALIZING REPAIR CELLS
 # At the top, repair cells crowd the lanes and the legalizer may carry a cell
 # up to 60 um, which once left a clock buffer 166 ps of wire from its flops
 # and a scan input with 633 ps of slew. The top therefore legalizes its
-# clock tree once, keeps it locked while repair cells are legalized, and
-# repairs slew again in every round of global route.
-set crowded_lanes [dict get {mdu_bank 0 mdu_dispatch 0 mdu_top 1} $::env(LEVEL)]
+# clock tree once after balancing, keeps the tree's drivers locked while
+# repair cells are legalized, and repairs slew in every round of global
+# route, not only in the first.
+set legalize_after_balance [dict get {mdu_bank 0 mdu_dispatch 0 mdu_top 1} $::env(LEVEL)]
+set lock_clock_drivers [dict get {mdu_bank 0 mdu_dispatch 0 mdu_top 1} $::env(LEVEL)]
+set slew_repair_rounds [dict get {mdu_bank {1} mdu_dispatch {1} mdu_top {1 2 3}} $::env(LEVEL)]
 
 proc legalize_repair {} {
-  global place_max_displacement crowded_lanes
+  global place_max_displacement lock_clock_drivers
   set locked {}
-  if {$crowded_lanes} {
+  if {$lock_clock_drivers} {
     foreach inst [[ord::get_db_block] getInsts] {
       if {[$inst getPlacementStatus] ne "PLACED"} {
         continue
@@ -97,9 +123,7 @@ set view_corners {slow SS typical TT fast FF}
 proc partition_liberty {corner} {
   global partitions view_corners
   set role [dict get [lreverse $view_corners] $corner]
-  lmap name $partitions {
-    format %s/%s/views/%s_%s.lib [file dirname $::env(RESULTS)] $name $name $role
-  }
+  lmap name $partitions {handoff_view $name $role}
 }
 
 proc open_route_stage {stage} {

@@ -44,10 +44,9 @@ if {$role eq "slow"} {
   set channel [open $views/$level.lef]
   set text [read $channel]
   close $channel
-  set supply_layer [dict get {mdu_bank M6 mdu_dispatch M6 mdu_top M9} $level]
   foreach net {VDD VSS} {
-    if {![regexp "PIN $net.*?LAYER $supply_layer ;.*?END $net" $text]} {
-      error "the abstract of $level has no $net pin on $supply_layer"
+    if {![regexp "PIN $net.*?LAYER $supply_pin_layer ;.*?END $net" $text]} {
+      error "the abstract of $level has no $net pin on $supply_pin_layer"
     }
   }
   puts "views: $level abstract with [regexp -all {\n  PIN } $text] pins, netlist, SPEF, SDC and GDS"

@@ -4,32 +4,34 @@ cd "$(dirname "$0")/.."
 step_prefix=signoff
 step_logs=build/signoff-steps
 source scripts/steps.sh
-jobs=${SIGNOFF_JOBS:-4}
+jobs=${SIGNOFF_JOBS:-12}
 record=()
 if [[ ${SIGNOFF_RECORD:-0} == 1 ]]; then
   record=(--record)
 fi
 
-# LAYOUT
-# The partitions are built side by side, the dispatch with more threads
-# because its detailed route is the longer one.
-build_partitions() {
-  make final-mdu_bank handoff-mdu_bank FLOW_THREADS=4 > build/signoff-steps/layout-mdu_bank.make.log 2>&1 &
-  local bank=$!
-  make final-mdu_dispatch handoff-mdu_dispatch FLOW_THREADS=8 > build/signoff-steps/layout-mdu_dispatch.make.log 2>&1
-  local dispatch=$?
-  wait $bank
-  local status=$?
-  cat build/signoff-steps/layout-mdu_bank.make.log build/signoff-steps/layout-mdu_dispatch.make.log
-  ((status == 0 && dispatch == 0))
-}
-step layout-partitions build_partitions
-step layout-mdu_top make place-mdu_top final-mdu_top FLOW_THREADS=8
+# LAYOUT AND SIGN-OFF
+# The partitions are built side by side. The top is then built while the
+# partitions are signed off.
+step_start layout-mdu_bank make final-mdu_bank handoff-mdu_bank
+step_start layout-mdu_dispatch make final-mdu_dispatch handoff-mdu_dispatch
+step_join layout-mdu_bank layout-mdu_dispatch
 
-# SIGN-OFF COMMAND
-for level in mdu_bank mdu_dispatch mdu_top; do
-  step "signoff-$level" signoff run "signoff/$level.toml" -j "$jobs" --out "build/signoff/$level" "${record[@]}"
-done
+# The partitions' sign-off runs follow each other, because both may write
+# runs/signoff.csv.
+after() {
+  while [[ ! -s $step_logs/$1.status ]]; do
+    sleep 10
+  done
+  shift
+  "$@"
+}
+
+step_start layout-mdu_top make place-mdu_top final-mdu_top handoff-mdu_top
+step_start signoff-mdu_bank signoff run signoff/mdu_bank.toml -j 5 --out build/signoff/mdu_bank "${record[@]}"
+step_start signoff-mdu_dispatch after signoff-mdu_bank signoff run signoff/mdu_dispatch.toml -j 5 --out build/signoff/mdu_dispatch "${record[@]}"
+step_join layout-mdu_top signoff-mdu_bank signoff-mdu_dispatch
+step signoff-mdu_top signoff run signoff/mdu_top.toml -j "$jobs" --out build/signoff/mdu_top "${record[@]}"
 
 # TARGETS THE COMMAND DOES NOT MEASURE
 for level in mdu_bank mdu_dispatch mdu_top; do

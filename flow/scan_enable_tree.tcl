@@ -1,0 +1,220 @@
+# SCAN ENABLE TREE
+# Left to repair_design, scan_en grows into a chain some 40 buffers deep.
+# Its sinks are clustered by location instead, with a buffer at each
+# centre, level by level up to the port. Each net stays well inside the
+# slew limit, so that later repairs leave it alone.
+
+proc scan_enable_split {points size span} {
+  set count [llength $points]
+  if {$count <= 1} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set parts [expr {($count + $size - 1) / $size}]
+  if {$parts == 1} {
+    if {max($width, $height) <= $span} {
+      return [list $points]
+    }
+    set parts 2
+  }
+
+  # Cut across the longer side
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $points]
+  set cut [expr {($count * ($parts / 2)) / $parts}]
+  return [concat \
+    [scan_enable_split [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+    [scan_enable_split [lrange $sorted $cut end] $size $span]]
+}
+
+proc scan_enable_tree_node {name master input_net x y} {
+  upvar 1 block block rows rows blockages blockages created created
+
+  # Rows are cut around macros and partitions, so a centre may lie off
+  # them. It moves to the nearest row outside every placement blockage.
+  set best {}
+  foreach row $rows {
+    lassign $row x0 y0 x1 y1
+    set spot_x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+    set spot_y [expr {min(max($y, $y0), $y1 - 1)}]
+    set blocked 0
+    foreach box $blockages {
+      lassign $box bx0 by0 bx1 by1
+      if {$spot_x >= $bx0 && $spot_x < $bx1 && $spot_y >= $by0 && $spot_y < $by1} {
+        set blocked 1
+        break
+      }
+    }
+    set distance [expr {abs($spot_x - $x) + abs($spot_y - $y)}]
+    if {!$blocked && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $spot_x $y0]
+    }
+  }
+  if {$best eq ""} {
+    error "no free row for $name"
+  }
+
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block [regsub {_buf_|_rep_} $name {_net_}]]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[lrange $best 1 2]
+  $buffer setPlacementStatus PLACED
+  incr created
+  return $net
+}
+
+proc build_scan_enable_tree {args} {
+  global place_max_displacement
+  set options [dict merge {
+    -port scan_en
+    -leaf_cell BUFx8_ASAP7_75t_R
+    -branch_cell BUFx12f_ASAP7_75t_R
+    -leaf_fanout 24
+    -leaf_span 20
+    -branch_fanout 10
+    -branch_span 70
+    -edge_length 80
+  } $args]
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # CELLS
+  foreach name {-leaf_cell -branch_cell} {
+    set cell [dict get $options $name]
+    set master($name) [$db findMaster $cell]
+    if {$master($name) eq "NULL"} {
+      error "no master $cell for the scan enable tree"
+    }
+    foreach pattern [concat $::dont_use_cells $::dont_use_place] {
+      if {[string match $pattern $cell]} {
+        error "$cell is barred by $pattern"
+      }
+    }
+  }
+
+  # SINKS
+  set port_net [$block findNet [dict get $options -port]]
+  if {$port_net eq "NULL" || [llength [$port_net getBTerms]] != 1} {
+    error "no port net [dict get $options -port]"
+  }
+  set sinks {}
+  set kinds {}
+  foreach iterm [$port_net getITerms] {
+    set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal]} {
+      error "$pin drives [$port_net getName]"
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      error "$pin has no location"
+    }
+    lappend sinks [list $iterm $x $y]
+    dict incr kinds [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  }
+  if {![llength $sinks]} {
+    error "[$port_net getName] drives nothing"
+  }
+  set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+
+  # FREE ROWS
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # CLUSTERS, LEAVES FIRST
+  # A node is {children x y}. A branch level that does not at least halve
+  # the count is clustered again with twice the span, or the top's far
+  # apart branches would take a level each to meet.
+  set size [dict get $options -leaf_fanout]
+  set span [expr {round([dict get $options -leaf_span] * $dbu)}]
+  set points $sinks
+  set levels {}
+  while {1} {
+    set clusters [scan_enable_split $points $size $span]
+    if {[llength $levels] && 2 * [llength $clusters] > [llength $points]} {
+      set span [expr {2 * $span}]
+      continue
+    }
+    set nodes {}
+    foreach cluster $clusters {
+      set xs [lmap point $cluster {lindex $point 1}]
+      set ys [lmap point $cluster {lindex $point 2}]
+      set x [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+      set y [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+      lappend nodes [list $cluster $x $y]
+    }
+    set levels [linsert $levels 0 $nodes]
+    if {[llength $nodes] == 1} {
+      break
+    }
+    set size [dict get $options -branch_fanout]
+    set span [expr {max($span, round([dict get $options -branch_span] * $dbu))}]
+    set points {}
+    foreach node $nodes {
+      lappend points [list [llength $points] [lindex $node 1] [lindex $node 2]]
+    }
+  }
+
+  # INSTANCES, FROM THE PORT DOWN
+  # L1 is the root. A node farther from its driver than the edge length is
+  # reached through repeaters spaced evenly on the line between them.
+  set edge_length [expr {[dict get $options -edge_length] * $dbu}]
+  set created 0
+  set repeaters 0
+  set driver [list $port_net $port_x $port_y]
+  set drivers {}
+  set leaf_level [llength $levels]
+  for {set level 1} {$level <= $leaf_level} {incr level} {
+    set role [expr {$level == $leaf_level ? "-leaf_cell" : "-branch_cell"}]
+    set index 0
+    set next {}
+    foreach node [lindex $levels [expr {$level - 1}]] {
+      lassign $node cluster x y
+      if {$level > 1} {
+        set driver [lindex $drivers $index]
+      }
+      lassign $driver input_net driver_x driver_y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set steps [expr {int(ceil($distance / $edge_length)) - 1}]
+      for {set step 1} {$step <= $steps} {incr step} {
+        set fraction [expr {double($step) / ($steps + 1)}]
+        set input_net [scan_enable_tree_node scan_enable_rep_L${level}_${index}_$step $master(-branch_cell) $input_net \
+          [expr {round($driver_x + ($x - $driver_x) * $fraction)}] [expr {round($driver_y + ($y - $driver_y) * $fraction)}]]
+        incr repeaters
+      }
+      set net [scan_enable_tree_node scan_enable_buf_L${level}_$index $master($role) $input_net $x $y]
+      foreach point $cluster {
+        if {$level == $leaf_level} {
+          set iterm [lindex $point 0]
+          $iterm disconnect
+          $iterm connect $net
+        } else {
+          dict set next [lindex $point 0] [list $net $x $y]
+        }
+      }
+      incr index
+    }
+    set drivers [lmap child [lsort -integer [dict keys $next]] {dict get $next $child}]
+  }
+
+  # LEGALIZE
+  detailed_placement -max_displacement $place_max_displacement
+  set fanouts [lmap nodes $levels {llength $nodes}]
+  puts "check: scan enable tree of $created buffers to [llength $sinks] sinks, [join $fanouts { > }] on $leaf_level levels and $repeaters repeaters,\
+    sinks [join [lmap {kind count} $kinds {format "%d %s" $count $kind}] {, }]"
+  return $created
+}

@@ -49,12 +49,14 @@ flat-timing: $(FLAT_INPUTS)
 	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(FLAT_SESSIONS)
 
 # SELF-TEST
-# A missing top SPEF, a dispatch SPEF whose one net is not in the design and
-# a top clock of 100 ps must each fail, and for that reason.
+# A missing top SPEF, a dispatch SPEF whose one net is not in the design, a
+# top clock of 100 ps and a scan_en that arrives 9 ns into the shift cycle
+# must each fail, and for that reason.
 FLAT_SELFTEST_DIR := $(FLAT_DIR)/selftest
 
 flat-timing-selftest: $(FLAT_INPUTS)
-	@rm -rf $(FLAT_SELFTEST_DIR) && mkdir -p $(FLAT_SELFTEST_DIR)/missing $(FLAT_SELFTEST_DIR)/foreign $(FLAT_SELFTEST_DIR)/period/constraints
+	@rm -rf $(FLAT_SELFTEST_DIR) && mkdir -p $(FLAT_SELFTEST_DIR)/missing $(FLAT_SELFTEST_DIR)/foreign $(FLAT_SELFTEST_DIR)/period/constraints \
+	  $(FLAT_SELFTEST_DIR)/scan_enable/constraints
 	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-func-SS FLAT_DIR=$(FLAT_SELFTEST_DIR)/missing \
 	  FLAT_TOP_SPEF=$(FLAT_SELFTEST_DIR)/missing/none.spef FLAT_INPUTS= > $(FLAT_SELFTEST_DIR)/missing.out 2>&1
 	@grep -q '^flat: FAIL func SS, TOP_SPEF .*/none.spef is missing or empty$$' $(FLAT_SELFTEST_DIR)/missing/func.SS.log \
@@ -72,4 +74,10 @@ flat-timing-selftest: $(FLAT_INPUTS)
 	  FLAT_CONSTRAINTS=$(FLAT_SELFTEST_DIR)/period/constraints > $(FLAT_SELFTEST_DIR)/period.out 2>&1
 	@grep -q '^flat: FAIL func SS, setup slack -[0-9.]* ps' $(FLAT_SELFTEST_DIR)/period/func.SS.log \
 	  || { cat $(FLAT_SELFTEST_DIR)/period.out; echo "flat: self-test FAIL, a 100 ps clock was not caught"; exit 1; }
-	@echo "flat: self-test pass, the missing SPEF, the foreign SPEF and the 100 ps clock all fail"
+	@{ cat constraints/mdu_top.shift.sdc; echo 'set_input_delay {*}$$outside -max 9000 [get_ports scan_en]'; } \
+	  > $(FLAT_SELFTEST_DIR)/scan_enable/constraints/mdu_top.shift.sdc
+	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-shift-SS FLAT_DIR=$(FLAT_SELFTEST_DIR)/scan_enable \
+	  FLAT_CONSTRAINTS=$(FLAT_SELFTEST_DIR)/scan_enable/constraints > $(FLAT_SELFTEST_DIR)/scan_enable.out 2>&1
+	@grep -q '^flat: FAIL shift SS, scan_en setup slack -[0-9.]* ps at .*, [0-9]* of [0-9]* scan enable pins miss$$' $(FLAT_SELFTEST_DIR)/scan_enable/shift.SS.log \
+	  || { cat $(FLAT_SELFTEST_DIR)/scan_enable.out; echo "flat: self-test FAIL, a scan_en 9 ns late was not caught"; exit 1; }
+	@echo "flat: self-test pass, the missing SPEF, the foreign SPEF, the 100 ps clock and the late scan_en all fail"

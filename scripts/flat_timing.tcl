@@ -210,6 +210,107 @@ foreach side $sides {
   report_checks -path_delay $side -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
 }
 
+# SCAN ENABLE
+# Shift mode holds scan_en high, so its own edge to the scan enable pins is
+# not timed above. Here the case is lifted and the port is timed to every SE
+# pin at the shift clock of the constraints, with their input delays: setup
+# at SS, hold at FF. This comes last, since the lifted case also frees the
+# functional paths through every scan mux.
+if {$mode eq "shift"} {
+  set scan_pins {}
+  set kinds {}
+  foreach inst [sta::network_leaf_instances] {
+    set pin [$inst find_pin SE]
+    if {$pin eq "NULL"} {
+      continue
+    }
+    set cell [[$inst cell] name]
+    dict set scan_pins [get_full_name $pin] $pin
+    if {[string match SDF* $cell]} {
+      dict incr kinds "scan flops"
+    } elseif {[string match ICG* $cell]} {
+      dict incr kinds "clock gates"
+    } else {
+      dict incr kinds $cell
+    }
+  }
+  set clock [get_clocks -quiet clk]
+  set port [get_ports -quiet scan_en]
+  if {![dict size $scan_pins]} {
+    fail "no scan enable pin found in the netlist"
+  } elseif {![llength $clock] || ![llength $port]} {
+    fail "no clock clk or no port scan_en in the design as $sdc constrains it"
+  } else {
+    set period [get_property $clock period]
+    set side [dict get {SS max FF min} $corner]
+    set check [dict get {max setup min hold} $side]
+    unset_case_analysis $port
+    set ends [find_timing_paths -from $port -to [dict values $scan_pins] -path_delay $side \
+      -group_path_count [expr {[dict size $scan_pins] + 1}] -endpoint_path_count 1]
+
+    # One slack for each pin, the worst for each level
+    set timed {}
+    set arrivals {}
+    set level_worst {}
+    set level_pins {}
+    foreach end $ends {
+      set name [get_full_name [$end pin]]
+      set slack [sta::time_sta_ui [$end slack]]
+      if {![dict exists $scan_pins $name] || ![string is double -strict $slack] || abs($slack) > 1e20} {
+        continue
+      }
+      if {![dict exists $timed $name] || $slack < [dict get $timed $name]} {
+        dict set timed $name $slack
+      }
+      lappend arrivals [sta::time_sta_ui [$end data_arrival_time]]
+      set level [lindex [split $name /] 0]
+      if {![dict exists $partitions $level]} {
+        set level top
+      }
+      dict incr level_pins $level
+      if {![dict exists $level_worst $level] || $slack < [lindex [dict get $level_worst $level] 0]} {
+        dict set level_worst $level [list $slack $name]
+      }
+    }
+    set count [dict size $scan_pins]
+    set counted [join [lmap {kind number} $kinds {format "%d %s" $number $kind}] {, }]
+    if {[dict size $timed] != $count} {
+      set untimed [lmap name [dict keys $scan_pins] {
+        if {[dict exists $timed $name]} continue
+        set name
+      }]
+      fail "scan_en $check is timed at [dict size $timed] of $count scan enable pins, not at [lindex $untimed 0] and [expr {[llength $untimed] - 1}] more"
+    }
+    if {[dict size $timed]} {
+      set ranked [lsort -real -stride 2 -index 1 $timed]
+      lassign $ranked worst_pin worst
+      set missed [llength [lmap {name slack} $timed {if {$slack >= 0} continue; set name}]]
+      if {$missed} {
+        fail "scan_en $check slack [format %.1f $worst] ps at $worst_pin, $missed of $count scan enable pins miss"
+      }
+      puts [format "flat: shift %s scan_en %s %.1f ps at %d pins (%s), shift period %.0f ps, arrival %.1f to %.1f ps, worst %s" \
+        $corner $check $worst [dict size $timed] $counted $period \
+        [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $worst_pin]
+
+      set channel [open $report a]
+      puts $channel ""
+      puts $channel "SCAN ENABLE $check AT $corner"
+      puts $channel [format "scan_en to %d of %d scan enable pins (%s), shift period %.0f ps" [dict size $timed] $count $counted $period]
+      puts $channel ""
+      puts $channel [format "%-12s %7s %10s  %s" level pins slack "worst pin"]
+      foreach level [concat top [dict keys $partitions]] {
+        if {[dict exists $level_worst $level]} {
+          lassign [dict get $level_worst $level] slack name
+          puts $channel [format "%-12s %7d %10.1f  %s" $level [dict get $level_pins $level] $slack $name]
+        }
+      }
+      puts $channel ""
+      close $channel
+      report_checks -from $port -to [dict get $scan_pins $worst_pin] -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
+    }
+  }
+}
+
 # Shift mode ends here, the clock check is made in functional mode.
 if {$mode ne "func"} {
   finish

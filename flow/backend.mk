@@ -32,18 +32,20 @@ endef
 # backend_level: level, further inputs of the timed stages, further inputs of
 # the finish.
 define backend_level
-$(call backend_stage,$(1),5_cts,cts.tcl,4_place.odb,constraints/$(1).func.sdc $(2))
+$(call backend_stage,$(1),5_cts,cts.tcl,4_place.odb,constraints/$(1).func.sdc flow/scan_enable_tree.tcl $(2))
 $(call backend_stage,$(1),5_grt,global_route.tcl,5_cts.odb,constraints/$(1).func.sdc $(2))
 $(call backend_stage,$(1),5_route,detail_route.tcl,5_grt.odb,)
-$(call backend_stage,$(1),6_final,finish.tcl,5_route.odb,constraints/$(1).func.sdc $(2) $(3))
+$(call backend_stage,$(1),5_eco,post_route_eco.tcl,5_route.odb,flow/eco_route.tcl constraints/$(1).func.sdc $(2))
+$(call backend_stage,$(1),6_final,finish.tcl,5_eco.odb,constraints/$(1).func.sdc $(2) $(3))
 
 $(FLOW_BUILD)/$(1)/6_final.gds $(FLOW_BUILD)/$(1)/6_final.spef $(FLOW_BUILD)/$(1)/6_final.v: $(FLOW_BUILD)/$(1)/6_final.odb
 	@test -s $$@
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1)
 cts-$(1): $(FLOW_BUILD)/$(1)/5_cts.odb
 grt-$(1): $(FLOW_BUILD)/$(1)/5_grt.odb
 route-$(1): $(FLOW_BUILD)/$(1)/5_route.odb
+eco-$(1): $(FLOW_BUILD)/$(1)/5_eco.odb
 final-$(1): $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.gds
 
 endef

@@ -1,8 +1,4 @@
-# ECO ROUTING
-# eco_begin, edits, eco_legalize, eco_finish_routing. The edits may come from
-# repair or from a script, the procs compare the block against what
-# eco_begin recorded and route again only the nets that changed.
-
+# NET STATE
 proc eco_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -98,13 +94,9 @@ proc eco_hold_nets {nets} {
   set path_iterator [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
+  set decoder [odb::dbWireDecoder]
   foreach net $nets {
     set wire [$net getWire]
-    for {set i 0} {$i < [$wire length]} {incr i} {
-      if {([$wire getOpcode $i] & 0x1f) == 9} {
-        error "[$net getName] has a rectangle in its wire, which eco_hold_nets can't copy"
-      }
-    }
     set special [odb::dbSWire_create $net ROUTED]
     $path_iterator begin $wire
     while {[$path_iterator getNextPath $path]} {
@@ -122,6 +114,37 @@ proc eco_hold_nets {nets} {
         }
       }
     }
+
+    # The router's patches are rectangles in the wire, which the path
+    # iterator skips, and the decoder gives their point but not their
+    # offsets. The offsets are read from the wire's data (opcode 14, three
+    # operands after it), in the decoder's order.
+    set patches {}
+    set length [$wire length]
+    for {set i 0} {$i < $length} {incr i} {
+      if {([$wire getOpcode $i] & 0x1f) == 14} {
+        lappend patches [lmap offset {0 1 2 3} {$wire getData [expr {$i + $offset}]}]
+      }
+    }
+    if {[llength $patches]} {
+      $decoder begin $wire
+      set patch 0
+      for {set i 0} {$i < $length} {incr i} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+          break
+        }
+        if {$opcode == $odb::dbWireDecoder_RECT} {
+          lassign [$decoder getPoint] x y
+          lassign [lindex $patches $patch] x1 y1 x2 y2
+          incr patch
+          odb::dbSBox_create $special [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+        }
+      }
+      if {$patch != [llength $patches]} {
+        error "[$net getName]: [llength $patches] patches in the wire, $patch decoded"
+      }
+    }
     set guides {}
     foreach guide [$net getGuides] {
       lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
@@ -129,20 +152,26 @@ proc eco_hold_nets {nets} {
     $net clearGuides
     $wire detach
     $net setSpecial
-    lappend eco_held [list $net $wire $special $guides]
+    dict set eco_held $net [list $wire $special $guides]
   }
   odb::delete_dbWirePathShape $path_shape
   odb::delete_dbWirePath $path
   odb::delete_dbWirePathItr $path_iterator
 }
 
-proc eco_release_nets {} {
+# Released nets get back their guides, and their wires unless dropped.
+proc eco_release_nets {nets drop} {
   global eco_held
-  foreach held $eco_held {
-    lassign $held net wire special guides
+  foreach net $nets {
+    lassign [dict get $eco_held $net] wire special guides
+    dict unset eco_held $net
     odb::dbSWire_destroy $special
     $net clearSpecial
-    $wire attach $net
+    if {$drop} {
+      odb::dbWire_destroy $wire
+    } else {
+      $wire attach $net
+    }
     foreach guide $guides {
       lassign $guide layer via_layer box congested jumper connected
       set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
@@ -150,19 +179,20 @@ proc eco_release_nets {} {
       $copy setIsConnectedToTerm $connected
     }
   }
-  set eco_held {}
 }
 
 # ROUTE OF THE CHANGED NETS
-# Both routers see the held nets as obstructions. Global routing from the
-# database's guides with -start_incremental took over ten minutes of maze
-# routing on the dispatch and rerouted clock nets without their rule; routed
-# afresh beside the held wires, the changed nets take seconds.
-proc eco_route_nets {nets report} {
+# Global routing from the database's guides with -start_incremental took
+# over ten minutes of maze routing on the dispatch, and rerouted clock nets
+# without their rule. Here global routing sees only the changed nets, all
+# others being held; it can't see the held wires, though. Kept nets, whose
+# pins are where they were, are released after it without their wires and
+# go to the detailed router on their old guides.
+proc eco_route_nets {changed kept report} {
   global eco_held eco_route_log droute_end_iteration top_routing_layer clock_bottom_layer routing_adjustment
   set eco_route_log {}
   set routed [dict create]
-  foreach net $nets {
+  foreach net $changed {
     dict set routed $net 1
   }
   set held {}
@@ -171,9 +201,9 @@ proc eco_route_nets {nets report} {
       lappend held $net
     }
   }
-  set eco_held {}
+  set eco_held [dict create]
   eco_hold_nets $held
-  puts "eco: [llength $nets] nets to route, [llength $held] held"
+  puts "eco: [llength $changed] nets to route, [llength $kept] on their old guides, [expr {[llength $held] - [llength $kept]}] held"
 
   set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
   foreach {layer adjustment} $routing_adjustment {
@@ -189,14 +219,17 @@ proc eco_route_nets {nets report} {
   file delete $report
   utl::teeStringBegin
   set failed [catch {
-    global_route -allow_congestion -verbose
+    if {[llength $changed]} {
+      global_route -allow_congestion -verbose
+    }
+    eco_release_nets $kept 1
     detailed_route \
       -output_drc $report \
       -droute_end_iter $droute_end_iteration \
       -verbose 1
   } message]
   set eco_route_log [utl::teeStringEnd]
-  eco_release_nets
+  eco_release_nets [dict keys $eco_held] 0
   if {$failed} {
     error $message
   }
@@ -263,21 +296,6 @@ proc eco_neighbour_nets {exclude} {
     if {$wire eq "NULL" || [dict exists $skip $net]} {
       continue
     }
-    set bounds [$wire getBBox]
-    set areas {}
-    for {set row [expr {[$bounds yMin] / $row_height}]} {$row <= [$bounds yMax] / $row_height} {incr row} {
-      if {[dict exists $boxes $row]} {
-        foreach area [dict get $boxes $row] {
-          lassign $area x1 y1 x2 y2
-          if {$x1 < [$bounds xMax] && $x2 > [$bounds xMin] && $y1 < [$bounds yMax] && $y2 > [$bounds yMin]} {
-            lappend areas $area
-          }
-        }
-      }
-    }
-    if {![llength $areas]} {
-      continue
-    }
     set near 0
     $path_iterator begin $wire
     while {!$near && [$path_iterator getNextPath $path]} {
@@ -293,11 +311,16 @@ proc eco_neighbour_nets {exclude} {
           continue
         }
         set box [$shape getBox]
-        foreach area $areas {
-          lassign $area x1 y1 x2 y2
-          if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
-            set near 1
-            break
+        for {set row [expr {[$box yMin] / $row_height}]} {!$near && $row <= [$box yMax] / $row_height} {incr row} {
+          if {![dict exists $boxes $row]} {
+            continue
+          }
+          foreach area [dict get $boxes $row] {
+            lassign $area x1 y1 x2 y2
+            if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
+              set near 1
+              break
+            }
           }
         }
       }
@@ -350,7 +373,7 @@ proc eco_finish_routing {report release} {
   puts "eco: [llength $changed] nets changed, [llength $neighbours] neighbours and [llength $released] nets from [file tail $release] routed again"
 
   set routed {}
-  foreach net [concat $changed $neighbours $released] {
+  foreach net $changed {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -358,13 +381,14 @@ proc eco_finish_routing {report release} {
       lappend routed $net
     }
   }
+  set kept [concat $neighbours $released]
 
   # DRT-1231
   # Pins of untouched nets may lose their access points to a new neighbour.
   # A second detailed_route in the same session reuses the first one's nets
   # and stops on their guides (DRT-0218), so the nets go to the release file
   # and the run fails; the next run of the stage routes them again.
-  if {[llength $routed] && [catch {eco_route_nets $routed $report} message]} {
+  if {[llength $routed] + [llength $kept] && [catch {eco_route_nets $routed $kept $report} message]} {
     set access [eco_access_nets $eco_route_log]
     if {[llength $access]} {
       set channel [open $release a]
@@ -407,7 +431,7 @@ proc eco_finish_routing {report release} {
     set violations [regexp -all -line {^violation type:} [read $channel]]
     close $channel
   }
-  puts "eco: $added cells added, $removed removed, $moved moved, [llength $routed] nets routed, $rerouted rerouted, $violations router violations"
+  puts "eco: $added cells added, $removed removed, $moved moved, [expr {[llength $routed] + [llength $kept]}] nets routed, $rerouted rerouted, $violations router violations"
   return [dict create cells_added $added cells_removed $removed cells_moved $moved \
-    nets_routed [llength $routed] nets_rerouted $rerouted router_violations $violations]
+    nets_routed [expr {[llength $routed] + [llength $kept]}] nets_rerouted $rerouted router_violations $violations]
 }

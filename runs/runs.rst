@@ -129,6 +129,116 @@ not produced the figure.
      - \-
      - \-
      - \-
+   * - top trial 1: bus registers into the lanes, to the clock tree
+     - working tree before 429f81a
+     - mdu_top
+     - clock tree, placement parasitics
+     - 0 (worst +4.3)
+     - 0
+     - +10.0
+     - \-
+     - \-
+     - 394.200 x 197.100
+   * - top trial 2: bus registers into the bank fronts
+     - working tree before 429f81a
+     - mdu_top
+     - clock tree
+     - -4.0
+     - -4.0
+     - +10.0
+     - \-
+     - \-
+     - 394.200 x 197.100
+   * - top trial A: 2 with ``-distance_between_buffers 40``
+     - working tree before 429f81a
+     - mdu_top
+     - clock tree
+     - -3.6
+     - -3.6
+     - +10.0
+     - \-
+     - \-
+     - 394.200 x 197.100
+   * - top trial B: 2 with branching-point buffers
+     - working tree before 429f81a
+     - mdu_top
+     - clock tree
+     - -13.2
+     - -25.1
+     - +10.0
+     - \-
+     - \-
+     - 394.200 x 197.100
+   * - top trial C: 2 with late clock gates moved up
+     - working tree before 429f81a
+     - mdu_top
+     - clock tree
+     - 0 (worst +9.0)
+     - 0
+     - +10.0
+     - \-
+     - \-
+     - 394.200 x 197.100
+   * - top trial D: C with late leaves moved up
+     - working tree before 429f81a
+     - mdu_top
+     - clock tree
+     - 0 (worst +12.7)
+     - 0
+     - +10.0
+     - \-
+     - \-
+     - 394.200 x 197.100
+   * - top trial E: D with partitions balanced both ways
+     - 429f81a (top flow)
+     - mdu_top
+     - global route
+     - 0 (worst +17.3)
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - 394.200 x 197.100
+   * - bank trial: hold margin 11 ps on every path, ``make cts-mdu_bank``
+     - working tree before 429f81a
+     - mdu_bank
+     - clock tree
+     - -92.4
+     - -257.9
+     - +9.6
+     - \-
+     - \-
+     - 105.246 x 96.660
+   * - bank trial: 5 ps on ports, 11 ps inside, ``make grt-mdu_bank``
+     - 429f81a
+     - mdu_bank
+     - global route, budgets widened by 30 ps
+     - 0 (worst +0.9)
+     - 0
+     - +5.2
+     - 0
+     - \-
+     - 105.246 x 96.660
+   * - dispatch trial: hold margin 11 ps, ``make cts-mdu_dispatch``
+     - working tree before 429f81a
+     - mdu_dispatch
+     - clock tree (stopped, DPL-0036)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 78.894 x 89.640
+   * - dispatch trial: hold margin 5 ps with the scan-enable tree, ``make grt-mdu_dispatch``
+     - 429f81a
+     - mdu_dispatch
+     - global route, budgets widened by 30 ps
+     - 0 (worst +10.1)
+     - 0
+     - +5.1
+     - 0
+     - \-
+     - 78.894 x 89.640
 
 Records
 -------
@@ -145,5 +255,7 @@ Records
 - ``route_signoff.rst``: the port guard band, both partitions signed off,
   the routed top and its first sign-off run, and flat timing.
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote.
+- ``closure_trials.rst``: the causes of the top's clock, setup and hold
+  misses, and the trials on the clock structure and hold margins.
 - ``flat_paths.txt``: the worst flat paths and the cross-level clock table
   of the first top layout, excerpts of the reports of ``make flat-timing``.

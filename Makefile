@@ -13,6 +13,7 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/flat.mk
+include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks of the sign-off command at every level, the flow through

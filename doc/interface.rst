@@ -382,3 +382,44 @@ port.
 
 Resetting the MDU without the router and the cores is not supported, and what
 it causes is described in the specification.
+
+Handler base registers (ECO)
+----------------------------
+
+With the handler base ECO, configuration addresses 0x204 to 0x207 are no
+longer spare. Each holds the handler base of one priority, and the ``entry``
+of a launch is the handler table word at the header's index plus the base of
+the message's priority.
+
+=============== ============== ========= ======= ==========================================
+Address         Name           Bits      Reset   Meaning
+=============== ============== ========= ======= ==========================================
+0x204           ``base[0]``    [8:0]     0       handler base of priority 0
+0x205           ``base[1]``    [8:0]     0       handler base of priority 1
+0x206           ``base[2]``    [8:0]     0       handler base of priority 2
+0x207           ``base[3]``    [8:0]     0       handler base of priority 3
+=============== ============== ========= ======= ==========================================
+
+- A message of priority p reads table address ``(index + base[p]) mod 512``.
+  Index 511 still marks a configuration packet, but entry 511 can be reached
+  through a base.
+- A write to 0x000 to 0x1FF writes the entry at the address it carries,
+  whatever the bases hold.
+- Data bits [63:9] of a base write are ignored.
+- Reset returns every base to 0. With every base at 0 the launch entry is the
+  word at the header's index, as without the ECO.
+- A message is still launched in the 10th cycle after its header when nothing
+  contends.
+
+Base writes take effect in arrival order with messages, like the other
+registers. A message whose header arrives after the last flit of the packet
+uses the new base, and one whose header arrived before may use either. When
+nothing contends, a message uses the new base if the write flit arrives at
+most 2 cycles after its header, and the old base if it arrives 3 or more
+cycles after. A header followed at once by a packet that writes the base of
+its priority therefore uses the new base when it has no payload, and the old
+base when it has one payload flit.
+
+For the design with the ECO, this section takes the place of the row 0x204 to
+0x207 in the register table and of the meeting case for writes above 0x201.
+Writes to 0x202, 0x203 and to addresses above 0x207 still have no effect.

@@ -883,3 +883,70 @@ the sum selects the macro. The design carries these provisions now:
 - The dispatch keeps its 56% starting utilization, so the new cells (four 9-bit
   registers, decode, select and adder) place without moving its outline or
   pins.
+
+Handler base registers (ECO)
+----------------------------
+
+The ECO adds the per-priority base registers that the ECO provision
+planned. It is kept as a patch over the frozen RTL, reference model and
+testbench, so the signed-off design is unchanged until the patch is applied.
+No port of any partition changes, and the change lies in ``mdu_dispatch``
+alone.
+
+=============== ============== ========= ======= ==========================================
+Address         Name           Bits      Reset   Meaning
+=============== ============== ========= ======= ==========================================
+0x204 + p       ``base[p]``    [8:0]     0       handler base of priority p (0 to 3)
+=============== ============== ========= ======= ==========================================
+
+A lookup for a message of priority p reads table address
+``(index + base[p]) mod 512``, and bit 8 of the sum selects ``u_table1``.
+Table writes carry their own address and bypass the add.
+
+- **Pipeline.** The handler address register still holds the index and the
+  priority, with one access bit in place of the two macro enables. In cycle 7
+  the base of the registered priority is selected and added to the index, and
+  bit 8 of the sum gives the macro enables and the macro select that goes to
+  the assign stage. No stage is added, so launch stays at 10 cycles.
+- **Base write against a header.** The add reads the base in the cycle of the
+  table access, so a lookup uses the base that stands in the cycle after its
+  grant. A base write is loaded at the end of the 4th cycle after its flit
+  arrived, and an uncontended header reaches the table in its 7th cycle. A
+  write whose flit arrives up to two cycles after the header is therefore
+  used by that header, and one that arrives three or more cycles after is
+  not.
+- **Reset.** Every base returns to 0, which gives the lookup of the design
+  before the ECO.
+
+We verify the ECO with the config and latency runs of the patched testbench,
+and the reference model and its tests carry the same rule. The config run
+writes the whole table and then goes through these cases:
+
+- bases at reset, then a distinct base on every priority, with sums past 511
+  and sums that cross from one macro to the other;
+- a burst of all priorities in flight at once;
+- one base rewritten at a time while the others stay;
+- table writes while every base is non-zero, read back through the bases;
+- base writes in mid-traffic, where a message in flight may use either base
+  and every later one must use the new;
+- bases written back to 0, and a tile reset with non-zero bases;
+- a header followed at once by a packet that writes its base, with the write
+  flit two cycles after the header (new base) and three cycles after (old
+  base).
+
+Outside mid-traffic, every launch of these cases is checked against the exact
+entry.
+
+The latency run sends its 64 isolated messages once with every base at 0 and
+once more over a full table with a base on every priority. Both halves
+launched in at most 10 cycles (``make eco-bench``).
+
+Eight mutants of the new logic, made by hand, each fail the patched testbench
+(``make eco-mutants``): the base of the arbiter's current choice or of the
+priority with its bits swapped, a sum that is not wrapped at 512, table writes
+through the add, bases without reset, the macro enables or the read select
+taken from the index, and the base captured with the index. The last one is
+caught only by the header and base write case above. On the patched dispatch
+the sign-off command's mutant check caught 28 of 30 and 20 of 20 (one of its
+draws, a lost decode of 0x205, lies in the new logic), and the testbench
+covers every line and branch.

@@ -1,0 +1,57 @@
+ECO_PATCH   ?= eco/handler_base.patch
+ECO_MUTANTS ?= $(sort $(wildcard eco/mutants/*.patch))
+ECO_DIR     := $(BUILD)/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_SOURCES := $(wildcard rtl/*.v model/*.py model/*.mk tb/*.sv tb/*.v tb/*.mk tb/models/*.v)
+ECO_APPLY   := patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch
+
+.PHONY: eco-src eco-bench eco-model eco-fourstate eco-mutants
+
+# PATCHED COPY
+$(ECO_SRC)/.patched: $(ECO_PATCH) $(ECO_SOURCES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	$(ECO_APPLY) -d $(ECO_SRC) -i $(abspath $(ECO_PATCH)) \
+	  || { echo "$(ECO_PATCH) does not apply to rtl/, model/ and tb/"; rm -rf $(ECO_SRC); exit 1; }
+	touch $@
+
+eco-src: $(ECO_SRC)/.patched
+
+# BENCH AND MODEL ON THE COPY
+# The copy's own makefiles run from inside it, so its rtl/ and tb/ take the place of the frozen ones.
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(abspath $(ECO_DIR)) SHELL=$(SHELL)
+
+eco-bench: $(ECO_SRC)/.patched
+	$(ECO_MAKE) -f tb/bench.mk bench
+
+eco-model: $(ECO_SRC)/.patched
+	$(ECO_MAKE) -f model/model.mk model
+
+eco-fourstate: $(ECO_SRC)/.patched
+	$(ECO_MAKE) -f tb/bench.mk fourstate
+
+# HAND MUTANTS
+# Each patch applies over the patched copy and must make at least one bench run fail. A mutant whose
+# bench does not build is neither caught nor survived, and fails the target as well.
+eco-mutants: $(ECO_SRC)/.patched
+	@test -n "$(ECO_MUTANTS)" || { echo "no mutant patches"; exit 1; }
+	@unsettled=""; \
+	for mutant in $(abspath $(ECO_MUTANTS)); do \
+	  name=$$(basename $$mutant .patch); \
+	  copy=$(abspath $(ECO_DIR))/mutants/$$name; \
+	  rm -rf $$copy; \
+	  mkdir -p $$copy; \
+	  cp -r $(ECO_SRC) $$copy/src; \
+	  if ! $(ECO_APPLY) -s -d $$copy/src -i $$mutant; then \
+	    echo "$$name: patch does not apply"; unsettled="$$unsettled $$name"; continue; \
+	  fi; \
+	  if $(MAKE) --no-print-directory -C $$copy/src BUILD=$$copy SHELL=$(SHELL) -f tb/bench.mk bench > $$copy/bench.out 2>&1; then \
+	    printf '%-24s survived\n' $$name; unsettled="$$unsettled $$name"; \
+	  elif grep -q '^failed:' $$copy/bench.out; then \
+	    printf '%-24s caught by%s\n' $$name "$$(sed -n 's/^failed:\(.*\) (logs in.*/\1/p' $$copy/bench.out)"; \
+	  else \
+	    printf '%-24s no bench (see %s)\n' $$name $$copy/bench.out; unsettled="$$unsettled $$name"; \
+	  fi; \
+	done; \
+	if [ -n "$$unsettled" ]; then echo "not caught:$$unsettled"; exit 1; fi

@@ -115,8 +115,17 @@ close $channel
 puts [format "route: %s eco, %d cells added, %d moved, %d nets rerouted, %d router violations, %d antenna nets, %d s" \
   $level [dict get $eco cells_added] [dict get $eco cells_moved] [dict get $eco nets_rerouted] \
   $violations $antenna_nets $runtime]
+# A violation between a routed net and a held one can't be mended in this
+# run, since the held net is fixed. The nets of every violation go to the
+# release file, and the next run of the stage routes them again.
 if {$violations} {
-  error "$violations router violations left, see 5_eco.drc.rpt"
+  set channel [open $results/5_eco.drc.rpt]
+  set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {set name}]]
+  close $channel
+  set channel [open $results/5_eco.release a]
+  puts $channel $names
+  close $channel
+  error "$violations router violations left, see 5_eco.drc.rpt; their [llength $names] nets are written to 5_eco.release for the next run"
 }
 if {[llength $unrouted]} {
   error "[llength $unrouted] nets are not routed: [lrange $unrouted 0 9]"

@@ -14,6 +14,7 @@ include scripts/checks.mk
 include scripts/scan.mk
 include scripts/flat.mk
 include eco/eco.mk
+include eco/handler_base_layout.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks of the sign-off command at every level, the flow through

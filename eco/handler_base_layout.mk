@@ -1,0 +1,74 @@
+# HANDLER BASE LAYOUT ECO
+# Include after eco/eco.mk, whose patched copy the synthesis reads.
+ECO_LAYOUT_DIR := $(FLOW_BUILD)/mdu_dispatch_eco
+ECO_LAYOUT_INPUT := $(FLOW_BUILD)/mdu_dispatch/6_final.odb
+ECO_LAYOUT_THREADS ?= 4
+ECO_LAYOUT_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(mdu_dispatch_RTL))
+ECO_LAYOUT_ENV = $(call FLOW_ENV,mdu_dispatch) RESULTS=$(ECO_LAYOUT_DIR) THREADS=$(ECO_LAYOUT_THREADS) \
+  ECO_CLOSED=$(ECO_LAYOUT_INPUT) ECO_SYNTH=$(ECO_LAYOUT_DIR)/synth/1_synth.v \
+  ECO_NETLIST=$(ECO_LAYOUT_DIR)/6_final.v PYTHON_EXE=$(PYTHON_EXE)
+ECO_LAYOUT_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(ECO_LAYOUT_THREADS) -exit
+
+# eco_layout_run: log name, command
+define eco_layout_run
+	@echo "$(1) mdu_dispatch_eco"
+	@start=$$(date +%s); \
+	  $(ECO_LAYOUT_ENV) $(2) > $(ECO_LAYOUT_DIR)/logs/$(1).log 2>&1 || { tail -n 30 $(ECO_LAYOUT_DIR)/logs/$(1).log; exit 1; }; \
+	  echo "$(1) mdu_dispatch_eco: $$(( $$(date +%s) - start )) s" > $(ECO_LAYOUT_DIR)/logs/$(1).time
+	@grep -E '^(cones|timing|eco|stitch|route|check|views|equiv): ' $(ECO_LAYOUT_DIR)/logs/$(1).log || true
+	@cat $(ECO_LAYOUT_DIR)/logs/$(1).time
+endef
+
+# PATCHED SYNTHESIS
+$(ECO_LAYOUT_DIR)/synth/1_synth.v: $(ECO_SRC)/.patched flow/synth.tcl flow/settings_synth.tcl flow/kit.tcl
+	@mkdir -p $(@D) $(ECO_LAYOUT_DIR)/logs
+	$(call eco_layout_run,1_synth,RESULTS=$(@D) RTL_FILES="$(ECO_LAYOUT_RTL)" BLACKBOX_FILES="" PARAMETERS="$(mdu_dispatch_PARAMETERS)" $(FLOW_YOSYS_RUN) flow/synth.tcl)
+	@test -s $@
+
+# eco_layout_rounds: stage, script, further environment. A route that leaves
+# pins without access writes their nets to the stage's release file and
+# stops; the next run routes them as well, so a stage runs up to three times.
+define eco_layout_rounds
+	@for attempt in 1 2 3; do \
+	  echo "$(1) mdu_dispatch_eco, run $$attempt"; \
+	  if $(ECO_LAYOUT_ENV) $(3) $(ECO_LAYOUT_OPENROAD) $(2) > $(ECO_LAYOUT_DIR)/logs/$(1).$$attempt.log 2>&1; then break; fi; \
+	  if [ $$attempt = 3 ] || [ ! -s $(ECO_LAYOUT_DIR)/$(1).release ]; then tail -n 30 $(ECO_LAYOUT_DIR)/logs/$(1).$$attempt.log; exit 1; fi; \
+	done; \
+	grep -hE '^(cones|timing|eco|stitch|route): ' $(ECO_LAYOUT_DIR)/logs/$(1).$$attempt.log
+	@test -s $(ECO_LAYOUT_DIR)/$(1).odb
+endef
+
+# FUNCTIONAL ECO
+# Timing of the adder's endpoints is read on the closed database, after the
+# ECO and after the finish.
+$(ECO_LAYOUT_DIR)/5_eco.odb: $(ECO_LAYOUT_INPUT) $(ECO_LAYOUT_DIR)/synth/1_synth.v eco/handler_base_layout.tcl eco/handler_base_edit.tcl eco/handler_base_netlist.py flow/eco_route.tcl
+	@mkdir -p $(ECO_LAYOUT_DIR)/logs
+	@rm -f $@
+	$(call eco_layout_rounds,5_eco,eco/handler_base_layout.tcl,)
+	$(call eco_layout_run,timing_closed,STAGE=6_closed $(ECO_LAYOUT_OPENROAD) eco/handler_base_timing.tcl)
+	$(call eco_layout_run,timing_eco,STAGE=5_eco $(ECO_LAYOUT_OPENROAD) eco/handler_base_timing.tcl)
+
+# FINISH AND VIEWS
+$(ECO_LAYOUT_DIR)/6_final.odb: $(ECO_LAYOUT_DIR)/5_eco.odb flow/finish.tcl
+	@rm -f $@
+	$(call eco_layout_run,6_final,$(ECO_LAYOUT_OPENROAD) flow/finish.tcl)
+	@test -s $@
+	$(call eco_layout_run,timing_final,STAGE=6_final $(ECO_LAYOUT_OPENROAD) eco/handler_base_timing.tcl)
+
+$(ECO_LAYOUT_DIR)/views/mdu_dispatch.lef: $(ECO_LAYOUT_DIR)/6_final.odb flow/write_views.tcl flow/view_constraints.tcl
+	@rm -f $@
+	$(call eco_layout_run,views_slow,CORNER=slow $(ECO_LAYOUT_OPENROAD) flow/write_views.tcl)
+	$(call eco_layout_run,views_typical,CORNER=typical $(ECO_LAYOUT_OPENROAD) flow/write_views.tcl)
+	$(call eco_layout_run,views_fast,CORNER=fast $(ECO_LAYOUT_OPENROAD) flow/write_views.tcl)
+	@test -s $@
+
+# PROOF
+# The final netlist against the patched synthesis.
+$(ECO_LAYOUT_DIR)/equiv/equiv.txt: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_LAYOUT_DIR)/synth/1_synth.v eco/handler_base_equiv.tcl eco/handler_base_netlist.py
+	@rm -f $@
+	$(call eco_layout_run,equiv,$(FLOW_YOSYS_RUN) eco/handler_base_equiv.tcl)
+	@test -s $@
+
+.PHONY: eco-layout-mdu_dispatch
+eco-layout-mdu_dispatch: $(ECO_LAYOUT_DIR)/views/mdu_dispatch.lef $(ECO_LAYOUT_DIR)/equiv/equiv.txt
+	@cd $(ECO_LAYOUT_DIR) && cat 5_eco.report equiv/equiv.txt && head -n 11 6_closed.adder.timing 5_eco.adder.timing 6_final.adder.timing

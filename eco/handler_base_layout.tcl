@@ -1,0 +1,379 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/settings_place.tcl
+source $::env(FLOW_DIR)/settings_route.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set work $results/eco
+set eco_dir [file dirname [file normalize [info script]]]
+source $eco_dir/handler_base_edit.tcl
+set_thread_count $::env(THREADS)
+set start [clock seconds]
+file mkdir $work $results/logs
+
+# CLOSED DATABASE
+# The closed database and its SPEF are copied in, so that the stage opens it
+# by name like any other, with both corners, and its timing can be read
+# beside the ECO's.
+set closed $::env(ECO_CLOSED)
+file copy -force $closed $results/6_closed.odb
+file copy -force [file rootname $closed].spef $results/6_closed.spef
+open_route_stage 6_closed
+set block [ord::get_db_block]
+set db [ord::get_db]
+set outline [$block getDieArea]
+set outline [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
+set pins_before [partition_pins]
+set chains_before {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    lappend chains_before [list [$bterm getName] {*}[scan_chain_of [$bterm getNet]]]
+  }
+}
+
+# NETLIST COMPARISON
+set liberty [concat [kit_liberty SS $place_flavours] $macro_liberty]
+write_verilog $work/closed.v
+netlist_json $::env(ECO_SYNTH) $work/patched.json $liberty
+netlist_json $work/closed.v $work/closed.json $liberty
+exec $::env(PYTHON_EXE) $eco_dir/handler_base_netlist.py patch \
+  --gold $work/patched.json --gate $work/closed.json --liberty {*}$liberty \
+  --patch $work/patch.tcl --report $work/cones.txt >@ stdout
+source $work/patch.tcl
+
+# NEW LOGIC
+# New flops keep their register names, new gates and nets take the eco_
+# prefix. Changed pins are moved to the patch's nets.
+eco_begin
+set scan_master [$db findMaster $scan_cell]
+set eco_ties {}
+set new_flops {}
+foreach entry $eco_flops {
+  lassign $entry name master source pins
+  set inst [odb::dbInst_create $block $scan_master $name]
+  dict for {pin reference} $pins {
+    [$inst findITerm $pin] connect [eco_net $reference]
+  }
+  lappend new_flops $inst
+}
+set new_gates {}
+foreach entry $eco_gates {
+  lassign $entry name master pins
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  dict for {pin reference} $pins {
+    [$inst findITerm $pin] connect [eco_net $reference]
+  }
+  lappend new_gates $inst
+}
+
+set seeds {}
+foreach entry $eco_reconnect {
+  lassign $entry name pin reference
+  set iterm [[$block findInst $name] findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [eco_net $reference]
+  lappend seeds {*}[net_drivers $old]
+}
+
+# PLACEMENT
+# A new cell is drawn to the drivers of its inputs, to the loads of its
+# outputs and to the other new cells on its nets. Loads of a reused net are
+# left out, since on a wide register bus they are spread over the block.
+set new_cells [concat $new_flops $new_gates $eco_ties]
+set is_new [dict create]
+foreach inst $new_cells {
+  dict set is_new [$inst getName] $inst
+}
+set anchors [dict create]
+set links [dict create]
+foreach inst $new_cells {
+  set fixed {}
+  set others {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set drives [$iterm isOutputSignal]
+    foreach other [$net getITerms] {
+      set name [[$other getInst] getName]
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      if {[dict exists $is_new $name]} {
+        lappend others $name
+      } elseif {$drives || [$other isOutputSignal]} {
+        lappend fixed [pin_center $other]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend fixed [bterm_center $bterm]
+    }
+  }
+  dict set anchors [$inst getName] $fixed
+  dict set links [$inst getName] $others
+}
+
+set middle [mean_point [concat {*}[dict values $anchors]]]
+set position [dict create]
+dict for {name fixed} $anchors {
+  dict set position $name [expr {[llength $fixed] ? [mean_point $fixed] : $middle}]
+}
+for {set round 0} {$round < 30} {incr round} {
+  set moved [dict create]
+  dict for {name fixed} $anchors {
+    set points [concat $fixed [lmap other [dict get $links $name] {dict get $position $other}]]
+    dict set moved $name [expr {[llength $points] ? [mean_point $points] : [dict get $position $name]}]
+  }
+  set position $moved
+}
+dict for {name point} $position {
+  set inst [dict get $is_new $name]
+  set master [$inst getMaster]
+  $inst setLocation [expr {int([lindex $point 0] - [$master getWidth] / 2)}] [expr {int([lindex $point 1] - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+# CLOCK AND SCAN ENABLE
+# A new flop takes the clock leaf and scan enable net of the nearest flop
+# with the same clock source. A leaf takes at most four new flops, so that
+# its load stays near what the tree was balanced for.
+set old_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $is_new [$inst getName]]} {
+    lappend old_flops [list $inst {*}[inst_center $inst]]
+  }
+}
+set leaf_flops [dict create]
+foreach inst $new_flops entry $eco_flops {
+  set source [list {*}[lindex $entry 2] 0]
+  lassign [inst_center $inst] x y
+  set nearest [lsort -real -index 1 [lmap flop $old_flops {
+    list [lindex $flop 0] [expr {hypot([lindex $flop 1] - $x, [lindex $flop 2] - $y)}]
+  }]]
+  set leaf NULL
+  foreach candidate $nearest {
+    set flop [lindex $candidate 0]
+    set net [[$flop findITerm CLK] getNet]
+    if {[dict exists $leaf_flops [$net getName]] && [dict get $leaf_flops [$net getName]] >= 4} {
+      continue
+    }
+    if {[clock_source $flop] eq $source} {
+      set leaf $net
+      break
+    }
+  }
+  if {$leaf eq "NULL"} {
+    error "no clock leaf on [lindex $entry 2] found for [$inst getName]"
+  }
+  dict incr leaf_flops [$leaf getName]
+  [$inst findITerm CLK] connect $leaf
+  [$inst findITerm SE] connect [[$flop findITerm SE] getNet]
+}
+puts "eco: [llength $new_flops] new flops on [dict size $leaf_flops] clock leaves: $leaf_flops"
+
+# SCAN CHAIN
+# The new flops take the place of the first removed flop in its chain, in
+# nearest-neighbour order from it, and the links of any further removed
+# flop are joined.
+set splice ""
+foreach name $eco_removed_flops {
+  set inst [$block findInst $name]
+  set previous [[$inst findITerm SI] getNet]
+  set loads [scan_loads [[$inst findITerm QN] getNet]]
+  if {![llength $loads]} {
+    error "$name has nothing behind it in its scan chain"
+  }
+  if {$splice eq ""} {
+    lassign [scan_chain_of $previous] port depth
+    set before_link [lindex [net_drivers $previous] 0]
+    lassign [inst_center $inst] x y
+    set left $new_flops
+    while {[llength $left]} {
+      set next [lindex [lsort -real -index 1 [lmap flop $left {
+        lassign [inst_center $flop] flop_x flop_y
+        list $flop [expr {hypot($flop_x - $x, $flop_y - $y)}]
+      }]] 0 0]
+      set left [lsearch -all -inline -not -exact $left $next]
+      [$next findITerm SI] connect $previous
+      set previous [[$next findITerm QN] getNet]
+      lassign [inst_center $next] x y
+    }
+    set splice "$port, between $before_link and the successor of $name, $depth flops from the port"
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $previous
+  }
+}
+puts "stitch: [llength $new_flops] flops spliced into the chain from $splice"
+
+# DEAD LOGIC
+# The removed flops go first. Then any cell that drives nothing is removed,
+# back through its inputs, starting from the old nets of the changed pins.
+foreach name $eco_removed_flops {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend seeds {*}[net_drivers [$iterm getNet]]
+    }
+  }
+  set output [[$inst findITerm QN] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$output getITerms] {
+    lappend seeds [[$iterm getInst] getName]
+  }
+}
+
+set swept {}
+set pending [lsort -unique $seeds]
+while {[llength $pending]} {
+  set next {}
+  foreach name $pending {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [is_sequential $inst]} {
+      continue
+    }
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]]} {
+        set loaded 1
+      }
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          set loaded 1
+        }
+      }
+    }
+    if {!$outputs || $loaded} {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+    lappend swept [list $name [[$inst getMaster] getName]]
+    odb::dbInst_destroy $inst
+    foreach net [lsort -unique $nets] {
+      lappend next {*}[net_drivers $net]
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  set pending [lsort -unique $next]
+}
+puts "eco: [llength $eco_removed_flops] flops removed, [llength $swept] dead cells swept"
+set channel [open $work/swept.txt w]
+puts $channel [join $swept \n]
+close $channel
+
+# Every net with a load has a driver.
+set undriven {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [net_driver $net] ne "NULL"} {
+    continue
+  }
+  set port_driven 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set port_driven 1
+    }
+  }
+  if {!$port_driven && [llength [$net getITerms]]} {
+    lappend undriven [$net getName]
+  }
+}
+if {[llength $undriven]} {
+  error "[llength $undriven] nets have loads and no driver: [lrange $undriven 0 9]"
+}
+
+# LEGALIZATION
+# New cells take the flow's padding, which the repair stage checks.
+set_placement_padding -global -left $place_padding -right $place_padding
+eco_legalize
+check_placement -verbose
+global_connect
+
+# INCREMENTAL ROUTE
+set eco [eco_finish_routing $results/5_eco.drc.rpt $results/5_eco.release]
+
+# CHECKS
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+set antenna_nets [check_antennas -report_file $results/5_eco.antenna.rpt]
+set violations [dict get $eco router_violations]
+set chains_after [lmap entry $chains_before {
+  list [lindex $entry 0] {*}[scan_chain_of [[$block findBTerm [lindex $entry 0]] getNet]]
+}]
+puts "stitch: chains before $chains_before, after $chains_after"
+set die [$block getDieArea]
+set pins_kept [expr {[partition_pins] eq $pins_before}]
+set outline_kept [expr {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] eq $outline}]
+set failed [expr {$violations > 0 || [llength $unrouted] > 0 || !$pins_kept || !$outline_kept}]
+
+# ECO DATABASE
+if {$failed} {
+  write_db $results/5_eco.failed.odb
+} else {
+  write_db $results/5_eco.odb
+  file delete $results/5_eco.release
+}
+
+set runtime [expr {[clock seconds] - $start}]
+
+# REPORT
+set channel [open $results/5_eco.report w]
+puts $channel "HANDLER BASE ECO"
+puts $channel [format "%-26s %s" level $level]
+puts $channel [format "%-26s %s" input $closed]
+puts $channel [format "%-26s %s" result [expr {$failed ? "failed" : "passed"}]]
+foreach key {cells_added cells_removed cells_moved nets_routed nets_rerouted router_violations} {
+  puts $channel [format "%-26s %d" $key [dict get $eco $key]]
+}
+puts $channel [format "%-26s %d" new_flops [llength $new_flops]]
+puts $channel [format "%-26s %d" removed_flops [llength $eco_removed_flops]]
+puts $channel [format "%-26s %d" copied_gates [llength $eco_gates]]
+puts $channel [format "%-26s %d" swept_cells [llength $swept]]
+puts $channel [format "%-26s %s" scan_chain $splice]
+puts $channel [format "%-26s %s" scan_chains_before $chains_before]
+puts $channel [format "%-26s %s" scan_chains_after $chains_after]
+puts $channel [format "%-26s %d" unrouted_nets [llength $unrouted]]
+puts $channel [format "%-26s %d" antenna_nets $antenna_nets]
+puts $channel [format "%-26s %s" pins_and_order_kept [expr {$pins_kept ? "yes" : "no"}]]
+puts $channel [format "%-26s %s" outline_kept [expr {$outline_kept ? "yes" : "no"}]]
+puts $channel [format "%-26s %d s" runtime $runtime]
+close $channel
+
+puts [format "route: %s handler base eco, %d cells added, %d removed, %d moved, %d nets rerouted, %d router violations, %d antenna nets, %d s" \
+  $level [dict get $eco cells_added] [dict get $eco cells_removed] [dict get $eco cells_moved] \
+  [dict get $eco nets_rerouted] $violations $antenna_nets $runtime]
+if {$violations} {
+  error "$violations router violations left, see 5_eco.drc.rpt"
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets are not routed: [lrange $unrouted 0 9]"
+}
+if {!$pins_kept || !$outline_kept} {
+  error "the partition's pins or outline changed"
+}

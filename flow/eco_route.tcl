@@ -1,3 +1,9 @@
+# ROUTER PASSES
+# A violation against a held net can't be mended, and the bank's round went
+# on for 40 passes between 9 and 19 of them. The router stops after 20
+# passes, and the stage sends the nets of what is left to the release file.
+set eco_route_end_iteration 20
+
 # NET STATE
 proc eco_net_pins {net} {
   set pins {}
@@ -189,7 +195,7 @@ proc eco_release_nets {nets drop} {
 # pins are where they were, are released after it without their wires and
 # go to the detailed router on their old guides.
 proc eco_route_nets {changed kept report} {
-  global eco_held eco_route_log droute_end_iteration top_routing_layer clock_bottom_layer routing_adjustment
+  global eco_held eco_route_log eco_route_end_iteration top_routing_layer clock_bottom_layer routing_adjustment
   set eco_route_log {}
   set routed [dict create]
   foreach net $changed {
@@ -225,7 +231,7 @@ proc eco_route_nets {changed kept report} {
     eco_release_nets $kept 1
     detailed_route \
       -output_drc $report \
-      -droute_end_iter $droute_end_iteration \
+      -droute_end_iter $eco_route_end_iteration \
       -verbose 1
   } message]
   set eco_route_log [utl::teeStringEnd]

@@ -35,7 +35,8 @@ define backend_level
 $(call backend_stage,$(1),5_cts,cts.tcl,4_place.odb,constraints/$(1).func.sdc flow/scan_enable_tree.tcl $(2))
 $(call backend_stage,$(1),5_grt,global_route.tcl,5_cts.odb,constraints/$(1).func.sdc $(2))
 $(call backend_stage,$(1),5_route,detail_route.tcl,5_grt.odb,)
-$(call backend_stage,$(1),6_final,finish.tcl,5_route.odb,constraints/$(1).func.sdc $(2) $(3))
+$(call backend_stage,$(1),5_swap,route_swap.tcl,5_route.odb,constraints/$(1).func.sdc $(2))
+$(call backend_stage,$(1),6_final,finish.tcl,5_swap.odb,constraints/$(1).func.sdc $(2) $(3))
 
 # POST-ROUTE ECO
 # Not in the chain: on the rebuilt dispatch its held-net routing left

@@ -4,7 +4,7 @@ source $::env(FLOW_DIR)/settings_route.tcl
 set level $::env(LEVEL)
 set results $::env(RESULTS)
 set_thread_count $::env(THREADS)
-open_route_stage 5_route
+open_route_stage 5_swap
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -113,3 +113,83 @@ were complete.
    * - finish, flow extraction: setup / hold
      - +6.3 / +6.3 ps
      - +20.2 / +2.3 ps
+
+Results
+-------
+
+Both partitions, finished from ``5_swap.odb``, were signed off afresh in
+the same checkout (commit 1ea13cb)::
+
+    SIGNOFF PASS mdu_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mdu_dispatch: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - mdu_bank, flow 1a0a332
+     - mdu_bank, rebuilt
+     - mdu_dispatch, flow 1a0a332
+     - mdu_dispatch, rebuilt
+   * - setup at SS
+     - +13.4 ps
+     - +11.2 ps
+     - +14.3 ps
+     - +20.8 ps
+   * - hold at FF
+     - +1.9 ps
+     - +4.1 ps
+     - +2.0 ps
+     - +2.0 ps
+   * - port skew at SS
+     - 20 ps
+     - 20.4 ps
+     - 19 ps
+     - 17.9 ps
+   * - clock slew at TT
+     - 44.1 ps
+     - 41.7 ps
+     - 28.7 ps
+     - 30.7 ps
+   * - IR drop, worst rail
+     - 0.58%
+     - 0.55%
+     - 0.32%
+     - 0.32%
+   * - power
+     - 24.3 mW
+     - 24.3 mW
+     - 16.0 mW
+     - 16.0 mW
+
+The floorplan checks (utilization 56.1% and 56.3%, SLVT 0%, pins, two
+chains each) and the scan flush of both chains of each partition pass on
+the rebuilt databases. ``scripts/ir_split.py`` with the second top layout
+gives 2.44% together (limit 3%).
+
+The top was then taken to global route on the rebuilt partitions' views
+(``make grt-mdu_top``, flow of commit 1ea13cb)::
+
+    check: scan enable tree of 240 buffers to 3183 sinks, 1 > 4 > 10 > 23 > 201 on 5 levels and 1 repeaters, ...
+    check: clock gates moved up 9 tree levels
+    check: clock leaves moved up 14 tree levels
+    check: u_bank0 flops at 602.8 ps against 609.9 ps of the top's, 1 balance buffers, moved up 0 levels
+    check: u_dispatch flops at 628.8 ps against 609.9 ps of the top's, 0 balance buffers, moved up 0 levels
+    timing: mdu_top 5_cts_built, ... setup -40.5 ps (tns -102.0) at SS, hold -68.7 ps (tns -14382.3) at FF, ... skew 163.85 ps at SS
+    timing: mdu_top 5_grt, 19493 instances, 826 in the clock tree, setup 14.5 ps (tns 0.0) at SS, hold 10.1 ps (tns 0.0) at FF, ... skew 171.04 ps at SS
+
+No overflow, 1,619 hold cells (2,485 at the same stage of the first trial
+with the old clock structure). Its detailed route, finish, sign-off and flat
+timing were not run, so the top's rows and the flat rows stay in
+``signoff/pending`` with the second layout's figures. The dispatch lies
+18.9 ps after the top's flops, inside the 20 ps step, and was not moved.
+
+Not run
+-------
+
+- The top's detailed route, finish, hand-off views and sign-off with this
+  flow; ``make flat-timing``, its self-test and the scan flush of the top on
+  a rebuilt top.
+- ``make signoff`` to its end: the run above was held, resumed and
+  finished partly by hand as described, so it does not count as one
+  uninterrupted run.

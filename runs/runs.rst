@@ -239,6 +239,46 @@ not produced the figure.
      - 0
      - \-
      - 78.894 x 89.640
+   * - ``make signoff`` from a clean checkout (partitions; see ``closure_run.rst``)
+     - 769d307, 7c6c6b7 (ECO routing)
+     - mdu_dispatch
+     - post-route ECO round, whole sign-off run (FAIL: routing, 115 corner-spacing violations)
+     - 0 (worst +15.2, flow)
+     - 0
+     - +4.4
+     - 0
+     - 115 at sign-off
+     - 78.894 x 89.640
+   * - ``make final-mdu_bank handoff-mdu_bank``, ``signoff run signoff/mdu_bank.toml --record``
+     - 1ea13cb
+     - mdu_bank
+     - GDS after the threshold swap, whole sign-off run (PASS)
+     - 0 (worst +11.2)
+     - 0
+     - +4.1
+     - 0
+     - 0 beyond stock
+     - 105.246 x 96.660
+   * - ``make final-mdu_dispatch handoff-mdu_dispatch``, ``signoff run signoff/mdu_dispatch.toml --record``
+     - 1ea13cb
+     - mdu_dispatch
+     - GDS, whole sign-off run (PASS)
+     - 0 (worst +20.8)
+     - 0
+     - +2.0
+     - 0
+     - 0 beyond stock
+     - 78.894 x 89.640
+   * - ``make grt-mdu_top`` on the rebuilt partitions
+     - 1ea13cb
+     - mdu_top
+     - global route
+     - 0 (worst +14.5)
+     - 0
+     - +10.1
+     - 0
+     - \-
+     - 394.200 x 197.100
 
 Records
 -------
@@ -257,5 +297,10 @@ Records
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote.
 - ``closure_trials.rst``: the causes of the top's clock, setup and hold
   misses, and the trials on the clock structure and hold margins.
+- ``closure_run.rst``: the rebuild of both partitions from a clean
+  checkout, the ECO round that sign-off failed, the threshold swap, and the
+  top at global route.
+- ``worst_paths.txt``: the worst setup and hold paths of each level's
+  latest sign-off run, written by ``scripts/path_excerpts.py``.
 - ``flat_paths.txt``: the worst flat paths and the cross-level clock table
   of the first top layout, excerpts of the reports of ``make flat-timing``.

@@ -5,36 +5,36 @@ mdu_bank,bench_l15_flits_per_kcycle,1000
 mdu_bank,bench_l1_flits_per_kcycle,1000
 mdu_bank,bench_launch_latency_max_cycles,10
 mdu_bank,bench_link_flits_per_kcycle,1000
-mdu_bank,cell_area_um2,3913.24
+mdu_bank,cell_area_um2,3986.41
 mdu_bank,core_area_um2,9741.63
 mdu_bank,die_area_um2,10173.1
 mdu_bank,excepted_endpoints,0
 mdu_bank,exceptions,2
-mdu_bank,hold_slack_ns,0.001947
+mdu_bank,hold_slack_ns,0.004133
 mdu_bank,period_ns,1.111
-mdu_bank,power_mw,24.3188
-mdu_bank,setup_slack_ns,0.013384
+mdu_bank,power_mw,24.3479
+mdu_bank,setup_slack_ns,0.011231
 mdu_bank,synth_cells,18834
 mdu_bank,timed_endpoints,25534
-mdu_bank,wire_length_um,197941
+mdu_bank,wire_length_um,212338
 mdu_dispatch,bench_dispatches_per_kcycle,500
 mdu_dispatch,bench_l0_flits_per_kcycle,1000
 mdu_dispatch,bench_l15_flits_per_kcycle,1000
 mdu_dispatch,bench_l1_flits_per_kcycle,1000
 mdu_dispatch,bench_launch_latency_max_cycles,10
 mdu_dispatch,bench_link_flits_per_kcycle,1000
-mdu_dispatch,cell_area_um2,3356.53
+mdu_dispatch,cell_area_um2,3338.5
 mdu_dispatch,core_area_um2,6712.69
 mdu_dispatch,die_area_um2,7072.06
 mdu_dispatch,excepted_endpoints,0
 mdu_dispatch,exceptions,2
-mdu_dispatch,hold_slack_ns,0.002027
+mdu_dispatch,hold_slack_ns,0.002029
 mdu_dispatch,period_ns,1.111
-mdu_dispatch,power_mw,16.0235
-mdu_dispatch,setup_slack_ns,0.014329
+mdu_dispatch,power_mw,15.9922
+mdu_dispatch,setup_slack_ns,0.020775
 mdu_dispatch,synth_cells,16368
 mdu_dispatch,timed_endpoints,19120
-mdu_dispatch,wire_length_um,172502
+mdu_dispatch,wire_length_um,168795
 mdu_top,bench_dispatches_per_kcycle,500
 mdu_top,bench_l0_flits_per_kcycle,1000
 mdu_top,bench_l15_flits_per_kcycle,1000

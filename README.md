@@ -19,24 +19,28 @@ model in `model/`, the flow in `flow/` with its constraints in
 `constraints/`, the sign-off configuration in `signoff/` and the run records
 in `runs/`.
 
-**Both partitions are signed off; the top is not.** `signoff run` gives
-SIGNOFF PASS for `mdu_bank` and `mdu_dispatch` on their routed databases
-(commit 61c3521, flow of commit 1a0a332). The top is routed to GDS with
-both partitions inside it. Its second whole sign-off run (flow of commit
-f8c454c) passes DRC, LVS, IR drop and every function check, and leaves
-slack, clocks and electrical open in `signoff/pending`: one clock leaf of
-the bank 2 bus registers crosses the dispatch, and the top misses setup by
-38 ps and hold by 6 ps. `runs/route_signoff.rst` has both top runs. The
-RTL is ready to freeze at commit 0fee819: no RTL file has changed since,
-and both partitions sign off on it.
+**The design is not signed off.** Both partitions were rebuilt from a clean
+checkout with the flow of this work (scan-enable tree, split hold margin,
+threshold swap after routing) and signed off again; their figures below name
+that run. The top was not rebuilt to GDS in that run: its stages were
+judged at global route, and its best routed database is still the second
+layout of flow f8c454c, whose sign-off run leaves slack, clocks and
+electrical open in `signoff/pending`. The causes of those misses were found
+and fixed in the flow (bus registers kept in front of their bank, late clock
+gates, leaves and partitions moved up the tree, early partitions delayed);
+`runs/closure_trials.rst` has the trials and `runs/closure_run.rst` the
+rebuild. The RTL is frozen at commit 0fee819. The handler-base ECO exists as
+a patch with its bench, mutants and layout scripts, and has not been run on
+a closed database.
 
 ## Targets and results
 
-Partition figures come from the whole sign-off runs of commit 61c3521 (flow
-of commit 1a0a332), top figures from the top's second whole sign-off run
-(flow of commit f8c454c), and flat figures from `make flat-timing` on the
-same databases. Figures through the SRAMs, and power and IR drop, are
-estimates because the fakeram views are typical only.
+Partition figures come from their whole sign-off runs after the rebuild
+(`signoff run signoff/LEVEL.toml --record`, flow of commit 1ea13cb), top
+figures from the top's second whole sign-off run (flow of commit f8c454c,
+built on the partitions of flow 1a0a332), and flat figures from `make
+flat-timing` on that second top layout. Figures through the SRAMs, and
+power and IR drop, are estimates because the fakeram views are typical only.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -47,62 +51,96 @@ estimates because the fakeram views are typical only.
 | Bank size, `RD_DEPTH` in 4 to 6 | nearest 19,000 cells | 18,834 at `RD_DEPTH` 4 (19,670 at 5 and 21,225 at 6 at 9bdccf8) | `signoff run signoff/mdu_bank.toml` (size) | 61c3521 |
 | Dispatch size | 20,000 cells (estimate) | 16,368 | `signoff run signoff/mdu_dispatch.toml` (size) | 61c3521 |
 | Top's own logic | 12,000 cells (estimate) | 7,762 | `make synth-mdu_top` | bcf0c25 |
-| Starting utilization | 56% in every partition | bank 56.1%, dispatch 56.3% | `scripts/check_floorplan.tcl` on the routed partitions | 6297118 |
+| Starting utilization | 56% in every partition | bank 56.1%, dispatch 56.3% | `scripts/check_floorplan.tcl` on the rebuilt partitions | 1ea13cb |
 | Top outline | 2:1 rectangle | 394.200 x 197.100 um | `scripts/check_floorplan.tcl` on the routed top | f8c454c |
 | Plain channels between partitions | at most 10 um | 8.856 to 9.072 um beside the lanes, 0.540 um between north and south banks; lanes 35.964 and 30.942 um | `scripts/check_floorplan.tcl` on the routed top | f8c454c |
 | Top congestion | no overflow | 0 overflow at global route | `make final-mdu_top` (global route) | f8c454c |
-| Setup at SS, 1.111 ns, 5% OCV, 33 ps | no negative slack | bank +13.4 ps, dispatch +14.3 ps, top -38.0 ps at 8 endpoints (pending) | `signoff run signoff/LEVEL.toml` | 61c3521, f8c454c |
-| Hold at FF | no negative slack | bank +1.9 ps, dispatch +2.0 ps, top -6.3 ps at 10 endpoints (pending) | `signoff run signoff/LEVEL.toml` | 61c3521, f8c454c |
+| Setup at SS, 1.111 ns, 5% OCV, 33 ps | no negative slack | bank +11.2 ps, dispatch +20.8 ps; top -38.0 ps at 8 endpoints (pending); rebuilt top +14.5 ps at global route | `signoff run signoff/LEVEL.toml`; `make grt-mdu_top` | 1ea13cb, f8c454c |
+| Hold at FF | no negative slack | bank +4.1 ps, dispatch +2.0 ps; top -6.3 ps at 10 endpoints (pending); rebuilt top +10.1 ps at global route | `signoff run signoff/LEVEL.toml`; `make grt-mdu_top` | 1ea13cb, f8c454c |
 | Flat timing across the levels | no negative slack | setup -38.0 ps at SS; hold -20.8 ps in func and -10.5 ps in shift mode at FF (open) | `make flat-timing` | f8c454c |
 | Port registers across the levels | within 30 ps of the flat mean clock arrival | u_dispatch up to +93.1 ps at SS (open) | `make flat-timing` | f8c454c |
-| Port skew within a level | 5% of the period (55.6 ps) | bank 20 ps, dispatch 19 ps, top 85.0 ps at three bank 2 bus registers (pending) | `signoff run signoff/LEVEL.toml` | 61c3521, f8c454c |
-| Clock slew at registers | at most 60 ps at TT | bank 44.1 ps, dispatch 28.7 ps, top 568.9 ps on one leaf (pending) | `signoff run signoff/LEVEL.toml` | 61c3521, f8c454c |
-| Static IR drop | 1.0% per partition rail, 2.0% at the top, 3% together | bank 0.58%, dispatch 0.32%, top 1.89%; worst partition and top together 2.47% | `signoff run signoff/LEVEL.toml`, `scripts/ir_split.py` | 61c3521, f8c454c |
-| DRC and LVS | no error beyond a stock block's | bank and dispatch 0 beyond stock, LVS pass; top 0 beyond stock in 160 of 800 windows, LVS pass | `signoff run signoff/LEVEL.toml` | 61c3521, f8c454c |
-| Power on the workload | (reported) | bank 24.3 mW, dispatch 16.0 mW, top 122.1 mW with each partition at its own run's figure | `signoff run signoff/LEVEL.toml` | 61c3521, f8c454c |
-| Scan chains | every chain shifts | every chain flushes on the routed databases: the bank's 2 (its four copies share one netlist), the dispatch's 2 and the top's own 2; the top's 10 other chains are traced to the right partition pins | `make scan-flush-LEVEL SCAN_STAGE=6_final` | f8c454c |
+| Port skew within a level | 5% of the period (55.6 ps) | bank 20.4 ps, dispatch 17.9 ps, top 85.0 ps at three bank 2 bus registers (pending) | `signoff run signoff/LEVEL.toml` | 1ea13cb, f8c454c |
+| Clock slew at registers | at most 60 ps at TT | bank 41.7 ps, dispatch 30.7 ps, top 568.9 ps on one leaf (pending) | `signoff run signoff/LEVEL.toml` | 1ea13cb, f8c454c |
+| Static IR drop | 1.0% per partition rail, 2.0% at the top, 3% together | bank 0.55%, dispatch 0.32%, top 1.89%; worst partition and top together 2.44% | `signoff run signoff/LEVEL.toml`, `scripts/ir_split.py` | 1ea13cb, f8c454c |
+| DRC and LVS | no error beyond a stock block's | bank and dispatch 0 beyond stock, LVS pass; top 0 beyond stock in 160 of 800 windows, LVS pass | `signoff run signoff/LEVEL.toml` | 1ea13cb, f8c454c |
+| Power on the workload | (reported) | bank 24.3 mW, dispatch 16.0 mW; top 122.1 mW with the earlier partitions' figures | `signoff run signoff/LEVEL.toml` | 1ea13cb, f8c454c |
+| Scan chains | every chain shifts | every chain flushes: the rebuilt bank's 2 (its four copies share one netlist) and dispatch's 2, and on the second top layout the top's own 2, its 10 other chains traced to the right partition pins | `make scan-flush-LEVEL SCAN_STAGE=6_final` | 1ea13cb, f8c454c |
+| Scan enable to every scan-enable pin, shift period | no negative slack | setup +1526.8 ps at SS, hold +18.4 ps at FF at 31,579 pins | `make flat-timing` (shift sessions) on the second top layout | 90c09f6 (script), f8c454c (layout) |
+| Hold cells per level | (reported) | bank 2,414, dispatch 1,278, rebuilt top 1,619 (2,485 in a trial of the old clock structure), all at global route | stage reports `5_grt.timing` | 1ea13cb |
+| Handler-base ECO launch latency | at most 12 cycles | 10 with every base set | `make eco-bench` on the patched copy | a171d66 |
 | Handler address register to SRAM pins | at least 350 ps spare for the ECO | 696.3 ps (placed, ideal clocks) | `make place-mdu_dispatch` | 9bdccf8 |
-| SLVT share | at most 28% of cells | 0% at every level after routing | `scripts/check_floorplan.tcl` | 6297118 |
-| Coverage, lines and branches | at least 90% | 100% and 100% at every level | `signoff run signoff/LEVEL.toml` | 61c3521 |
-| Mutants | 26 of 30 and 14 of 20 | 93.3% overall, every control mutant caught, at every level | `signoff run signoff/LEVEL.toml` | 61c3521 |
+| SLVT share | at most 28% of cells | 0% at every level after routing | `scripts/check_floorplan.tcl` on the rebuilt partitions and the second top layout | 1ea13cb, f8c454c |
+| Coverage, lines and branches | at least 90% | 100% and 100% at every level | `signoff run signoff/LEVEL.toml` | 1ea13cb (partitions), 61c3521 (top) |
+| Mutants | 26 of 30 and 14 of 20 | 93.3% overall, every control mutant caught, at every level | `signoff run signoff/LEVEL.toml` | 1ea13cb (partitions), 61c3521 (top) |
+
+## Handler-base ECO
+
+The specification's ECO provision adds four 9-bit handler base registers at
+configuration addresses 0x204 to 0x207. The table address becomes
+`(index + base[priority]) mod 512` in pipeline cycle 7, so launch stays at 10
+cycles. The change is a patch in `eco/` over the frozen RTL, model and bench,
+which `make eco-src` applies to a copy. On that copy (commit a171d66) the
+model passes 27 tests, all 12 bench runs pass, 8 of 8 hand mutants of the new
+logic fail the bench (`make eco-mutants`), and `signoff run
+signoff/mdu_dispatch_eco.toml --only lock,design,bench,mutants` passes
+(28 of 30 mutants, 20 of 20 in control logic). The layout script
+`eco/handler_base_layout.tcl` copied the changed cones into the dispatch
+database of flow 1a0a332 once (245 cells added, 29 removed, 1,189 nets
+rerouted, 0 router violations, proved equal to the patched netlist), but left
+block setup at -62.6 ps. The ECO has not been run on the rebuilt dispatch,
+and it has no sign-off run of its layout yet.
 
 ## Closed and open
 
 Closed:
 - Specification, interface, integration notes and the review table (R1 to
   R9 and S1 to S5), and the die outline derived from the partition areas,
-  lanes and channels.
-- Full RTL of every level, the self-checking bench (12 runs, all passing),
-  the four-state reset simulation and the reference model with its tests.
-- Flow from synthesis to GDS at every level, hand-off views of both
-  partitions, constraints by level and mode, CI.
-- `mdu_bank` and `mdu_dispatch` signed off (SIGNOFF PASS), with their
-  figures in `runs/signoff.csv`.
-- The project's own checks: scan flush of every chain, floorplan targets
-  (layers, macros, SLVT share, utilization, outline, channels and lanes,
-  pin sides, scan chains), flat timing with the cross-level clock check,
-  and the IR split, each seen to fail on a bad input.
+  lanes and channels. The locked limits, with the outline goals, are copied
+  into `signoff/`.
+- Full RTL of every level, frozen at 0fee819, the self-checking bench (12
+  runs, all passing), the four-state reset simulation and the reference
+  model with its tests.
+- Flow from synthesis to GDS at every level, hand-off views of every level,
+  constraints by level and mode, CI. Each level runs with a fixed thread
+  count. The hand-off view paths, the supply pin layer and the top's
+  legalizing steps are each one setting.
+- `mdu_bank` and `mdu_dispatch` rebuilt from a clean checkout and signed off
+  (SIGNOFF PASS), with their figures in `runs/signoff.csv`.
+- The top's clock structure in the flow: bus registers moved by a name query
+  into the region in front of their bank, late clock gates, leaves and
+  partitions moved up the tree, early partitions delayed against the top's
+  mean flop arrival with each partition's insertion delay read from its
+  view. On the placed top this took the skew from 232 to 149 ps and the hold
+  cells from 2,211 to 1,446 (`runs/closure_trials.rst`).
+- `scan_en` is a buffer tree at every level (4 levels in each partition),
+  and the flat timing script times it to all 31,579 scan-enable pins at the
+  shift period, with a bad-input case in its self-test.
+- The project's own checks: scan flush of every chain, floorplan targets,
+  flat timing with the cross-level clock check and the scan-enable check,
+  the IR split, and the path excerpts, each seen to fail on a bad input.
+- The handler-base ECO's function: the patch in `eco/`, its bench cases (all
+  12 runs pass, launch 10 cycles with every base set), 8 of 8 hand mutants
+  caught, the function sign-off configuration, and the specification and
+  interface sections.
 
 Open:
-- The top's sign-off (slack, clocks and electrical in `signoff/pending`).
-  The bank 2 bus registers sit on both sides of the dispatch and share one
-  clock leaf, whose wire crosses it (569 ps of slew at TT against 60 ps,
-  and 85 ps of port skew against 55.6 ps). Each lane's registers must be
-  kept in their lane. The top also misses setup by 38 ps on the ingress
-  read mux and hold by 6 ps on ten router inputs.
-- Flat timing: hold at FF misses by up to 20.8 ps on top inputs, counted
-  from the flat mean clock arrival, which lies before the top's own
-  registers, and by a few ps inside `u_bank2`, where the bank alone has
-  +1.9 ps. The partitions need about 6 ps more hold margin.
-- Port registers across the levels: the top's tree reaches `u_dispatch`
-  about 70 ps after the banks, so its port registers lie up to 93 ps after
-  the flat mean (limit 30 ps, the stricter reading of the kit's rule).
-- `scan_en` inside the partitions is repaired into a chain of buffers, not a
-  tree. Sign-off holds it constant in both modes, so it is not timed.
-- A routing ECO stage: an incremental detailed route on the routed top took
-  every net again, so the last misses have no scripted fix yet.
-- `make signoff` has not been run end to end from a clean checkout. Each of
-  its steps was run on its own on the databases above.
+- The top is not rebuilt to GDS with this flow, so its sign-off rows in
+  `signoff/pending` (slack, clocks, electrical, from the second layout of
+  flow f8c454c) and the flat timing rows stand. The causes are fixed in the
+  flow and were judged at global route only.
+- The post-route ECO stage (`make eco-LEVEL`) is not in the chain: on the
+  rebuilt dispatch its held-net routing left 115 corner-spacing violations
+  that the router did not report and sign-off found. The threshold swap
+  stage (`5_swap`) covers slew misses after routing, but there is no
+  scripted fix yet for a setup or hold miss on a routed database.
+- `make signoff` has not run end to end: the rebuild that it started was
+  held and resumed by hand at the ECO stage, and the top was not finished
+  (`runs/closure_run.rst`).
+- The handler-base ECO's layout (`eco/handler_base_layout.tcl`) ran once on
+  the dispatch database of flow 1a0a332 (245 cells added, proved equal to the
+  patched netlist) with block setup -62.6 ps afterwards, and its make target
+  has not completed. No ECO sign-off configuration for the top, no views
+  after the ECO and no release 1.0 exist yet.
 
 ## Tools
 
@@ -132,5 +170,9 @@ The project needs these installed tools:
 | `make flat-timing`, `make flat-timing-selftest` | flat timing of the routed levels in OpenSTA, and its bad-input cases |
 | `make signoff` | every level to GDS, `signoff run` at each level and the project's own checks (`SIGNOFF_RECORD=1` records the figures) |
 | `make gpl-mdu_bank` | the bank through global placement, with the constraint checks |
+| `make eco-LEVEL` | the post-route ECO round on a routed level, beside the chain (`5_eco.odb` and `5_eco.report`) |
+| `make eco-src`, `make eco-bench`, `make eco-model`, `make eco-mutants` | the handler-base ECO patch applied to a copy of the RTL, model and bench, and their runs |
+| `make eco-layout-mdu_dispatch` | the handler-base ECO on the closed dispatch database (has not completed a run) |
+| `scripts/path_excerpts.py` | the worst setup and hold paths of each level from the sign-off reports, for `runs/` |
 
 Build results go to `build/`, which a developer can point at a cache folder.

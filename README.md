@@ -22,7 +22,8 @@ in `runs/`.
 **The design is not signed off.** Both partitions were rebuilt from a clean
 checkout with the flow of this work (scan-enable tree, split hold margin,
 threshold swap after routing) and signed off again; their figures below name
-that run. The top was not rebuilt to GDS in that run: its stages were
+that run. The rebuild was started by `make signoff` but held and finished
+partly by hand, as `runs/closure_run.rst` says. The top was not rebuilt to GDS in that run: its stages were
 judged at global route, and its best routed database is still the second
 layout of flow f8c454c, whose sign-off run leaves slack, clocks and
 electrical open in `signoff/pending`. The causes of those misses were found
@@ -31,7 +32,7 @@ gates, leaves and partitions moved up the tree, early partitions delayed);
 `runs/closure_trials.rst` has the trials and `runs/closure_run.rst` the
 rebuild. The RTL is frozen at commit 0fee819. The handler-base ECO exists as
 a patch with its bench, mutants and layout scripts, and has not been run on
-a closed database.
+the rebuilt dispatch.
 
 ## Targets and results
 

@@ -11,8 +11,12 @@ is described in the specification.
 Views
 -----
 
-``make handoff`` builds the views from a clean checkout, into the build
-directory. None of them is kept in the repository.
+``make handoff`` builds the views of every level from a clean checkout into
+``build/flow/LEVEL/views/``: ``LEVEL.gds``, ``LEVEL.lef``, ``LEVEL.v``,
+``LEVEL.spef``, ``LEVEL.sdc`` and one Liberty model per corner
+(``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``). Each
+model is written in a session of its own, from constraints without a
+driving cell on the clock port. None of them is kept in the repository.
 
 ================ ============================================================
 View             Contents
@@ -24,8 +28,8 @@ Liberty          timing model of ``mdu_top``, one file per corner (SS at
                  0.63 V and 100 C, TT, FF)
 netlist          gate-level Verilog of the routed design after scan
                  insertion, with the partitions as modules
-SPEF             extracted parasitics of the routed top and partitions, one
-                 file per corner
+SPEF             extracted parasitics of the routed level, one file that
+                 serves every corner
 SDC              constraints per mode (``func``, ``shift``) as used for
                  sign-off
 ================ ============================================================
@@ -79,6 +83,23 @@ all ports, shift    4 ns in, out     ``BUFx2``        5 fF
 Clock uncertainty is 33 ps for setup and 8 ps for hold. Setup and hold are
 checked at SS and FF with 5% OCV and extracted parasitics, the 900 MHz target
 at SS.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered next to its pin. Sign-off of a
+partition assumes the budgets below outside it, counted from the mean clock
+arrival at its port registers, and the top's flow delays or advances each
+partition's clock pin so that its flops arrive with the top's own.
+
+================ ======== ================ ================ =========== =======
+Partition        Mode     Input delay      Output delay     Driver      Load
+================ ======== ================ ================ =========== =======
+``mdu_bank``     func     0 to 777 ps      0 to 777 ps      ``BUFx2``   5 fF
+``mdu_bank``     shift    0 to 7 ns        0 to 7 ns        ``BUFx2``   5 fF
+``mdu_dispatch`` func     0 to 777 ps      0 to 777 ps      ``BUFx2``   5 fF
+``mdu_dispatch`` shift    0 to 7 ns        0 to 7 ns        ``BUFx2``   5 fF
+================ ======== ================ ================ =========== =======
 
 What the router must do
 -----------------------

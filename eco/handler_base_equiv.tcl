@@ -18,7 +18,7 @@ foreach {verilog json} [list $::env(ECO_SYNTH) $work/patched.json $::env(ECO_NET
 }
 
 # CUT NETLISTS
-# Registers, clock gates and SRAMs are matched by name. The helper compares
+# Registers, clock gates and SRAMs are matched by name. handler_base_netlist.py compares
 # the register sets and each register's clock, simulates both netlists and
 # writes the logic between the cuts as two combinational modules.
 set structure_failed [catch {

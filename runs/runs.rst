@@ -269,7 +269,7 @@ not produced the figure.
      - 0
      - 0 beyond stock
      - 78.894 x 89.640
-   * - ``make grt-mdu_top`` on the rebuilt partitions
+   * - ``make grt-mdu_top`` on the rebuilt partitions, then ``make final-mdu_top`` (stopped in detailed route at 1 violation)
      - 1ea13cb
      - mdu_top
      - global route

@@ -198,5 +198,4 @@ The top's detailed route on the rebuilt partitions (``make final-mdu_top``,
 flow of commit 1ea13cb, 8 threads) was started at 22:51. It came down from
 7,294 violations after the first pass to one by the 16th pass (about 33
 minutes) and stayed at one through the 48th pass, when it was stopped at
-23:31, before the
-session's end. No routed top of this flow exists yet.
+23:31, before the session's end. No routed top of this flow exists yet.

@@ -312,15 +312,7 @@ global_connect
 set eco [eco_finish_routing $results/5_eco.drc.rpt $results/5_eco.release]
 
 # CHECKS
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
+set unrouted [eco_unrouted_nets]
 set antenna_nets [check_antennas -report_file $results/5_eco.antenna.rpt]
 set violations [dict get $eco router_violations]
 set chains_after [lmap entry $chains_before {

@@ -5,6 +5,20 @@
 set eco_route_end_iteration 20
 
 # NET STATE
+# Names of the signal nets with a load and no wire.
+proc eco_unrouted_nets {} {
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  return $unrouted
+}
+
 proc eco_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {

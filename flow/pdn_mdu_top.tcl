@@ -42,6 +42,10 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
+# The scan-enable tree's buffers keep clear of the M7 straps, whose via
+# stacks block M3 and M4 above the rails (scan enable tree, keep-out columns).
+odb::dbStringProperty_create $block scan_enable_keepout M7
+
 # SUPPLY CHECKS
 # Every instance must be tied to both supplies, and every partition must
 # be joined to the M7 straps by vias on its own M6 pins.

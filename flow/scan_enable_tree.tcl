@@ -30,15 +30,30 @@ proc scan_enable_split {points size span} {
     [scan_enable_split [lrange $sorted $cut end] $size $span]]
 }
 
+# A spot's x for a cell of the given width, moved to the nearer side of any
+# keep-out column that the cell would overlap. Columns are merged so that no
+# cell fits between two of them.
+proc scan_enable_clear_x {x width columns} {
+  foreach column $columns {
+    lassign $column c0 c1
+    if {$x < $c1 && $x + $width > $c0} {
+      return [expr {$x + $width - $c0 <= $c1 - $x ? $c0 - $width : $c1}]
+    }
+  }
+  return $x
+}
+
 proc scan_enable_tree_node {name master input_net x y} {
-  upvar 1 block block rows rows blockages blockages created created
+  upvar 1 block block rows rows blockages blockages created created columns columns
 
   # Rows are cut around macros and partitions, so a centre may lie off
-  # them. It moves to the nearest row outside every placement blockage.
+  # them. It moves to the nearest row outside every placement blockage, and
+  # beside any keep-out column.
   set best {}
   foreach row $rows {
     lassign $row x0 y0 x1 y1
-    set spot_x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+    set spot_x [scan_enable_clear_x $x [$master getWidth] $columns]
+    set spot_x [expr {min(max($spot_x, $x0), $x1 - [$master getWidth])}]
     set spot_y [expr {min(max($y, $y0), $y1 - 1)}]
     set blocked 0
     foreach box $blockages {
@@ -67,6 +82,21 @@ proc scan_enable_tree_node {name master input_net x y} {
   return $net
 }
 
+# Nodes of the tree that overlap a keep-out column.
+proc scan_enable_keepout_count {block columns} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match scan_enable_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[scan_enable_clear_x [$box xMin] [$box getDX] $columns] != [$box xMin]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc build_scan_enable_tree {args} {
   global place_max_displacement
   set options [dict merge {
@@ -78,6 +108,7 @@ proc build_scan_enable_tree {args} {
     -branch_fanout 10
     -branch_span 70
     -edge_length 80
+    -keepout_margin 0.216
   } $args]
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -133,6 +164,50 @@ proc build_scan_enable_tree {args} {
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # KEEP-OUT COLUMNS
+  # Where the block property scan_enable_keepout names a layer, the nodes
+  # stay clear of that layer's vertical supply straps. The top's M7 straps
+  # stand on via stacks down to the M2 rails, with a 0.5 um pad on M3 and M4
+  # at every rail. The output pin of a scan-enable leaf buffer placed under
+  # one had no clean way out: the rebuilt top's detailed route held one M3
+  # spacing violation there from pass 16 to pass 48. Straps closer than the
+  # widest node plus the margins are merged into one column.
+  set columns {}
+  set property [odb::dbStringProperty_find $block scan_enable_keepout]
+  if {$property ne "NULL"} {
+    set layer_name [$property getValue]
+    set layer [[$db getTech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "scan_enable_keepout names no layer: $layer_name"
+    }
+    set margin [expr {round([dict get $options -keepout_margin] * $dbu)}]
+    set gap [expr {max([$master(-leaf_cell) getWidth], [$master(-branch_cell) getWidth]) + 2 * $margin}]
+    set spans {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [$box getTechLayer] eq $layer && [$box getDY] > [$box getDX]} {
+            lappend spans [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+          }
+        }
+      }
+    }
+    if {![llength $spans]} {
+      error "scan_enable_keepout: no vertical supply straps on $layer_name"
+    }
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span s0 s1
+      if {[llength $columns] && $s0 - [lindex $columns end 1] < $gap} {
+        lset columns end 1 [expr {max([lindex $columns end 1], $s1)}]
+      } else {
+        lappend columns [list $s0 $s1]
+      }
+    }
   }
 
   # CLUSTERS, LEAVES FIRST
@@ -216,5 +291,8 @@ proc build_scan_enable_tree {args} {
   set fanouts [lmap nodes $levels {llength $nodes}]
   puts "check: scan enable tree of $created buffers to [llength $sinks] sinks, [join $fanouts { > }] on $leaf_level levels and $repeaters repeaters,\
     sinks [join [lmap {kind count} $kinds {format "%d %s" $count $kind}] {, }]"
+  if {[llength $columns]} {
+    puts "check: scan enable tree, [scan_enable_keepout_count $block $columns] of $created nodes in [llength $columns] keep-out columns of $layer_name after legalizing"
+  }
   return $created
 }

@@ -2,7 +2,7 @@
 # Include after eco/eco.mk, whose patched copy the synthesis reads.
 ECO_LAYOUT_DIR := $(FLOW_BUILD)/mdu_dispatch_eco
 ECO_LAYOUT_INPUT := $(FLOW_BUILD)/mdu_dispatch/6_final.odb
-ECO_LAYOUT_THREADS ?= 4
+ECO_LAYOUT_THREADS := $(FLOW_THREADS_mdu_dispatch)
 ECO_LAYOUT_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(mdu_dispatch_RTL))
 ECO_LAYOUT_ENV = $(call FLOW_ENV,mdu_dispatch) RESULTS=$(ECO_LAYOUT_DIR) THREADS=$(ECO_LAYOUT_THREADS) \
   ECO_CLOSED=$(ECO_LAYOUT_INPUT) ECO_SYNTH=$(ECO_LAYOUT_DIR)/synth/1_synth.v \
@@ -25,34 +25,31 @@ $(ECO_LAYOUT_DIR)/synth/1_synth.v: $(ECO_SRC)/.patched flow/synth.tcl flow/setti
 	$(call eco_layout_run,1_synth,RESULTS=$(@D) RTL_FILES="$(ECO_LAYOUT_RTL)" BLACKBOX_FILES="" PARAMETERS="$(mdu_dispatch_PARAMETERS)" $(FLOW_YOSYS_RUN) flow/synth.tcl)
 	@test -s $@
 
-# eco_layout_rounds: stage, script, further environment. A route that leaves
-# pins without access writes their nets to the stage's release file and
-# stops; the next run routes them as well, so a stage runs up to three times.
-define eco_layout_rounds
-	@for attempt in 1 2 3; do \
-	  echo "$(1) mdu_dispatch_eco, run $$attempt"; \
-	  if $(ECO_LAYOUT_ENV) $(3) $(ECO_LAYOUT_OPENROAD) $(2) > $(ECO_LAYOUT_DIR)/logs/$(1).$$attempt.log 2>&1; then break; fi; \
-	  if [ $$attempt = 3 ] || [ ! -s $(ECO_LAYOUT_DIR)/$(1).release ]; then tail -n 30 $(ECO_LAYOUT_DIR)/logs/$(1).$$attempt.log; exit 1; fi; \
-	done; \
-	grep -hE '^(cones|timing|eco|stitch|route): ' $(ECO_LAYOUT_DIR)/logs/$(1).$$attempt.log
-	@test -s $(ECO_LAYOUT_DIR)/$(1).odb
-endef
-
 # FUNCTIONAL ECO
-# Timing of the adder's endpoints is read on the closed database, after the
-# ECO and after the finish.
-$(ECO_LAYOUT_DIR)/5_eco.odb: $(ECO_LAYOUT_INPUT) $(ECO_LAYOUT_DIR)/synth/1_synth.v eco/handler_base_layout.tcl eco/handler_base_edit.tcl eco/handler_base_netlist.py flow/eco_route.tcl
+# The patch is applied to the closed database, whose wires it removes; the
+# flow's own stages from global route on then run in the ECO's folder.
+# Timing of the adder's endpoints is read on the closed database and after
+# the finish.
+$(ECO_LAYOUT_DIR)/5_cts.odb: $(ECO_LAYOUT_INPUT) $(ECO_LAYOUT_DIR)/synth/1_synth.v eco/handler_base_layout.tcl eco/handler_base_edit.tcl eco/handler_base_netlist.py flow/eco_route.tcl
 	@mkdir -p $(ECO_LAYOUT_DIR)/logs
 	@rm -f $@
-	$(call eco_layout_rounds,5_eco,eco/handler_base_layout.tcl,)
-	$(call eco_layout_run,timing_closed,STAGE=6_closed $(ECO_LAYOUT_OPENROAD) eco/handler_base_timing.tcl)
-	$(call eco_layout_run,timing_eco,STAGE=5_eco $(ECO_LAYOUT_OPENROAD) eco/handler_base_timing.tcl)
-
-# FINISH AND VIEWS
-$(ECO_LAYOUT_DIR)/6_final.odb: $(ECO_LAYOUT_DIR)/5_eco.odb flow/finish.tcl
-	@rm -f $@
-	$(call eco_layout_run,6_final,$(ECO_LAYOUT_OPENROAD) flow/finish.tcl)
+	$(call eco_layout_run,5_eco,$(ECO_LAYOUT_OPENROAD) eco/handler_base_layout.tcl)
 	@test -s $@
+	$(call eco_layout_run,timing_closed,STAGE=6_closed $(ECO_LAYOUT_OPENROAD) eco/handler_base_timing.tcl)
+
+# eco_layout_stage: stage, flow script, input stage
+define eco_layout_stage
+$(ECO_LAYOUT_DIR)/$(1).odb: $(ECO_LAYOUT_DIR)/$(3).odb flow/$(2) $(BACKEND_OPEN) constraints/mdu_dispatch.func.sdc
+	@rm -f $$@
+	$$(call eco_layout_run,$(1),$(ECO_LAYOUT_OPENROAD) flow/$(2))
+	@test -s $$@
+endef
+$(eval $(call eco_layout_stage,5_grt,global_route.tcl,5_cts))
+$(eval $(call eco_layout_stage,5_route,detail_route.tcl,5_grt))
+$(eval $(call eco_layout_stage,5_swap,route_swap.tcl,5_route))
+$(eval $(call eco_layout_stage,6_final,finish.tcl,5_swap))
+
+$(ECO_LAYOUT_DIR)/6_final.adder.timing: $(ECO_LAYOUT_DIR)/6_final.odb eco/handler_base_timing.tcl
 	$(call eco_layout_run,timing_final,STAGE=6_final $(ECO_LAYOUT_OPENROAD) eco/handler_base_timing.tcl)
 
 $(ECO_LAYOUT_DIR)/views/mdu_dispatch.lef: $(ECO_LAYOUT_DIR)/6_final.odb flow/write_views.tcl flow/view_constraints.tcl
@@ -70,5 +67,5 @@ $(ECO_LAYOUT_DIR)/equiv/equiv.txt: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_LAYOUT_DI
 	@test -s $@
 
 .PHONY: eco-layout-mdu_dispatch
-eco-layout-mdu_dispatch: $(ECO_LAYOUT_DIR)/views/mdu_dispatch.lef $(ECO_LAYOUT_DIR)/equiv/equiv.txt
-	@cd $(ECO_LAYOUT_DIR) && cat 5_eco.report equiv/equiv.txt && head -n 11 6_closed.adder.timing 5_eco.adder.timing 6_final.adder.timing
+eco-layout-mdu_dispatch: $(ECO_LAYOUT_DIR)/views/mdu_dispatch.lef $(ECO_LAYOUT_DIR)/equiv/equiv.txt $(ECO_LAYOUT_DIR)/6_final.adder.timing
+	@cd $(ECO_LAYOUT_DIR) && cat 5_eco.report equiv/equiv.txt && head -n 11 6_closed.adder.timing 6_final.adder.timing

@@ -308,13 +308,25 @@ eco_legalize
 check_placement -verbose
 global_connect
 
-# INCREMENTAL ROUTE
-set eco [eco_finish_routing $results/5_eco.drc.rpt $results/5_eco.release]
+# ROUTING STARTS AGAIN
+# A post-route ECO that kept the other nets' wires as held special wires
+# routed clean by the router's count, but sign-off found 115 corner-spacing
+# violations between rerouted and held nets on the dispatch (run record,
+# post-route ECO). The patched block therefore leaves here as a placed
+# database, every signal wire and guide removed, and goes through the
+# flow's own global route (with its setup and hold repair), detailed route,
+# swap and finish stages. Every net is routed again, and sign-off's
+# [frozen] check reports how many differ.
+set cleared 0
+foreach net [eco_signal_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  $net clearGuides
+}
 
 # CHECKS
-set unrouted [eco_unrouted_nets]
-set antenna_nets [check_antennas -report_file $results/5_eco.antenna.rpt]
-set violations [dict get $eco router_violations]
 set chains_after [lmap entry $chains_before {
   list [lindex $entry 0] {*}[scan_chain_of [[$block findBTerm [lindex $entry 0]] getNet]]
 }]
@@ -322,50 +334,31 @@ puts "stitch: chains before $chains_before, after $chains_after"
 set die [$block getDieArea]
 set pins_kept [expr {[partition_pins] eq $pins_before}]
 set outline_kept [expr {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] eq $outline}]
-set failed [expr {$violations > 0 || [llength $unrouted] > 0 || !$pins_kept || !$outline_kept}]
-
-# ECO DATABASE
-if {$failed} {
-  write_db $results/5_eco.failed.odb
-} else {
-  write_db $results/5_eco.odb
-  file delete $results/5_eco.release
+if {!$pins_kept || !$outline_kept} {
+  error "the partition's pins or outline changed"
 }
-
+write_db $results/5_cts.odb
 set runtime [expr {[clock seconds] - $start}]
 
 # REPORT
 set channel [open $results/5_eco.report w]
-puts $channel "HANDLER BASE ECO"
+puts $channel "HANDLER BASE ECO, NETLIST AND PLACEMENT"
 puts $channel [format "%-26s %s" level $level]
 puts $channel [format "%-26s %s" input $closed]
-puts $channel [format "%-26s %s" result [expr {$failed ? "failed" : "passed"}]]
-foreach key {cells_added cells_removed cells_moved nets_routed nets_rerouted router_violations} {
-  puts $channel [format "%-26s %d" $key [dict get $eco $key]]
-}
+puts $channel [format "%-26s %d" cells_added [llength $new_cells]]
+puts $channel [format "%-26s %d" cells_removed [expr {[llength $eco_removed_flops] + [llength $swept]}]]
 puts $channel [format "%-26s %d" new_flops [llength $new_flops]]
 puts $channel [format "%-26s %d" removed_flops [llength $eco_removed_flops]]
 puts $channel [format "%-26s %d" copied_gates [llength $eco_gates]]
 puts $channel [format "%-26s %d" swept_cells [llength $swept]]
+puts $channel [format "%-26s %d" wires_removed $cleared]
 puts $channel [format "%-26s %s" scan_chain $splice]
 puts $channel [format "%-26s %s" scan_chains_before $chains_before]
 puts $channel [format "%-26s %s" scan_chains_after $chains_after]
-puts $channel [format "%-26s %d" unrouted_nets [llength $unrouted]]
-puts $channel [format "%-26s %d" antenna_nets $antenna_nets]
 puts $channel [format "%-26s %s" pins_and_order_kept [expr {$pins_kept ? "yes" : "no"}]]
 puts $channel [format "%-26s %s" outline_kept [expr {$outline_kept ? "yes" : "no"}]]
 puts $channel [format "%-26s %d s" runtime $runtime]
 close $channel
 
-puts [format "route: %s handler base eco, %d cells added, %d removed, %d moved, %d nets rerouted, %d router violations, %d antenna nets, %d s" \
-  $level [dict get $eco cells_added] [dict get $eco cells_removed] [dict get $eco cells_moved] \
-  [dict get $eco nets_rerouted] $violations $antenna_nets $runtime]
-if {$violations} {
-  error "$violations router violations left, see 5_eco.drc.rpt"
-}
-if {[llength $unrouted]} {
-  error "[llength $unrouted] nets are not routed: [lrange $unrouted 0 9]"
-}
-if {!$pins_kept || !$outline_kept} {
-  error "the partition's pins or outline changed"
-}
+puts [format "eco: %s handler base, %d cells added, %d removed, %d wires removed for the flow's routing, %d s" \
+  $level [llength $new_cells] [expr {[llength $eco_removed_flops] + [llength $swept]}] $cleared $runtime]

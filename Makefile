@@ -15,6 +15,7 @@ include scripts/scan.mk
 include scripts/flat.mk
 include eco/eco.mk
 include eco/handler_base_layout.mk
+include eco/top_eco.mk
 
 # CONTINUOUS INTEGRATION
 # The function checks of the sign-off command at every level, the flow through

@@ -30,8 +30,16 @@ after() {
 step_start layout-mdu_top make place-mdu_top final-mdu_top handoff-mdu_top
 step_start signoff-mdu_bank signoff run signoff/mdu_bank.toml -j 5 --out build/signoff/mdu_bank "${record[@]}"
 step_start signoff-mdu_dispatch after signoff-mdu_bank signoff run signoff/mdu_dispatch.toml -j 5 --out build/signoff/mdu_dispatch "${record[@]}"
-step_join layout-mdu_top signoff-mdu_bank signoff-mdu_dispatch
+
+# The handler-base ECO starts from the closed dispatch while the top is built.
+step_start layout-eco-mdu_dispatch make eco-layout-mdu_dispatch
+step_join layout-mdu_top signoff-mdu_bank signoff-mdu_dispatch layout-eco-mdu_dispatch
 step signoff-mdu_top signoff run signoff/mdu_top.toml -j "$jobs" --out build/signoff/mdu_top "${record[@]}"
+
+# ECO LEVELS
+step layout-eco-mdu_top make eco-layout-mdu_top
+step signoff-mdu_dispatch_eco signoff run signoff/mdu_dispatch_eco.toml -j "$jobs" --out build/signoff/mdu_dispatch_eco "${record[@]}"
+step signoff-mdu_top_eco signoff run signoff/mdu_top_eco.toml -j "$jobs" --out build/signoff/mdu_top_eco "${record[@]}"
 
 # TARGETS THE COMMAND DOES NOT MEASURE
 for level in mdu_bank mdu_dispatch mdu_top; do
@@ -40,7 +48,10 @@ for level in mdu_bank mdu_dispatch mdu_top; do
 done
 step floorplan-bad-input expect_failure floorplan_check mdu_top 6_final tests/cases/floorplan_channel_narrow.tcl 1
 step flat-timing make -j 4 flat-timing
+step scan-mdu_dispatch_eco make scan-flush-mdu_dispatch FLOW_BUILD=build/flow-eco SCAN_STAGE=6_final SCAN_DIR=build/scan-final-eco
+step flat-timing-eco make -j 4 flat-timing-eco
 step flat-timing-selftest make flat-timing-selftest
 step ir-split python3 scripts/ir_split.py build/signoff/mdu_bank build/signoff/mdu_dispatch build/signoff/mdu_top
+step ir-split-eco python3 scripts/ir_split.py build/signoff/mdu_bank build/signoff/mdu_dispatch_eco build/signoff/mdu_top_eco
 
 step_summary

@@ -82,19 +82,43 @@ proc scan_enable_tree_node {name master input_net x y} {
   return $net
 }
 
-# Nodes of the tree that overlap a keep-out column.
-proc scan_enable_keepout_count {block columns} {
-  set count 0
+# Nodes of the tree that overlap one of the given x ranges.
+proc scan_enable_keepout_nodes {block spans} {
+  set nodes {}
   foreach inst [$block getInsts] {
     if {![string match scan_enable_* [$inst getName]]} {
       continue
     }
     set box [$inst getBBox]
-    if {[scan_enable_clear_x [$box xMin] [$box getDX] $columns] != [$box xMin]} {
-      incr count
+    foreach span $spans {
+      lassign $span s0 s1
+      if {[$box xMin] < $s1 && [$box xMax] > $s0} {
+        lappend nodes $inst
+        break
+      }
     }
   }
-  return $count
+  return $nodes
+}
+
+# The x that centres a cell in a free band beside the column that it
+# overlaps: the nearer band, or with other set the band on the far side,
+# for a node whose nearer band lies in a blockage or has no free site.
+proc scan_enable_band_x {x width columns other} {
+  set count [llength $columns]
+  for {set k 0} {$k < $count} {incr k} {
+    lassign [lindex $columns $k] c0 c1
+    if {$x < $c1 && $x + $width > $c0} {
+      break
+    }
+  }
+  if {$k == $count} {
+    return $x
+  }
+  set left [expr {$k > 0 ? ([lindex $columns [expr {$k - 1}] 1] + $c0 - $width) / 2 : $c0 - $width}]
+  set right [expr {$k + 1 < $count ? ($c1 + [lindex $columns [expr {$k + 1}] 0] - $width) / 2 : $c1}]
+  set nearer_left [expr {$x + $width / 2 - $c0 <= $c1 - $x - $width / 2}]
+  return [expr {$nearer_left != $other ? $left : $right}]
 }
 
 proc build_scan_enable_tree {args} {
@@ -108,7 +132,7 @@ proc build_scan_enable_tree {args} {
     -branch_fanout 10
     -branch_span 70
     -edge_length 80
-    -keepout_margin 0.216
+    -keepout_margin 1.5
   } $args]
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -175,6 +199,7 @@ proc build_scan_enable_tree {args} {
   # spacing violation there from pass 16 to pass 48. Straps closer than the
   # widest node plus the margins are merged into one column.
   set columns {}
+  set straps {}
   set property [odb::dbStringProperty_find $block scan_enable_keepout]
   if {$property ne "NULL"} {
     set layer_name [$property getValue]
@@ -193,6 +218,7 @@ proc build_scan_enable_tree {args} {
         foreach box [$swire getWires] {
           if {![$box isVia] && [$box getTechLayer] eq $layer && [$box getDY] > [$box getDX]} {
             lappend spans [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+            lappend straps [list [$box xMin] [$box xMax]]
           }
         }
       }
@@ -287,12 +313,33 @@ proc build_scan_enable_tree {args} {
   }
 
   # LEGALIZE
+  # The legalizer puts a node whose spot is taken on the nearest free site,
+  # which may lie under a strap. Such nodes go back to the middle of a free
+  # band between columns, the nearer one in the first and third round and
+  # the other one in the second, and the legalizer runs again. With a margin
+  # of 0.216 um and no further round, 12 of the top's 240 nodes had their
+  # output pin under a strap. The repeater in front of the dispatch had its
+  # nearer band in the dispatch's blockage.
   detailed_placement -max_displacement $place_max_displacement
+  set legalized 1
   set fanouts [lmap nodes $levels {llength $nodes}]
   puts "check: scan enable tree of $created buffers to [llength $sinks] sinks, [join $fanouts { > }] on $leaf_level levels and $repeaters repeaters,\
     sinks [join [lmap {kind count} $kinds {format "%d %s" $count $kind}] {, }]"
   if {[llength $columns]} {
-    puts "check: scan enable tree, [scan_enable_keepout_count $block $columns] of $created nodes in [llength $columns] keep-out columns of $layer_name after legalizing"
+    for {set round 1} {$round <= 3} {incr round} {
+      set under [scan_enable_keepout_nodes $block $straps]
+      if {![llength $under]} {
+        break
+      }
+      foreach inst $under {
+        set box [$inst getBBox]
+        set x [scan_enable_band_x [$box xMin] [$box getDX] $columns [expr {$round == 2}]]
+        $inst setLocation $x [$box yMin]
+      }
+      detailed_placement -max_displacement $place_max_displacement
+      incr legalized
+    }
+    puts "check: scan enable tree, [llength [scan_enable_keepout_nodes $block $straps]] of $created nodes under the [llength $straps] supply straps on $layer_name after $legalized legalizing runs"
   }
   return $created
 }

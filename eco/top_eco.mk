@@ -56,3 +56,9 @@ flat-timing-eco: $(ECO_TOP_DIR)/6_final.odb
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT_DIR=$(BUILD)/flat-eco \
 	  FLAT_TOP_NETLIST=$(ECO_TOP_DIR)/6_final.v FLAT_TOP_SPEF=$(ECO_TOP_DIR)/6_final.spef \
 	  FLAT_DISPATCH_NETLIST=$(ECO_LAYOUT_DIR)/6_final.v FLAT_DISPATCH_SPEF=$(ECO_LAYOUT_DIR)/6_final.spef
+
+# HAND-OFF VIEWS BEFORE AND AFTER THE ECO
+# make views writes every level's views (flow/backend.mk) and those of both
+# ECO levels: build/flow/LEVEL/views, build/flow/mdu_dispatch_eco/views and
+# build/flow-eco/mdu_top/views.
+views: eco-layout-mdu_dispatch eco-layout-mdu_top

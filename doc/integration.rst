@@ -34,6 +34,19 @@ SDC              constraints per mode (``func``, ``shift``) as used for
                  sign-off
 ================ ============================================================
 
+After the handler-base ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` also builds the views of both ECO levels, with the same
+files and names: the patched dispatch in
+``build/flow/mdu_dispatch_eco/views/`` and the top over it in
+``build/flow-eco/mdu_top/views/``. The ECO keeps the dispatch's outline,
+pins and abstract, and the top's netlist, placement and wires; the top's
+ECO stage stops if the dispatch's abstract changed. The dispatch's scan
+chain 0 (``scan_in[8]`` to ``scan_out[8]`` of the top) is 35 flops longer
+after the ECO: the 36 flops of the four base registers and one table
+access flop come in, and the two table enable flops go.
+
 The SRAMs are ASAP7 fakeram macros with a typical view only. Timing through
 them is derated by 10% at every corner, and their figures are estimates.
 

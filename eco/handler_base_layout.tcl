@@ -326,6 +326,37 @@ foreach net [eco_signal_nets] {
   $net clearGuides
 }
 
+# HOLD ON THE INPUT PORTS
+# The flow's global route stage repairs port hold with a margin of 5 ps. On
+# the first ECO run that margin was gone after detailed routing: hold at FF
+# was -3.2 ps from desc_slot[26] to prefetch[3].u_prefetch.input_word[2]_reg
+# (6_final.adder.timing of that run). Here, on global-route parasitics,
+# paths from the input ports get hold buffers to an ECO margin of 15 ps
+# before the flow's stages run; their setup has over 200 ps to spare inside
+# the port budget. The global routes are then dropped again.
+set eco_port_hold_margin_ps 15
+read_route_constraints $port_guard_ps
+set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
+foreach {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route
+estimate_parasitics -global_routing
+set_false_path -hold -from [all_registers]
+set hold_before [llength [get_cells -quiet hold*]]
+repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $eco_port_hold_margin_ps
+unset_path_exceptions -hold -from [all_registers]
+set port_hold_cells [expr {[llength [get_cells -quiet hold*]] - $hold_before}]
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement -max_displacement $place_max_displacement
+check_placement -verbose
+global_connect
+foreach net [eco_signal_nets] {
+  $net clearGuides
+}
+puts "eco: $port_hold_cells hold cells on input port paths to a margin of $eco_port_hold_margin_ps ps"
+
 # CHECKS
 set chains_after [lmap entry $chains_before {
   list [lindex $entry 0] {*}[scan_chain_of [[$block findBTerm [lindex $entry 0]] getNet]]
@@ -352,6 +383,7 @@ puts $channel [format "%-26s %d" removed_flops [llength $eco_removed_flops]]
 puts $channel [format "%-26s %d" copied_gates [llength $eco_gates]]
 puts $channel [format "%-26s %d" swept_cells [llength $swept]]
 puts $channel [format "%-26s %d" wires_removed $cleared]
+puts $channel [format "%-26s %d" port_hold_cells $port_hold_cells]
 puts $channel [format "%-26s %s" scan_chain $splice]
 puts $channel [format "%-26s %s" scan_chains_before $chains_before]
 puts $channel [format "%-26s %s" scan_chains_after $chains_after]

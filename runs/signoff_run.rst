@@ -1,0 +1,113 @@
+Top routing, clean sign-off run and the handler-base ECO
+========================================================
+
+This record follows ``closure_run.rst``. It covers the stuck violation of
+the rebuilt top's detailed route and its fix, the top's first routed
+database of this flow and its sign-off, flat timing, the handler-base ECO
+on the rebuilt dispatch, and the ``make signoff`` run from a clean checkout.
+Times are wall-clock on this machine with other runs beside them.
+
+The top's stuck violation
+-------------------------
+
+The rebuilt top's detailed route (flow of commit 1ea13cb) came down to one
+violation by pass 16 and kept it through pass 48. The router's reports of
+passes 10 to 40 name it::
+
+    violation type: Metal Spacing
+        srcs: net:VSS net:scan_enable_net_L5_139
+        bbox = (121.8600, 182.4890) - (121.8780, 182.5030) on Layer M3
+
+Earlier passes had the same kind at (121.75, 4.29) with
+``scan_enable_net_L5_1``. Both nets are outputs of scan-enable leaf
+buffers (BUFx8) placed at x = 120.3 and 121.5 um, under the VSS strap on M7
+at x = 121.608 to 122.152 um. The top's grid joins its M2 rails to the M7
+straps with stacked vias at every rail, which put a 0.508 um pad on M3 and
+M4 every 0.54 um along each strap (``VIA23_1_7_78_78``, ``VIA34_1_7_78_78``
+in the database). The buffer's output pin lay under that column, and every
+way out on M3 came too close to a pad.
+
+Fix (commits 0017993 and d885d78). The top's grid script names M7 in the
+block property ``scan_enable_keepout``; the scan-enable tree then places its
+nodes beside those straps with a margin of 1.5 um, and a node that the
+legalizer puts back under a strap is moved to the middle of a free band and
+legalized again, up to two more times. Partitions set no property and keep
+their placement: their ``5_cts.odb`` came out byte-identical (md5) after the
+change, so no later stage of theirs ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, flow of commit
+     - scan-enable nodes under an M7 strap after the tree
+     - detailed route
+   * - 1ea13cb
+     - not counted (no keep-out)
+     - 1 violation from pass 16 to pass 48, stopped
+   * - 0017993 (margin 0.216 um, one legalizing run)
+     - 12 of 240 output pins under a strap (13 nodes)
+     - stopped at pass 0 for the next change
+   * - d885d78 (margin 1.5 um, up to three legalizing runs)
+     - 0 of 240, also at global route
+     - 0 violations after pass 17, 2,188 s
+
+The top of flow d885d78
+-----------------------
+
+Built with ``make final-mdu_top handoff-mdu_top`` on the rebuilt
+partitions (8 threads; partitions byte-identical to those of the clean run
+below)::
+
+    check: scan enable tree, 0 of 240 nodes under the 74 supply straps on M7 after 3 legalizing runs
+    timing: mdu_top 5_grt, 19494 instances, 826 in the clock tree, setup 15.9 ps (tns 0.0) at SS, hold 10.0 ps (tns 0.0) at FF, ... skew 170.60 ps at SS
+    route: mdu_top, 0 router violations, 0 antenna nets
+    route: mdu_top, 5 drivers moved to the L flavour for load slew over 304 ps, worst 330.5 ps before and 313.7 ps after
+    timing: mdu_top 6_final, 884312 instances, 826 in the clock tree, setup 38.9 ps (tns 0.0) at SS, hold 0.4 ps (tns 0.0) at FF, ... skew 167.70 ps at SS
+
+Router violations by pass: 7,368, 1,754, 1,395, 134, 41, 12, 10, 10, 4, 4,
+4, 3, 3, 2, 2, 2, 1, 0. Hold cells at global route: 1,630.
+
+Its sign-off run (``signoff run signoff/mdu_top.toml``) passed slack,
+clocks and electrical, which had been pending since the second top layout;
+it failed only on those three pending rows, which it asked to remove. They
+were removed (commit 912fce0).
+
+Flat timing on that top (``make flat-timing``)::
+
+    flat: FAIL func SS, setup slack -4.4 ps, tns -4.4 ps
+    flat: FAIL func SS, 3 port registers of u_bank2 lie beyond 30.0 ps of the flat mean, worst u_bank2/cmd_len_q[3]_reg/CLK +32.1 ps
+    flat: func FF setup not timed, hold 0.4 ps, tns 0.0 ps hold
+    flat: shift SS setup 5440.6 ps, hold 40.8 ps, tns 0.0 ps setup, 0.0 ps hold
+    flat: shift SS scan_en setup 4973.4 ps at 31579 pins (31225 scan flops, 354 clock gates), ...
+    flat: shift FF setup not timed, hold 5.6 ps, tns 0.0 ps hold
+    flat: shift FF scan_en hold 144.0 ps at 31579 pins (31225 scan flops, 354 clock gates), ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat figure
+     - second top layout (f8c454c)
+     - top of d885d78
+   * - setup at SS, func
+     - -38.0 ps
+     - -4.4 ps at 1 endpoint
+   * - hold at FF, func
+     - -20.8 ps
+     - +0.4 ps
+   * - hold at FF, shift
+     - -10.5 ps
+     - +5.6 ps
+   * - worst port register from the flat mean, SS
+     - u_dispatch +93.1 ps
+     - u_bank2 +32.1 ps (limit 30)
+   * - scan_en setup at SS, hold at FF
+     - +1526.8 ps, +18.4 ps
+     - +4973.4 ps, +144.0 ps
+
+The setup miss is an input path, ``core_rd_pop_ctx[3]`` to
+``pop_valid[5]_reg``, with three HB2 hold cells (180 ps) from the top's
+port hold repair. The flat run counts the input budget from the flat mean
+clock arrival, and this register's clock arrives 64 ps before it. The
+u_bank2 registers lie 11.6 ps after the flat mean on average after routing;
+the tree stage had put them 2.8 ps after the top's flops, inside its 20 ps
+balance step. Both rows stay in ``signoff/pending``.

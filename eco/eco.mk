@@ -33,25 +33,26 @@ eco-fourstate: $(ECO_SRC)/.patched
 
 # HAND MUTANTS
 # Each patch applies over the patched copy and must make at least one bench run fail. A mutant whose
-# bench does not build is neither caught nor survived, and fails the target as well.
+# bench does not build is neither caught nor survived, and fails the target as well. The mutants
+# run side by side, ECO_MUTANT_JOBS at a time, each in a copy of its own.
+ECO_MUTANT_JOBS ?= 4
+
 eco-mutants: $(ECO_SRC)/.patched
 	@test -n "$(ECO_MUTANTS)" || { echo "no mutant patches"; exit 1; }
+	@for mutant in $(abspath $(ECO_MUTANTS)); do echo $$mutant; done | \
+	xargs -P $(ECO_MUTANT_JOBS) -I {} sh -c '\
+	  mutant={}; name=$$(basename $$mutant .patch); copy=$(abspath $(ECO_DIR))/mutants/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r $(ECO_SRC) $$copy/src; \
+	  if ! $(ECO_APPLY) -s -d $$copy/src -i $$mutant; then echo "patch does not apply" > $$copy/verdict; \
+	  elif $(MAKE) --no-print-directory -C $$copy/src BUILD=$$copy SHELL=$(SHELL) -f tb/bench.mk bench > $$copy/bench.out 2>&1; then \
+	    echo survived > $$copy/verdict; \
+	  elif grep -q "^failed:" $$copy/bench.out; then \
+	    echo "caught by$$(sed -n "s/^failed:\(.*\) (logs in.*/\1/p" $$copy/bench.out)" > $$copy/verdict; \
+	  else echo "no bench (see $$copy/bench.out)" > $$copy/verdict; fi'
 	@unsettled=""; \
 	for mutant in $(abspath $(ECO_MUTANTS)); do \
-	  name=$$(basename $$mutant .patch); \
-	  copy=$(abspath $(ECO_DIR))/mutants/$$name; \
-	  rm -rf $$copy; \
-	  mkdir -p $$copy; \
-	  cp -r $(ECO_SRC) $$copy/src; \
-	  if ! $(ECO_APPLY) -s -d $$copy/src -i $$mutant; then \
-	    echo "$$name: patch does not apply"; unsettled="$$unsettled $$name"; continue; \
-	  fi; \
-	  if $(MAKE) --no-print-directory -C $$copy/src BUILD=$$copy SHELL=$(SHELL) -f tb/bench.mk bench > $$copy/bench.out 2>&1; then \
-	    printf '%-24s survived\n' $$name; unsettled="$$unsettled $$name"; \
-	  elif grep -q '^failed:' $$copy/bench.out; then \
-	    printf '%-24s caught by%s\n' $$name "$$(sed -n 's/^failed:\(.*\) (logs in.*/\1/p' $$copy/bench.out)"; \
-	  else \
-	    printf '%-24s no bench (see %s)\n' $$name $$copy/bench.out; unsettled="$$unsettled $$name"; \
-	  fi; \
+	  name=$$(basename $$mutant .patch); verdict=$$(cat $(abspath $(ECO_DIR))/mutants/$$name/verdict 2>/dev/null || echo "no verdict"); \
+	  printf '%-24s %s\n' $$name "$$verdict"; \
+	  case "$$verdict" in "caught by"*) ;; *) unsettled="$$unsettled $$name" ;; esac; \
 	done; \
 	if [ -n "$$unsettled" ]; then echo "not caught:$$unsettled"; exit 1; fi

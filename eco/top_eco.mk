@@ -43,6 +43,9 @@ $(ECO_TOP_DIR)/6_final.odb: $(ECO_TOP_DIR)/5_swap.odb flow/finish.tcl $(BACKEND_
 	@rm -f $@
 	$(call eco_top_run,6_final,$(ECO_TOP_OPENROAD) flow/finish.tcl)
 	@test -s $@
+	@cmp $(FLOW_BUILD)/mdu_top/6_final.odb $@ \
+	  && echo "check: the top's database after the ECO is byte-identical to the closed one" \
+	  || { echo "the top's database changed in the ECO"; exit 1; }
 
 $(ECO_TOP_DIR)/views/mdu_top.lef: $(ECO_TOP_DIR)/6_final.odb flow/write_views.tcl flow/view_constraints.tcl
 	@rm -f $@

@@ -279,6 +279,66 @@ not produced the figure.
      - 0
      - \-
      - 394.200 x 197.100
+   * - ``make final-mdu_top`` with the scan-enable keep-out at 0.216 um (stopped in detailed route pass 0 for the next change)
+     - 0017993
+     - mdu_top
+     - global route
+     - 0 (worst +16.4)
+     - 0
+     - +10.0
+     - 0
+     - \-
+     - 394.200 x 197.100
+   * - ``make final-mdu_top handoff-mdu_top``, ``signoff run signoff/mdu_top.toml --record`` (SIGNOFF PASS)
+     - d885d78
+     - mdu_top
+     - sign-off
+     - 0 (worst +40.6)
+     - 0
+     - +0.4
+     - 0
+     - 0 beyond stock
+     - 394.200 x 197.100
+   * - ``make flat-timing`` on that top
+     - d885d78
+     - flat
+     - flat timing
+     - -4.4
+     - -4.4
+     - +0.4 (func), +5.6 (shift)
+     - \-
+     - \-
+     - \-
+   * - ``make signoff`` from a clean checkout (layouts of every level and the ECO, partition sign-off: SIGNOFF PASS twice; stopped at landing)
+     - d885d78 (checkout moved to later commits before its sign-off steps)
+     - mdu_bank, mdu_dispatch, mdu_top
+     - sign-off of the partitions
+     - +11.2, +20.8
+     - 0
+     - +4.1, +2.0
+     - 0
+     - 0 beyond stock
+     - 105.246 x 96.660, 78.894 x 89.640
+   * - ``make eco-layout-mdu_dispatch``, first run (flow's port hold margin)
+     - 11b3d6c
+     - mdu_dispatch_eco
+     - sign-off (FAIL: hold)
+     - 0 (worst +6.3)
+     - 0
+     - -3.0
+     - 0
+     - 0 beyond stock
+     - 78.894 x 89.640
+   * - ``make eco-layout-mdu_dispatch`` in the clean run (15 ps port hold margin), ``signoff run signoff/mdu_dispatch_eco.toml --record``
+     - b17fdd0
+     - mdu_dispatch_eco
+     - sign-off (FAIL: hold, pending)
+     - 0 (worst +13.2)
+     - 0
+     - -5.6
+     - 0
+     - 0 beyond stock
+     - 78.894 x 89.640
 
 Records
 -------
@@ -297,10 +357,14 @@ Records
 - ``signoff.csv``: the figures that ``signoff run --record`` wrote.
 - ``closure_trials.rst``: the causes of the top's clock, setup and hold
   misses, and the trials on the clock structure and hold margins.
+- ``signoff_run.rst``: the top's stuck violation and the scan-enable
+  keep-out, the top of flow d885d78 and its sign-off, flat timing, the
+  clean ``make signoff`` run and the handler-base ECO runs.
 - ``closure_run.rst``: the rebuild of both partitions from a clean
   checkout, the ECO round that sign-off failed, the threshold swap, and the
   top at global route.
 - ``worst_paths.txt``: the worst setup and hold paths of each level's
   latest sign-off run, written by ``scripts/path_excerpts.py``.
-- ``flat_paths.txt``: the worst flat paths and the cross-level clock table
-  of the first top layout, excerpts of the reports of ``make flat-timing``.
+- ``flat_paths.txt``: the worst flat paths (func at SS and FF, shift at
+  FF) on the top of flow d885d78, excerpts of the reports of ``make
+  flat-timing``.

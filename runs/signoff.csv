@@ -35,6 +35,25 @@ mdu_dispatch,setup_slack_ns,0.020775
 mdu_dispatch,synth_cells,16368
 mdu_dispatch,timed_endpoints,19120
 mdu_dispatch,wire_length_um,168795
+mdu_dispatch-eco,bench_dispatches_per_kcycle,500
+mdu_dispatch-eco,bench_l0_flits_per_kcycle,1000
+mdu_dispatch-eco,bench_l15_flits_per_kcycle,1000
+mdu_dispatch-eco,bench_l1_flits_per_kcycle,1000
+mdu_dispatch-eco,bench_launch_latency_base_max_cycles,10
+mdu_dispatch-eco,bench_launch_latency_max_cycles,10
+mdu_dispatch-eco,bench_link_flits_per_kcycle,1000
+mdu_dispatch-eco,cell_area_um2,3379.25
+mdu_dispatch-eco,core_area_um2,6712.69
+mdu_dispatch-eco,die_area_um2,7072.06
+mdu_dispatch-eco,excepted_endpoints,0
+mdu_dispatch-eco,exceptions,2
+mdu_dispatch-eco,hold_slack_ns,-0.005558
+mdu_dispatch-eco,period_ns,1.111
+mdu_dispatch-eco,power_mw,16.1346
+mdu_dispatch-eco,setup_slack_ns,0.013181
+mdu_dispatch-eco,synth_cells,16589
+mdu_dispatch-eco,timed_endpoints,19260
+mdu_dispatch-eco,wire_length_um,176281
 mdu_top,bench_dispatches_per_kcycle,500
 mdu_top,bench_l0_flits_per_kcycle,1000
 mdu_top,bench_l15_flits_per_kcycle,1000

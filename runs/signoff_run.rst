@@ -111,3 +111,143 @@ clock arrival, and this register's clock arrives 64 ps before it. The
 u_bank2 registers lie 11.6 ps after the flat mean on average after routing;
 the tree stage had put them 2.8 ps after the top's flops, inside its 20 ps
 balance step. Both rows stay in ``signoff/pending``.
+
+The clean ``make signoff`` run
+------------------------------
+
+``make signoff`` was started at 00:26 on a fresh clone of commit d885d78
+with an empty ``build/`` (a first start at 0017993 was stopped after 20
+minutes for the keep-out change). Before its sign-off steps read them, the
+checkout was moved forward to later commits (b17fdd0 at 02:01, then
+dd2695d, 6077349, d1f4179): these change the ECO's layout script, the top
+ECO stage, ``signoff/pending``, ``runs/signoff.csv`` and records, and no
+file that a layout stage before them had read (the flow, constraints, RTL
+and ``scripts/signoff.sh`` are those of d885d78). Steps, from
+``build/signoff-steps``::
+
+    signoff: pass layout-mdu_bank (6896 s)
+    signoff: pass layout-mdu_dispatch (5650 s)
+    signoff: pass layout-mdu_top (5147 s)
+    signoff: pass signoff-mdu_bank (1542 s)
+    signoff: pass signoff-mdu_dispatch (3562 s)
+    signoff: pass layout-eco-mdu_dispatch (6414 s)
+
+Both partitions give SIGNOFF PASS (29 passed, record within 2% of
+``runs/signoff.csv``). The run was still in its top sign-off step when this
+work was landed, so its top, ECO, scan, floorplan, flat and IR steps have
+no result of their own. The databases of every level are byte-identical
+(md5) to those of the second build that the top's record run read; the
+SPEF files differ only in their date line and the GDS files only in their
+date fields (564, 570 and 822 bytes).
+
+Sign-off of the top on those databases, ``signoff run
+signoff/mdu_top.toml --record`` (the first such run was stopped by the
+kernel's out-of-memory killer while three detailed routes ran beside it,
+and was run again): SIGNOFF PASS, 29 passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - mdu_bank
+     - mdu_dispatch
+     - mdu_top
+   * - setup at SS
+     - +11.2 ps
+     - +20.8 ps
+     - +40.6 ps
+   * - hold at FF
+     - +4.1 ps
+     - +2.0 ps
+     - +0.4 ps
+   * - port skew
+     - 20.4 ps
+     - 17.9 ps
+     - 34.2 ps
+   * - clock slew at TT
+     - 41.7 ps
+     - 30.7 ps
+     - 48.6 ps
+   * - IR drop
+     - 0.55%
+     - 0.32%
+     - 1.89%
+   * - power
+     - 24.3 mW
+     - 16.0 mW
+     - 122.3 mW
+   * - DRC beyond stock
+     - 0
+     - 0
+     - 0
+
+The handler-base ECO
+--------------------
+
+First run (commit 11b3d6c, on the dispatch of flow d885d78). The ECO script
+copied the changed cones (56 changed points, 37 new flops, 2 removed, 208
+gates copied, 70 database nets reused), swept 27 dead cells, spliced the
+new flops into chain 0 (2,256 to 2,291 flops), removed every signal wire
+and handed the block to the flow's global route, detailed route, swap and
+finish stages. The router reached 0 violations in pass 4. The netlist was
+proved equivalent to the patched synthesis (5,330 miter inputs). Sign-off
+(``signoff run signoff/mdu_dispatch_eco.toml``): everything but slack and
+record passed, frozen included; setup +6.3 ps, hold -3.0 ps at FF on
+``desc_slot[26]`` to ``prefetch[3].u_prefetch.input_word[2]_reg``, launch
+10 cycles, 276 cells added, 15,273 nets rerouted, 0 DRC.
+
+Second run (commit b17fdd0, in the clean run): hold buffers on the input
+port paths to 15 ps on global-route parasitics before the flow's stages
+(132 cells). ``signoff run signoff/mdu_dispatch_eco.toml --record``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - closed dispatch
+     - after the ECO
+   * - setup at SS
+     - +20.8 ps
+     - +13.2 ps
+   * - hold at FF
+     - +2.0 ps
+     - -5.6 ps (2 endpoints; -1.4 ps at TT)
+   * - adder path, setup at SS (flow's report)
+     - 665.1 ps to the table pins
+     - 87.0 ps
+   * - cells added, removed, moved, resized
+     - \-
+     - 421, 102, 806, 59
+   * - nets rerouted
+     - \-
+     - 15,437
+   * - launch latency
+     - 10 cycles
+     - 10 cycles
+   * - port skew, clock slew at TT, IR drop, power
+     - 17.9 ps, 30.7 ps, 0.32%, 16.0 mW
+     - 23.0 ps, 45.0 ps, 0.32%, 16.1 mW
+   * - DRC beyond stock, LVS, frozen, equivalence
+     - \-
+     - 0, pass, pass, pass
+
+The hold miss is ``desc_args[183]`` to
+``prefetch[2].u_prefetch.input_word[83]_reg``: one hold buffer and the
+input buffer, with the capture register on a leaf 33 ps after the mean
+arrival that the port budget counts from. The port margin at global route
+did not survive the flow's setup repair rounds and detailed routing. A
+third trial, not in the chain, moved that path's hold buffer from the L to
+the R flavour on the routed block: hold at that stage's SPEF went from
+-1.3 ps to +1.5 ps, while the finish stage's extraction had read 2.4 ps
+less than that SPEF. The miss stays in ``signoff/pending``.
+
+The top over the ECO (``make eco-layout-mdu_top``, commit 6077349): the
+dispatch's abstract keeps its outline and pins, but its bloated
+obstructions start at x = 0.097 um instead of 0.229 um, which stopped the
+first version of the stage. The finish stage over the ECO's views gives the
+same database byte for byte as the closed top, and the same report: setup
++38.9 ps, hold +0.4 ps at FF. Sign-off refuses that identical database as
+the ``[frozen]`` start; with the closed top's DEF as the start, netlist,
+placement and pins pass and the outline fails because the core is taken
+from the rows. That item is pending as a ``tool:`` row, with the byte
+comparison of the stage standing in.

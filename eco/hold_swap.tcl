@@ -1,0 +1,102 @@
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/settings_place.tcl
+source $::env(FLOW_DIR)/settings_route.tcl
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set_thread_count $::env(THREADS)
+
+# HOLD BY THRESHOLD SWAP (TRIAL, NOT IN THE CHAIN)
+# Run by hand once, on a copy of the clean run's ECO 5_swap.odb and SPEF:
+# RESULTS=copy LEVEL=mdu_dispatch FLOW_DIR=flow CONSTRAINTS_DIR=constraints
+# THREADS=4 openroad -no_init -exit eco/hold_swap.tcl. It moved one cell
+# (hold3683) and took hold at FF from -1.3 to +1.5 ps on that SPEF; no make
+# target runs it (runs/signoff_run.rst, the handler-base ECO).
+# On the routed ECO block a few input-port paths miss hold at FF by a few
+# ps: on the first ECO run -3.2 ps, and with 15 ps of port margin at global
+# route still -3.7 ps in the finish stage's report. Cells on such a path
+# move to the slower threshold flavour of the same cell (L to R), whose
+# layout differs only in its implant, so no wire changes. A swap stays only
+# if the block's worst setup at SS stays at or above the lower of its value
+# before and 5 ps. The finish stage extracts again and read
+# 2.4 ps less hold than this stage's SPEF on the second run, so paths are
+# brought to a margin of 6 ps here.
+set hold_target_ps 6.0
+set setup_floor_ps 5.0
+
+open_route_stage 5_swap
+read_route_constraints
+foreach corner $route_corners {
+  read_spef -corner $corner $results/5_swap.spef
+}
+set db [ord::get_db]
+set setup_before [worst_slack -scene SS -max]
+set hold_before [worst_slack -scene FF -min]
+
+proc slower_master {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![regexp {^(.*)_(L|SL)$} $name -> base flavour]} {
+    return NULL
+  }
+  set slower [[ord::get_db] findMaster ${base}_[expr {$flavour eq "SL" ? "L" : "R"}]]
+  if {$slower eq "NULL" || [$slower getWidth] != [$master getWidth] || [$slower getHeight] != [$master getHeight]} {
+    return NULL
+  }
+  return $slower
+}
+
+# One swap a round: a swap changes the timing graph, and the paths found
+# before it are not read again.
+set swapped {}
+set rejected {}
+for {set round 1} {$round <= 200} {incr round} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $hold_target_ps -group_path_count 200 -endpoint_path_count 1] {
+    # Data path cells, from the endpoint back, without the flops.
+    set cells {}
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} {
+        continue
+      }
+      set name [get_full_name $cell]
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || $name in $cells} {
+        continue
+      }
+      lappend cells $name
+    }
+    foreach name [lreverse $cells] {
+      if {$name ni $swapped && $name ni $rejected && [slower_master [[ord::get_db_block] findInst $name]] ne "NULL"} {
+        lappend candidates $name
+        break
+      }
+    }
+  }
+  set changed 0
+  foreach name $candidates {
+    set inst [[ord::get_db_block] findInst $name]
+    set master [$inst getMaster]
+    $inst swapMaster [slower_master $inst]
+    if {[worst_slack -scene SS -max] < min($setup_before, $setup_floor_ps) - 0.05} {
+      $inst swapMaster $master
+      lappend rejected $name
+      continue
+    }
+    lappend swapped $name
+    set changed 1
+    break
+  }
+  if {!$changed} {
+    break
+  }
+}
+
+set setup_after [worst_slack -scene SS -max]
+set hold_after [worst_slack -scene FF -min]
+puts [format "route: %s, %d cells moved to a slower flavour for hold, hold at FF %.1f ps before and %.1f ps after, setup at SS %.1f ps before and %.1f ps after, %d swaps refused for setup" \
+  $level [llength $swapped] $hold_before $hold_after $setup_before $setup_after [llength $rejected]]
+if {[llength $swapped]} {
+  puts "route: swapped [join $swapped {, }]"
+}
+write_db $results/5_swap.odb

@@ -251,3 +251,20 @@ the ``[frozen]`` start; with the closed top's DEF as the start, netlist,
 placement and pins pass and the outline fails because the core is taken
 from the rows. That item is pending as a ``tool:`` row, with the byte
 comparison of the stage standing in.
+
+Flat timing after the ECO (``make flat-timing-eco`` on the clean run's
+databases)::
+
+    flat: FAIL func SS, setup slack -6.9 ps, tns -8.3 ps
+    flat: FAIL func SS, 3 port registers of u_bank2 lie beyond 30.0 ps of the flat mean, worst u_bank2/cmd_len_q[3]_reg/CLK +31.9 ps
+    flat: func FF setup not timed, hold 0.4 ps, tns 0.0 ps hold
+    flat: shift SS scan_en setup 4972.3 ps at 31614 pins (31260 scan flops, 354 clock gates), ...
+    flat: shift FF setup not timed, hold 2.2 ps, tns 0.0 ps hold
+    flat: shift FF scan_en hold 144.2 ps at 31614 pins (31260 scan flops, 354 clock gates), ...
+
+The worst setup path is the top's input path of the closed design,
+``core_rd_pop_ctx[3]`` to ``pop_valid[5]_reg``, now 2.5 ps worse, with a
+second one (``core_rd_pop_ctx[1]``, -1.4 ps). Flat hold passes in both
+modes: the dispatch's hold miss at its budgeted input does not appear with
+the top's real input paths in front of it. The u_dispatch port registers
+moved from +23.0 to +29.5 ps from the flat mean.

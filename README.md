@@ -134,6 +134,8 @@ Open:
   the top, `core_rd_pop_ctx[3]` to `pop_valid[5]_reg`, whose capture
   register's clock arrives 64 ps before the flat mean arrival; and three
   u_bank2 port registers at +32.1 ps from the flat mean (limit 30 ps).
+  After the ECO (`make flat-timing-eco`) the same path reads -6.9 ps and
+  the registers +31.9 ps; flat hold passes in both modes before and after.
 - The handler-base ECO's dispatch misses hold by 5.6 ps at FF on an input
   port path (`signoff/pending`, `mdu_dispatch-eco:slack`), after two ECO runs
   and one swap trial. There is no scripted post-route hold fix that keeps

@@ -268,3 +268,9 @@ second one (``core_rd_pop_ctx[1]``, -1.4 ps). Flat hold passes in both
 modes: the dispatch's hold miss at its budgeted input does not appear with
 the top's real input paths in front of it. The u_dispatch port registers
 moved from +23.0 to +29.5 ps from the flat mean.
+
+Hand mutants side by side (commit 09c1d2b): ``make eco-mutants`` with four
+at a time caught all 8 as before (34 minutes with three detailed routes and
+two sign-off runs beside it), and a patch that only changes a comment in
+``rtl/mdu_dispatch.v`` (``ECO_MUTANTS=noop.patch``) is reported as
+``survived`` and fails the target (exit 2).

@@ -29,7 +29,7 @@ build whose top databases are byte-identical to that run's
 (`runs/signoff_run.rst`). **The design is not signed off as a whole:** flat
 timing misses setup by 4.4 ps at one input path and the cross-level port
 register check by 2.1 ps at three u_bank2 registers, the handler-base ECO's
-dispatch misses hold by 5.6 ps at FF on one input path, and release 1.0 was
+dispatch misses hold by 5.6 ps at FF at two input-port endpoints, and release 1.0 was
 not cut (see Closed and open). The RTL is frozen at commit 0fee819.
 
 ## Targets and results

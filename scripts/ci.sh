@@ -10,20 +10,21 @@ step model make model
 step fourstate make fourstate
 
 # FUNCTION BY LEVEL, AND THE FLOW THROUGH GLOBAL PLACEMENT OF THE BANK
-# Two at a time, so that CI stays under 20 minutes with the ECO's checks.
-step_start function-mdu_top signoff run signoff/mdu_top.toml --only "$SIGNOFF_FUNCTION" -j 7 --out build/signoff/ci-mdu_top
+# One sign-off run at a time: with two side by side under load, one run's
+# mutant bench failed to start ("Text file busy"). The flow and the ECO's
+# hand mutants run beside a sign-off run.
+step_start function-mdu_top signoff run signoff/mdu_top.toml --only "$SIGNOFF_FUNCTION" -j 8 --out build/signoff/ci-mdu_top
 step_start flow make gpl-mdu_bank synth-mdu_dispatch synth-mdu_top
 step_join function-mdu_top flow
-step_start function-mdu_bank signoff run signoff/mdu_bank.toml --only "$SIGNOFF_FUNCTION" -j 7 --out build/signoff/ci-mdu_bank
-step_start function-mdu_dispatch signoff run signoff/mdu_dispatch.toml --only "$SIGNOFF_FUNCTION" -j 7 --out build/signoff/ci-mdu_dispatch
-step_join function-mdu_bank function-mdu_dispatch
+step function-mdu_bank signoff run signoff/mdu_bank.toml --only "$SIGNOFF_FUNCTION" -j 8 --out build/signoff/ci-mdu_bank
+step function-mdu_dispatch signoff run signoff/mdu_dispatch.toml --only "$SIGNOFF_FUNCTION" -j 8 --out build/signoff/ci-mdu_dispatch
 
 # THE HANDLER-BASE ECO'S FUNCTION
 # The patched copy's model tests and hand mutants, and sign-off's function
 # checks on the patched dispatch.
 step eco-model make eco-model
 step_start eco-mutants make eco-mutants
-step_start function-mdu_dispatch_eco signoff run signoff/mdu_dispatch_eco.toml --only "$SIGNOFF_FUNCTION" -j 7 --out build/signoff/ci-mdu_dispatch_eco
+step_start function-mdu_dispatch_eco signoff run signoff/mdu_dispatch_eco.toml --only "$SIGNOFF_FUNCTION" -j 8 --out build/signoff/ci-mdu_dispatch_eco
 step_join eco-mutants function-mdu_dispatch_eco
 
 # CONSTRAINTS AND TAPS, EVERY LEVEL

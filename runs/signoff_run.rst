@@ -249,8 +249,11 @@ same database byte for byte as the closed top, and the same report: setup
 +38.9 ps, hold +0.4 ps at FF. Sign-off refuses that identical database as
 the ``[frozen]`` start; with the closed top's DEF as the start, netlist,
 placement and pins pass and the outline fails because the core is taken
-from the rows. That item is pending as a ``tool:`` row, with the byte
-comparison of the stage standing in.
+from the rows. Sign-off's ``macros`` check also fails: the top's database
+holds the closed dispatch abstract, and the ECO's LEF differs from it in the
+obstructions of ten layers. Both items are pending; the stage should read
+the closed top again with the ECO's abstract, after which the top's
+database is no longer identical to the closed one.
 
 Flat timing after the ECO (``make flat-timing-eco`` on the clean run's
 databases)::

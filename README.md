@@ -103,7 +103,7 @@ On the clean run's databases (ECO script of commit b17fdd0, top stage of
 | setup at SS, hold at FF | +13.2 ps, **-5.6 ps** at 2 endpoints (pending) | +38.9 ps, +0.4 ps (flow's finish report) |
 | launch latency | 10 cycles (goal at most 12) | |
 | DRC beyond stock, LVS | 0, pass | |
-| sign-off verdict | FAIL on slack alone (the hold row was added to `signoff/pending` after the run) | not finished when landed; `frozen` outline pending as a `tool:` row |
+| sign-off verdict | FAIL on slack alone (the hold row was added to `signoff/pending` after the run) | fails `macros` (its database holds the closed dispatch abstract, whose obstructions differ) and `frozen` (outline, read from the DEF start's rows); both pending |
 
 The first ECO run, with the flow's port hold margin, missed hold by 3.0 ps
 on another input path; `runs/signoff_run.rst` has both runs.
@@ -140,6 +140,11 @@ Open:
   port path (`signoff/pending`, `mdu_dispatch-eco:slack`), after two ECO runs
   and one swap trial. There is no scripted post-route hold fix that keeps
   sign-off's DRC clean.
+- The top over the ECO keeps the closed dispatch's abstract in its
+  database, so sign-off's `macros` check fails on the ECO's wider
+  obstructions, and `frozen` cannot take the identical database as its
+  start. The next step is to read the closed top again with the ECO's
+  abstract in `make eco-layout-mdu_top`.
 - `make signoff` on the clean checkout did not finish before this work was
   landed: its top and ECO sign-off steps and the scan, floorplan, flat and
   IR checks after them had not completed. The scan flush of the top was last

@@ -132,10 +132,15 @@ and ``scripts/signoff.sh`` are those of d885d78). Steps, from
     signoff: pass signoff-mdu_dispatch (3562 s)
     signoff: pass layout-eco-mdu_dispatch (6414 s)
 
+    signoff: pass signoff-mdu_top (3679 s)
+    SIGNOFF PASS mdu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: pass layout-eco-mdu_top (2 s)
+
 Both partitions give SIGNOFF PASS (29 passed, record within 2% of
-``runs/signoff.csv``). The run was still in its top sign-off step when this
-work was landed, so its top, ECO, scan, floorplan, flat and IR steps have
-no result of their own. The databases of every level are byte-identical
+``runs/signoff.csv``), and so does the top (30 passed, record 20 of 20,
+against the row written by the record run below). The run was still in its
+ECO sign-off steps when this work was landed, so its ECO, scan, floorplan,
+flat and IR steps have no result of their own. The databases of every level are byte-identical
 (md5) to those of the second build that the top's record run read; the
 SPEF files differ only in their date line and the GDS files only in their
 date fields (564, 570 and 822 bytes).

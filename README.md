@@ -20,13 +20,12 @@ model in `model/`, the flow in `flow/` with its constraints in
 ECO in `eco/` and the run records in `runs/`.
 
 **Status.** `mdu_bank`, `mdu_dispatch` and `mdu_top` each give SIGNOFF PASS
-on the databases of flow d885d78. `make signoff` was started from a clean
-checkout of d885d78 with an empty `build/`; its layout steps, the ECO's
-layout and both partition sign-off runs completed (both SIGNOFF PASS), and
-its later steps were still running when this work was landed. The top's
-figures come from `signoff run signoff/mdu_top.toml --record` on a second
-build whose top databases are byte-identical to that run's
-(`runs/signoff_run.rst`). **The design is not signed off as a whole:** flat
+in one `make signoff` run from a clean checkout of flow d885d78 with an
+empty `build/`: every level's layout, the ECO's layouts and the three
+sign-off steps completed, and the run was still in its ECO sign-off steps
+when this work was landed (`runs/signoff_run.rst`; the checkout was moved
+to later commits that change no file a finished stage had read before its
+sign-off steps). **The design is not signed off as a whole:** flat
 timing misses setup by 4.4 ps at one input path and the cross-level port
 register check by 2.1 ps at three u_bank2 registers, the handler-base ECO's
 dispatch misses hold by 5.6 ps at FF at two input-port endpoints, and release 1.0 was
@@ -34,10 +33,10 @@ not cut (see Closed and open). The RTL is frozen at commit 0fee819.
 
 ## Targets and results
 
-Partition figures come from the clean `make signoff` run (its sign-off steps
-`signoff run signoff/LEVEL.toml`, flow d885d78; the databases are
-byte-identical to those recorded at 1ea13cb), top figures from `signoff run
-signoff/mdu_top.toml --record` on the top of flow d885d78, flat figures from
+Level figures come from the clean `make signoff` run (its sign-off steps
+`signoff run signoff/LEVEL.toml`, flow d885d78; the partitions' databases
+are byte-identical to those recorded at 1ea13cb, and the top's to those of
+the `--record` run that wrote its row of `runs/signoff.csv`), flat figures from
 `make flat-timing` on that top, and ECO figures from the clean run's ECO
 databases (`make eco-layout-mdu_dispatch` with the ECO script of commit
 b17fdd0, `make eco-layout-mdu_top` of commit 6077349). Figures through the SRAMs, and power and IR drop, are estimates
@@ -146,8 +145,8 @@ Open:
   start. The next step is to read the closed top again with the ECO's
   abstract in `make eco-layout-mdu_top`.
 - `make signoff` on the clean checkout did not finish before this work was
-  landed: its top and ECO sign-off steps and the scan, floorplan, flat and
-  IR checks after them had not completed. The scan flush of the top was last
+  landed: its ECO sign-off steps and the scan, floorplan, flat and IR
+  checks after them had not completed. The scan flush of the top was last
   run on the second top layout.
 - Release 1.0: no `signoff run --release` was made at any level.
 - Left in the flow: the child-session extraction is written twice

@@ -135,12 +135,15 @@ and ``scripts/signoff.sh`` are those of d885d78). Steps, from
     signoff: pass signoff-mdu_top (3679 s)
     SIGNOFF PASS mdu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     signoff: pass layout-eco-mdu_top (2 s)
+    signoff: pass signoff-mdu_dispatch_eco (751 s)
+    SIGNOFF OPEN mdu_dispatch-eco (not signed off): 29 passed; open: slack; not applicable: antenna, rebuilt, levels, faults
 
 Both partitions give SIGNOFF PASS (29 passed, record within 2% of
 ``runs/signoff.csv``), and so does the top (30 passed, record 20 of 20,
-against the row written by the record run below). The run was still in its
-ECO sign-off steps when this work was landed, so its ECO, scan, floorplan,
-flat and IR steps have no result of their own. The databases of every level are byte-identical
+against the row written by the record run below). The dispatch ECO's step
+is OPEN on the pending hold miss alone. The run was still in its top ECO
+sign-off step when this work was landed, so that step and the scan,
+floorplan, flat and IR steps after it have no result of their own. The databases of every level are byte-identical
 (md5) to those of the second build that the top's record run read; the
 SPEF files differ only in their date line and the GDS files only in their
 date fields (564, 570 and 822 bytes).

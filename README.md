@@ -23,7 +23,8 @@ ECO in `eco/` and the run records in `runs/`.
 in one `make signoff` run from a clean checkout of flow d885d78 with an
 empty `build/`: every level's layout, the ECO's layouts and the three
 sign-off steps completed, and the run was still in its ECO sign-off steps
-when this work was landed (`runs/signoff_run.rst`; the checkout was moved
+when this work was landed; its dispatch ECO step gave SIGNOFF OPEN on the
+pending hold miss (`runs/signoff_run.rst`; the checkout was moved
 to later commits that change no file a finished stage had read before its
 sign-off steps). **The design is not signed off as a whole:** flat
 timing misses setup by 4.4 ps at one input path and the cross-level port
@@ -102,7 +103,7 @@ On the clean run's databases (ECO script of commit b17fdd0, top stage of
 | setup at SS, hold at FF | +13.2 ps, **-5.6 ps** at 2 endpoints (pending) | +38.9 ps, +0.4 ps (flow's finish report) |
 | launch latency | 10 cycles (goal at most 12) | |
 | DRC beyond stock, LVS | 0, pass | |
-| sign-off verdict | FAIL on slack alone (the hold row was added to `signoff/pending` after the run) | fails `macros` (its database holds the closed dispatch abstract, whose obstructions differ) and `frozen` (outline, read from the DEF start's rows); both pending |
+| sign-off verdict | SIGNOFF OPEN, slack alone (the clean run's step `signoff-mdu_dispatch_eco`, 29 passed) | fails `macros` (its database holds the closed dispatch abstract, whose obstructions differ) and `frozen` (outline, read from the DEF start's rows); both pending |
 
 The first ECO run, with the flow's port hold margin, missed hold by 3.0 ps
 on another input path; `runs/signoff_run.rst` has both runs.

@@ -146,8 +146,8 @@ Open:
   start. The next step is to read the closed top again with the ECO's
   abstract in `make eco-layout-mdu_top`.
 - `make signoff` on the clean checkout did not finish before this work was
-  landed: its ECO sign-off steps and the scan, floorplan, flat and IR
-  checks after them had not completed. The scan flush of the top was last
+  landed: its top ECO sign-off step and the scan, floorplan, flat and IR
+  checks after it had not completed. The scan flush of the top was last
   run on the second top layout.
 - Release 1.0: no `signoff run --release` was made at any level.
 - Left in the flow: the child-session extraction is written twice

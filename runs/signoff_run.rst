@@ -141,9 +141,10 @@ and ``scripts/signoff.sh`` are those of d885d78). Steps, from
 Both partitions give SIGNOFF PASS (29 passed, record within 2% of
 ``runs/signoff.csv``), and so does the top (30 passed, record 20 of 20,
 against the row written by the record run below). The dispatch ECO's step
-is OPEN on the pending hold miss alone. The run was still in its top ECO
-sign-off step when this work was landed, so that step and the scan,
-floorplan, flat and IR steps after it have no result of their own. The databases of every level are byte-identical
+is OPEN on the pending hold miss alone. The run was stopped at 05:27, in
+its top ECO sign-off step, to leave the machine to the CI run before
+landing, so that step and the scan, floorplan, flat and IR steps after it
+have no result of their own. The databases of every level are byte-identical
 (md5) to those of the second build that the top's record run read; the
 SPEF files differ only in their date line and the GDS files only in their
 date fields (564, 570 and 822 bytes).

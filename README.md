@@ -22,8 +22,8 @@ ECO in `eco/` and the run records in `runs/`.
 **Status.** `mdu_bank`, `mdu_dispatch` and `mdu_top` each give SIGNOFF PASS
 in one `make signoff` run from a clean checkout of flow d885d78 with an
 empty `build/`: every level's layout, the ECO's layouts and the three
-sign-off steps completed, and the run was still in its ECO sign-off steps
-when this work was landed; its dispatch ECO step gave SIGNOFF OPEN on the
+sign-off steps completed, and the run was stopped in its top ECO sign-off
+step before landing; its dispatch ECO step gave SIGNOFF OPEN on the
 pending hold miss (`runs/signoff_run.rst`; the checkout was moved
 to later commits that change no file a finished stage had read before its
 sign-off steps). **The design is not signed off as a whole:** flat
@@ -145,8 +145,8 @@ Open:
   obstructions, and `frozen` cannot take the identical database as its
   start. The next step is to read the closed top again with the ECO's
   abstract in `make eco-layout-mdu_top`.
-- `make signoff` on the clean checkout did not finish before this work was
-  landed: its top ECO sign-off step and the scan, floorplan, flat and IR
+- `make signoff` on the clean checkout was stopped before landing: its top
+  ECO sign-off step and the scan, floorplan, flat and IR
   checks after it had not completed. The scan flush of the top was last
   run on the second top layout.
 - Release 1.0: no `signoff run --release` was made at any level.

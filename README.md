@@ -102,7 +102,7 @@ On the clean run's databases (ECO script of commit b17fdd0, top stage of
 | adder path (handler address register to table pins), setup at SS | 665.1 ps before, 87.0 ps after (flow's report) | |
 | setup at SS, hold at FF | +13.2 ps, **-5.6 ps** at 2 endpoints (pending) | +38.9 ps, +0.4 ps (flow's finish report) |
 | launch latency | 10 cycles (goal at most 12) | |
-| DRC beyond stock, LVS | 0, pass | |
+| DRC beyond stock, LVS | 0, pass | DRC not finished, LVS pass (sign-off run stopped before landing) |
 | sign-off verdict | SIGNOFF OPEN, slack alone (the clean run's step `signoff-mdu_dispatch_eco`, 29 passed) | fails `macros` (its database holds the closed dispatch abstract, whose obstructions differ) and `frozen` (outline, read from the DEF start's rows); both pending |
 
 The first ECO run, with the flow's port hold margin, missed hold by 3.0 ps

@@ -150,6 +150,9 @@ Open:
   checks after it had not completed. The scan flush of the top was last
   run on the second top layout.
 - Release 1.0: no `signoff run --release` was made at any level.
+- CI with the ECO's hand mutants is estimated at about 40 minutes (each
+  mutant compiles its own Verilator bench for about 10 minutes, four at a
+  time), over the 20-minute goal.
 - Left in the flow: the child-session extraction is written twice
   (`flow/route_swap.tcl`, `flow/post_route_eco.tcl`), `flow/finish.tcl` has
   its own unrouted-net loop, and the swap stage looks only at nets driven by

@@ -332,8 +332,11 @@ foreach net [eco_signal_nets] {
 # was -3.2 ps from desc_slot[26] to prefetch[3].u_prefetch.input_word[2]_reg
 # (6_final.adder.timing of that run). Here, on global-route parasitics,
 # paths from the input ports get hold buffers to an ECO margin of 15 ps
-# before the flow's stages run; their setup has over 200 ps to spare inside
-# the port budget. The global routes are then dropped again.
+# before the flow's stages run. By the port budget their setup has roughly
+# 200 ps to spare (1,111 ps less the 808 ps guarded budget, the uncertainty
+# and the setup time; reckoned, not measured). The global routes are then
+# dropped again. On the clean run this margin did not survive the flow's
+# repair rounds and detailed routing: hold was -5.6 ps at FF at sign-off.
 set eco_port_hold_margin_ps 15
 read_route_constraints $port_guard_ps
 set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer

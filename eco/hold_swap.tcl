@@ -6,20 +6,21 @@ set results $::env(RESULTS)
 set_thread_count $::env(THREADS)
 
 # HOLD BY THRESHOLD SWAP (TRIAL, NOT IN THE CHAIN)
-# Run by hand once, on a copy of the clean run's ECO 5_swap.odb and SPEF:
-# RESULTS=copy LEVEL=mdu_dispatch FLOW_DIR=flow CONSTRAINTS_DIR=constraints
-# THREADS=4 openroad -no_init -exit eco/hold_swap.tcl. It moved one cell
-# (hold3683) and took hold at FF from -1.3 to +1.5 ps on that SPEF; no make
-# target runs it (runs/signoff_run.rst, the handler-base ECO).
 # On the routed ECO block a few input-port paths miss hold at FF by a few
 # ps: on the first ECO run -3.2 ps, and with 15 ps of port margin at global
 # route still -3.7 ps in the finish stage's report. Cells on such a path
 # move to the slower threshold flavour of the same cell (L to R), whose
 # layout differs only in its implant, so no wire changes. A swap stays only
 # if the block's worst setup at SS stays at or above the lower of its value
-# before and 5 ps. The finish stage extracts again and read
-# 2.4 ps less hold than this stage's SPEF on the second run, so paths are
-# brought to a margin of 6 ps here.
+# before and 5 ps. The finish stage extracts again and read 2.4 ps less hold
+# than this stage's SPEF on the second run, so paths are brought to a margin
+# of 6 ps here.
+#
+# Run by hand once, on a copy of the clean run's ECO 5_swap.odb and SPEF:
+# RESULTS=copy LEVEL=mdu_dispatch FLOW_DIR=flow CONSTRAINTS_DIR=constraints
+# THREADS=4 openroad -no_init -exit eco/hold_swap.tcl. It moved one cell
+# (hold3683) and took hold at FF from -1.3 to +1.5 ps on that SPEF; no make
+# target runs it (runs/signoff_run.rst, the handler-base ECO).
 set hold_target_ps 6.0
 set setup_floor_ps 5.0
 
@@ -28,7 +29,6 @@ read_route_constraints
 foreach corner $route_corners {
   read_spef -corner $corner $results/5_swap.spef
 }
-set db [ord::get_db]
 set setup_before [worst_slack -scene SS -max]
 set hold_before [worst_slack -scene FF -min]
 

@@ -339,6 +339,26 @@ not produced the figure.
      - 0
      - 0 beyond stock
      - 78.894 x 89.640
+   * - ``make eco-layout-mdu_top`` on the clean run, ``signoff run signoff/mdu_top_eco.toml --record`` (stopped before landing: macros and frozen failed, LVS passed, DRC not finished)
+     - 6077349, d1f4179
+     - mdu_top_eco
+     - finish (database byte-identical to the closed top)
+     - 0 (worst +38.9, flow's report)
+     - 0
+     - +0.4
+     - 0
+     - not finished
+     - 394.200 x 197.100
+   * - ``make flat-timing-eco`` on the clean run's databases
+     - d1f4179
+     - flat, after the ECO
+     - flat timing
+     - -6.9
+     - -8.3
+     - +0.4 (func), +2.2 (shift)
+     - \-
+     - \-
+     - \-
 
 Records
 -------

@@ -46,7 +46,21 @@ $(ECO_LAYOUT_DIR)/$(1).odb: $(ECO_LAYOUT_DIR)/$(3).odb flow/$(2) $(BACKEND_OPEN)
 endef
 $(eval $(call eco_layout_stage,5_grt,global_route.tcl,5_cts))
 $(eval $(call eco_layout_stage,5_route,detail_route.tcl,5_grt))
-$(eval $(call eco_layout_stage,5_swap,route_swap.tcl,5_route))
+
+# The flow's slew swap, then the ECO's hold swap on the same database, which
+# also clears the do-not-touch marks of the input port paths. The database
+# is removed if the hold swap fails, so make runs both again.
+$(ECO_LAYOUT_DIR)/5_swap.odb: $(ECO_LAYOUT_DIR)/5_route.odb flow/route_swap.tcl eco/hold_swap.tcl $(BACKEND_OPEN) constraints/mdu_dispatch.func.sdc
+	@rm -f $@
+	$(call eco_layout_run,5_swap,$(ECO_LAYOUT_OPENROAD) flow/route_swap.tcl)
+	@echo "5_hold mdu_dispatch_eco"
+	@start=$$(date +%s); \
+	  $(ECO_LAYOUT_ENV) $(ECO_LAYOUT_OPENROAD) eco/hold_swap.tcl > $(ECO_LAYOUT_DIR)/logs/5_hold.log 2>&1 \
+	  || { tail -n 30 $(ECO_LAYOUT_DIR)/logs/5_hold.log; rm -f $@; exit 1; }; \
+	  echo "5_hold mdu_dispatch_eco: $$(( $$(date +%s) - start )) s" > $(ECO_LAYOUT_DIR)/logs/5_hold.time
+	@grep -E '^route: ' $(ECO_LAYOUT_DIR)/logs/5_hold.log || true
+	@cat $(ECO_LAYOUT_DIR)/logs/5_hold.time
+	@test -s $@
 $(eval $(call eco_layout_stage,6_final,finish.tcl,5_swap))
 
 $(ECO_LAYOUT_DIR)/6_final.adder.timing: $(ECO_LAYOUT_DIR)/6_final.odb eco/handler_base_timing.tcl

@@ -326,39 +326,49 @@ foreach net [eco_signal_nets] {
   $net clearGuides
 }
 
-# HOLD ON THE INPUT PORTS
-# The flow's global route stage repairs port hold with a margin of 5 ps. On
-# the first ECO run that margin was gone after detailed routing: hold at FF
-# was -3.2 ps from desc_slot[26] to prefetch[3].u_prefetch.input_word[2]_reg
-# (6_final.adder.timing of that run). Here, on global-route parasitics,
-# paths from the input ports get hold buffers to an ECO margin of 15 ps
-# before the flow's stages run. By the port budget their setup has roughly
-# 200 ps to spare (1,111 ps less the 808 ps guarded budget, the uncertainty
-# and the setup time; reckoned, not measured). The global routes are then
-# dropped again. On the clean run this margin did not survive the flow's
-# repair rounds and detailed routing: hold was -5.6 ps at FF at sign-off.
-set eco_port_hold_margin_ps 15
-read_route_constraints $port_guard_ps
-set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
-foreach {layer adjustment} $routing_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
+# INPUT PORT PATHS KEPT
+# The closed block's input port paths sit in a narrow window: hold at FF
+# wants about 45 ps from the port to the register, setup at SS allows about
+# 220 ps, and a hold cell takes about four times as long at SS as at FF. The
+# flow's global route stage repairs setup against port budgets widened by its
+# port guard, so there these paths fail setup, and its unbuffer and threshold
+# moves take hold cells off them or make them faster; its hold repair then
+# puts back only the flow's 5 ps margin, which detailed routing used up. On
+# the first ECO run hold2562 left the path from desc_slot[26] and hold was
+# -3.0 ps at sign-off; on the second, 15 ps of port margin inserted here
+# before the flow's stages failed setup at 164 endpoints, the repair removed
+# 70 buffers and made 99 cells faster, and hold was -5.6 ps (6_final.timing
+# and logs/5_grt.log of both runs). The buffers and delay cells between each
+# input port and its first other cell are therefore marked do-not-touch, so
+# that repair keeps them as the closed block has them; the swap stage after
+# detailed routing clears the mark.
+set kept_port_cells 0
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk scan_en}} {
+    lappend port_nets [$bterm getNet]
+  }
 }
-pin_access
-global_route
-estimate_parasitics -global_routing
-set_false_path -hold -from [all_registers]
-set hold_before [llength [get_cells -quiet hold*]]
-repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $eco_port_hold_margin_ps
-unset_path_exceptions -hold -from [all_registers]
-set port_hold_cells [expr {[llength [get_cells -quiet hold*]] - $hold_before}]
-set_placement_padding -global -left $place_padding -right $place_padding
-detailed_placement -max_displacement $place_max_displacement
-check_placement -verbose
-global_connect
-foreach net [eco_signal_nets] {
-  $net clearGuides
+while {[llength $port_nets]} {
+  set next {}
+  foreach net $port_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      $inst setDoNotTouch 1
+      incr kept_port_cells
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set port_nets $next
 }
-puts "eco: $port_hold_cells hold cells on input port paths to a margin of $eco_port_hold_margin_ps ps"
+puts "eco: $kept_port_cells buffers and delay cells on input port paths marked do-not-touch"
 
 # CHECKS
 set chains_after [lmap entry $chains_before {
@@ -386,7 +396,7 @@ puts $channel [format "%-26s %d" removed_flops [llength $eco_removed_flops]]
 puts $channel [format "%-26s %d" copied_gates [llength $eco_gates]]
 puts $channel [format "%-26s %d" swept_cells [llength $swept]]
 puts $channel [format "%-26s %d" wires_removed $cleared]
-puts $channel [format "%-26s %d" port_hold_cells $port_hold_cells]
+puts $channel [format "%-26s %d" kept_port_cells $kept_port_cells]
 puts $channel [format "%-26s %s" scan_chain $splice]
 puts $channel [format "%-26s %s" scan_chains_before $chains_before]
 puts $channel [format "%-26s %s" scan_chains_after $chains_after]

@@ -1,8 +1,9 @@
 # TOP AFTER THE HANDLER-BASE ECO
 # Include after eco/handler_base_layout.mk. The top keeps its netlist,
-# placement and wires: its routed database before fill is taken as it is,
-# and the flow's finish stage then merges the GDS with the ECO's dispatch,
-# extracts and times the top against the ECO's dispatch views. Its folder
+# placement and wires: its routed database before fill is taken with the
+# ECO's dispatch abstract, and the flow's finish stage then merges the GDS
+# with the ECO's dispatch, extracts and times the top against the ECO's
+# dispatch views. Its folder
 # sits beside links to the partitions' folders, since the flow finds each
 # partition's hand-off views beside the level it builds.
 ECO_TOP_ROOT := $(BUILD)/flow-eco
@@ -22,19 +23,22 @@ define eco_top_run
 endef
 
 # START
-# The top's database holds the dispatch's closed abstract, so the ECO's
-# abstract must have the same outline and pins. Its obstructions may differ:
-# they cover the extent of the block's routed shapes, which on the ECO run
-# of flow d885d78 reached 0.132 um further to the left edge. Sign-off's DRC
-# of the merged GDS judges the top's wires against the new shapes.
+# The top's database holds the dispatch's closed abstract. The stage reads
+# the closed routed top before fill and moves the dispatch instance to the
+# ECO's abstract (eco/top_relink.tcl), which must have the same outline and
+# pins; its obstructions may differ, since they cover the extent of the
+# block's routed shapes. Sign-off's DRC of the merged GDS judges the top's
+# wires against the new shapes.
 ECO_TOP_PINS = sed '/^  OBS/,/^  END$$/d' $(1)
-$(ECO_TOP_DIR)/5_swap.odb: $(ECO_TOP_CLOSED) $(FLOW_BUILD)/mdu_dispatch/views/mdu_dispatch.lef $(ECO_LAYOUT_DIR)/views/mdu_dispatch.lef $(FLOW_BUILD)/mdu_bank/views/mdu_bank.lef
+$(ECO_TOP_DIR)/5_swap.odb: $(ECO_TOP_CLOSED) $(FLOW_BUILD)/mdu_dispatch/views/mdu_dispatch.lef $(ECO_LAYOUT_DIR)/views/mdu_dispatch.lef $(FLOW_BUILD)/mdu_bank/views/mdu_bank.lef eco/top_relink.tcl
 	@mkdir -p $(ECO_TOP_DIR)/logs
+	@rm -f $@
 	@cmp <($(call ECO_TOP_PINS,$(FLOW_BUILD)/mdu_dispatch/views/mdu_dispatch.lef)) <($(call ECO_TOP_PINS,$(ECO_LAYOUT_DIR)/views/mdu_dispatch.lef)) \
 	  || { echo "the ECO changed the dispatch's outline or pins, which the top's database holds"; exit 1; }
 	ln -sfn $(abspath $(FLOW_BUILD)/mdu_bank) $(ECO_TOP_ROOT)/mdu_bank
 	ln -sfn $(abspath $(ECO_LAYOUT_DIR)) $(ECO_TOP_ROOT)/mdu_dispatch
-	cp $(ECO_TOP_CLOSED) $@
+	$(call eco_top_run,5_relink,ECO_TOP_CLOSED=$(ECO_TOP_CLOSED) ECO_DISPATCH_LEF=$(ECO_LAYOUT_DIR)/views/mdu_dispatch.lef $(ECO_TOP_OPENROAD) eco/top_relink.tcl)
+	@test -s $@
 
 # FINISH AND VIEWS
 # The dispatch's abstract is written last of its views, after its GDS and
@@ -43,9 +47,6 @@ $(ECO_TOP_DIR)/6_final.odb: $(ECO_TOP_DIR)/5_swap.odb flow/finish.tcl $(BACKEND_
 	@rm -f $@
 	$(call eco_top_run,6_final,$(ECO_TOP_OPENROAD) flow/finish.tcl)
 	@test -s $@
-	@cmp $(FLOW_BUILD)/mdu_top/6_final.odb $@ \
-	  && echo "check: the top's database after the ECO is byte-identical to the closed one" \
-	  || { echo "the top's database changed in the ECO"; exit 1; }
 
 $(ECO_TOP_DIR)/views/mdu_top.lef: $(ECO_TOP_DIR)/6_final.odb flow/write_views.tcl flow/view_constraints.tcl
 	@rm -f $@

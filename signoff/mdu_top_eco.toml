@@ -49,12 +49,10 @@ reason = "scan flops are swapped in and chains stitched by location after placem
 # ECO
 # The top keeps its netlist, placement, pins and outline: only the
 # dispatch's layout and views under it change.
-# The top's database after the ECO is byte-identical to the closed one (the
-# ECO changes only the dispatch's GDS and views under it), which sign-off
-# refuses as a start, so the start is the closed top's DEF from the same
-# finish stage.
+# The start is the closed top's final database; the top after the ECO is
+# the same routed database with the dispatch on the ECO's abstract.
 [frozen]
-start = "build/flow/mdu_top/6_final.def"
+start = "build/flow/mdu_top/6_final.odb"
 keep = ["netlist", "placement", "pins", "outline"]
 reason = "the handler-base ECO is confined to the dispatch partition"
 

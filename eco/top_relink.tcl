@@ -26,7 +26,20 @@ if {$new_lib eq "NULL" || [$new_lib findMaster mdu_dispatch] eq "NULL"} {
 }
 set new_master [$new_lib findMaster mdu_dispatch]
 
-# Outline and pins: every pin's name, direction and shapes.
+# The closed top's database marks the dispatch's clock pin CLOCK where its
+# LEF says SIGNAL; each pin of the new abstract takes the use that the
+# closed one has in the database.
+set uses_carried {}
+foreach mterm [$old_master getMTerms] {
+  set new_mterm [$new_master findMTerm [$mterm getName]]
+  if {$new_mterm ne "NULL" && [$new_mterm getSigType] ne [$mterm getSigType]} {
+    $new_mterm setSigType [$mterm getSigType]
+    lappend uses_carried "[$mterm getName] [$mterm getSigType]"
+  }
+}
+puts "check: pin uses carried from the closed abstract in the database: [expr {[llength $uses_carried] ? [join $uses_carried {, }] : {none}}]"
+
+# Outline and pins: every pin's name, direction, use and shapes.
 proc master_pins {master} {
   set pins {}
   foreach mterm [$master getMTerms] {

@@ -34,8 +34,13 @@ eco-fourstate: $(ECO_SRC)/.patched
 # HAND MUTANTS
 # Each patch applies over the patched copy and must make at least one bench run fail. A mutant whose
 # bench does not build is neither caught nor survived, and fails the target as well. The mutants
-# run side by side, ECO_MUTANT_JOBS at a time, each in a copy of its own.
+# run side by side, ECO_MUTANT_JOBS at a time, each in a copy of its own. A mutant's bench is
+# compiled without C++ optimisation (the copy's bench makefile is edited to -O0): the same tests
+# run, and one mutant took 124 s in all instead of about 770 s of compiling at -O1, its tests
+# 3 s (sum_not_wrapped, caught by the same tests at both levels).
 ECO_MUTANT_JOBS ?= 4
+ECO_MUTANT_OPT = sed -i "s/OPT_FAST=-O1 OPT_GLOBAL=-O1/OPT_FAST=-O0 OPT_GLOBAL=-O0/" $$copy/src/tb/bench.mk \
+	  && grep -q "OPT_FAST=-O0 OPT_GLOBAL=-O0" $$copy/src/tb/bench.mk
 
 eco-mutants: $(ECO_SRC)/.patched
 	@test -n "$(ECO_MUTANTS)" || { echo "no mutant patches"; exit 1; }
@@ -44,6 +49,7 @@ eco-mutants: $(ECO_SRC)/.patched
 	  mutant={}; name=$$(basename $$mutant .patch); copy=$(abspath $(ECO_DIR))/mutants/$$name; \
 	  rm -rf $$copy; mkdir -p $$copy; cp -r $(ECO_SRC) $$copy/src; \
 	  if ! $(ECO_APPLY) -s -d $$copy/src -i $$mutant; then echo "patch does not apply" > $$copy/verdict; \
+	  elif ! { $(ECO_MUTANT_OPT); }; then echo "bench flags not found in the copy" > $$copy/verdict; \
 	  elif $(MAKE) --no-print-directory -C $$copy/src BUILD=$$copy SHELL=$(SHELL) -f tb/bench.mk bench > $$copy/bench.out 2>&1; then \
 	    echo survived > $$copy/verdict; \
 	  elif grep -q "^failed:" $$copy/bench.out; then \

@@ -339,36 +339,49 @@ foreach net [eco_signal_nets] {
 # before the flow's stages failed setup at 164 endpoints, the repair removed
 # 70 buffers and made 99 cells faster, and hold was -5.6 ps (6_final.timing
 # and logs/5_grt.log of both runs). The buffers and delay cells between each
-# input port and its first other cell are therefore marked do-not-touch, so
-# that repair keeps them as the closed block has them; the swap stage after
-# detailed routing clears the mark.
+# input port and its first other cell are therefore kept: every net that one
+# of them drives is marked do-not-touch, so that none of them can be removed,
+# and each of them that a port does not drive directly is marked
+# do-not-touch too, so that it keeps its size and flavour. A port's own loads
+# stay free: with them marked, the stage's hold repair stopped on the port's
+# net (RSZ-3009, insertBufferBeforeLoads with no loads, on desc_handler[0]).
+# The swap stage after detailed routing clears every mark.
 set kept_port_cells 0
+set kept_port_nets 0
 set port_nets {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk scan_en}} {
     lappend port_nets [$bterm getNet]
   }
 }
+set depth 1
+set seen [dict create]
 while {[llength $port_nets]} {
   set next {}
   foreach net $port_nets {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [dict exists $seen [$inst getName]]} {
         continue
       }
-      $inst setDoNotTouch 1
-      incr kept_port_cells
+      dict set seen [$inst getName] 1
+      if {$depth > 1} {
+        $inst setDoNotTouch 1
+        incr kept_port_cells
+      }
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          [$output getNet] setDoNotTouch 1
+          incr kept_port_nets
           lappend next [$output getNet]
         }
       }
     }
   }
   set port_nets $next
+  incr depth
 }
-puts "eco: $kept_port_cells buffers and delay cells on input port paths marked do-not-touch"
+puts "eco: [dict size $seen] buffers and delay cells on input port paths kept, $kept_port_nets nets and $kept_port_cells cells marked do-not-touch"
 
 # CHECKS
 set chains_after [lmap entry $chains_before {
@@ -396,7 +409,8 @@ puts $channel [format "%-26s %d" removed_flops [llength $eco_removed_flops]]
 puts $channel [format "%-26s %d" copied_gates [llength $eco_gates]]
 puts $channel [format "%-26s %d" swept_cells [llength $swept]]
 puts $channel [format "%-26s %d" wires_removed $cleared]
-puts $channel [format "%-26s %d" kept_port_cells $kept_port_cells]
+puts $channel [format "%-26s %d" kept_port_cells [dict size $seen]]
+puts $channel [format "%-26s %d" kept_port_nets $kept_port_nets]
 puts $channel [format "%-26s %s" scan_chain $splice]
 puts $channel [format "%-26s %s" scan_chains_before $chains_before]
 puts $channel [format "%-26s %s" scan_chains_after $chains_after]

@@ -8,12 +8,12 @@ set_thread_count $::env(THREADS)
 # HOLD BY THRESHOLD SWAP
 # The last stage of the ECO's routing, after the flow's slew swap. First the
 # do-not-touch marks that the ECO's placement stage put on the input port
-# paths are cleared. Then endpoints that miss hold at FF by a few ps get cells
-# on their data path moved to the slower threshold flavour of the same cell
-# (L to R), whose layout differs only in its implant, so no wire changes. A
-# swap stays only if the block's worst setup at SS stays at or above the
-# lower of its value before and 5 ps. On the second ECO run the finish
-# stage's extraction read 2.4 ps less hold than this stage's SPEF, and
+# paths' cells and nets are cleared. Then endpoints that miss hold at FF by a
+# few ps get cells on their data path moved to the slower threshold flavour
+# of the same cell (L to R), whose layout differs only in its implant, so no
+# wire changes. A swap stays only if the block's worst setup at SS stays at
+# or above the lower of its value before and 5 ps. On the second ECO run the
+# finish stage's extraction read 2.4 ps less hold than this stage's SPEF, and
 # sign-off 1.9 ps less again, so paths are brought to a margin of 8 ps here.
 #
 # Run by hand once before it joined the chain, on a copy of the second ECO
@@ -32,6 +32,12 @@ set released 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
+    incr released
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
     incr released
   }
 }

@@ -31,7 +31,8 @@ ci:
 # SIGN-OFF
 # Every level from its RTL to GDS, the sign-off command at each level, and the
 # project's own checks of the targets that the command does not measure.
-# SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv.
+# SIGNOFF_RECORD=1 writes the figures to runs/signoff.csv; SIGNOFF_RELEASE=1
+# runs every level with --release.
 .PHONY: signoff
 signoff:
 	scripts/signoff.sh

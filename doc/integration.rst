@@ -40,9 +40,12 @@ After the handler-base ECO
 ``make views`` also builds the views of both ECO levels, with the same
 files and names: the patched dispatch in
 ``build/flow/mdu_dispatch_eco/views/`` and the top over it in
-``build/flow-eco/mdu_top/views/``. The ECO keeps the dispatch's outline,
-pins and abstract, and the top's netlist, placement and wires; the top's
-ECO stage stops if the dispatch's abstract changed. The dispatch's scan
+``build/flow-eco/mdu_top/views/``. The ECO keeps the dispatch's outline
+and pins, and the top's netlist, placement and wires. The dispatch's
+abstract after the ECO has the same outline and pins; its obstructions,
+which cover the extent of the routed shapes, may differ. The top's ECO
+stage takes the closed routed top with the dispatch instance on the ECO's
+abstract, and stops if the outline or a pin changed. The dispatch's scan
 chain 0 (``scan_in[8]`` to ``scan_out[8]`` of the top) is 35 flops longer
 after the ECO: the 36 flops of the four base registers and one table
 access flop come in, and the two table enable flops go.

@@ -5,10 +5,14 @@
 # cover the extent of the block's routed shapes. The ECO's LEF is read from
 # a run-time copy named mdu_dispatch_eco.lef, so that its library does not
 # clash with the closed one, which is then removed from the database. The
-# top's own cells, wires and pins are not touched.
+# top's own cells, wires and pins are not touched. The copy sits in a folder
+# of its own: KLayout reads every LEF beside the DEF when the finish stage
+# writes the GDS, and stopped on the duplicate macro.
 set results $::env(RESULTS)
 set closed $::env(ECO_TOP_CLOSED)
-set lef $results/mdu_dispatch_eco.lef
+file mkdir $results/eco_abstract
+file delete -force $results/mdu_dispatch_eco.lef
+set lef $results/eco_abstract/mdu_dispatch_eco.lef
 file copy -force $::env(ECO_DISPATCH_LEF) $lef
 
 read_db $closed

@@ -326,6 +326,60 @@ foreach net [eco_signal_nets] {
   $net clearGuides
 }
 
+# ROUTED EXTENT KEPT
+# The top routes over the dispatch's edges up to the obstructions of its
+# closed abstract, which cover the extent of the closed block's routed
+# shapes on each layer. On the third ECO run the rerouted block reached
+# 0.181 um from its west edge on M4 to M6 where the closed one stopped at
+# 0.229 um, and sign-off's routing check of the top over the ECO found M5
+# and M6 spacing violations between that abstract and a top net 0.151 um
+# inside the dispatch. Each routing layer of the closed abstract's
+# obstructions therefore gets routing blockages over the strips between its
+# rectangle and the die edge, so that the ECO's routing stays inside it. The
+# hold swap stage removes them after detailed routing.
+set closed_lef $::env(ECO_CLOSED_LEF)
+set channel [open $closed_lef]
+set lef_text [read $channel]
+close $channel
+if {![regexp {\n  OBS\n(.*?)\n  END\n} $lef_text -> obs_text]} {
+  error "no obstructions found in $closed_lef"
+}
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set edge_blockages 0
+set layer ""
+foreach line [split $obs_text \n] {
+  if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+    continue
+  }
+  if {![regexp {^\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+    error "unparsed line in the obstructions of $closed_lef: $line"
+  }
+  set tech_layer [[$db getTech] findLayer $layer]
+  if {$tech_layer eq "NULL"} {
+    error "layer $layer of $closed_lef is not in the technology"
+  }
+  if {[$tech_layer getType] ne "ROUTING"} {
+    continue
+  }
+  lassign [lmap v [list $x1 $y1 $x2 $y2] {expr {round($v * $dbu)}}] x1 y1 x2 y2
+  foreach strip [list \
+    [list [$die xMin] [$die yMin] $x1 [$die yMax]] \
+    [list $x2 [$die yMin] [$die xMax] [$die yMax]] \
+    [list [$die xMin] [$die yMin] [$die xMax] $y1] \
+    [list [$die xMin] $y2 [$die xMax] [$die yMax]]] {
+    lassign $strip sx1 sy1 sx2 sy2
+    if {$sx2 > $sx1 && $sy2 > $sy1} {
+      odb::dbObstruction_create $block $tech_layer $sx1 $sy1 $sx2 $sy2
+      incr edge_blockages
+    }
+  }
+}
+if {!$edge_blockages} {
+  error "no routing blockage made from $closed_lef"
+}
+puts "eco: $edge_blockages routing blockages keep the ECO's routing inside the closed abstract's obstructions"
+
 # INPUT PORT PATHS KEPT
 # The closed block's input port paths sit in a narrow window: hold at FF
 # wants about 45 ps from the port to the register, setup at SS allows about
@@ -411,6 +465,7 @@ puts $channel [format "%-26s %d" swept_cells [llength $swept]]
 puts $channel [format "%-26s %d" wires_removed $cleared]
 puts $channel [format "%-26s %d" kept_port_cells [dict size $seen]]
 puts $channel [format "%-26s %d" kept_port_nets $kept_port_nets]
+puts $channel [format "%-26s %d" edge_blockages $edge_blockages]
 puts $channel [format "%-26s %s" scan_chain $splice]
 puts $channel [format "%-26s %s" scan_chains_before $chains_before]
 puts $channel [format "%-26s %s" scan_chains_after $chains_after]

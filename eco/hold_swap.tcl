@@ -7,8 +7,8 @@ set_thread_count $::env(THREADS)
 
 # HOLD BY THRESHOLD SWAP
 # The last stage of the ECO's routing, after the flow's slew swap. First the
-# do-not-touch marks that the ECO's placement stage put on the input port
-# paths' cells and nets are cleared. Then endpoints that miss hold at FF by a
+# do-not-touch marks and edge routing blockages that the ECO's placement
+# stage made are cleared. Then endpoints that miss hold at FF by a
 # few ps get cells on their data path moved to the slower threshold flavour
 # of the same cell (L to R), whose layout differs only in its implant, so no
 # wire changes. A swap stays only if the block's worst setup at SS stays at
@@ -41,7 +41,12 @@ foreach net [[ord::get_db_block] getNets] {
     incr released
   }
 }
-puts "route: $level, $released do-not-touch marks cleared"
+set blockages 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+  incr blockages
+}
+puts "route: $level, $released do-not-touch marks cleared, $blockages routing blockages removed"
 set setup_before [worst_slack -scene SS -max]
 set hold_before [worst_slack -scene FF -min]
 

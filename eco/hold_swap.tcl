@@ -14,13 +14,21 @@ set_thread_count $::env(THREADS)
 # wire changes. A swap stays only if the block's worst setup at SS stays at
 # or above the lower of its value before and 5 ps. On the second ECO run the
 # finish stage's extraction read 2.4 ps less hold than this stage's SPEF, and
-# sign-off 1.9 ps less again, so paths are brought to a margin of 8 ps here.
+# sign-off 1.9 ps less again, so paths are brought to a margin of 8 ps here,
+# input port paths to 12 ps (below).
 #
 # Run by hand once before it joined the chain, on a copy of the second ECO
 # run's 5_swap.odb and SPEF: it moved one cell (hold3683) and took hold at
 # FF from -1.3 to +1.5 ps on that SPEF (runs/signoff_run.rst, the
 # handler-base ECO).
 set hold_target_ps 8.0
+# Paths from the input ports are brought to 12 ps. After the third ECO run
+# flat timing (make flat-timing-eco) read hold at FF -0.9 ps from the top's
+# cfg_addr[0]_reg into cfg_addr_q[0]_reg, where the dispatch alone reads
+# 8.4 ps against its port budget; its capture leaf is one of the ten that
+# took the ECO's new flops. On a copy of that run's database this target
+# moved hold2735 and took that path to 12.9 ps, setup at SS unchanged.
+set port_hold_target_ps 12.0
 set setup_floor_ps 5.0
 
 open_route_stage 5_swap
@@ -64,12 +72,17 @@ proc slower_master {inst} {
 }
 
 # One swap a round: a swap changes the timing graph, and the paths found
-# before it are not read again.
+# before it are not read again. Each round reads up to 5,000 endpoints,
+# since scan shift paths, a flop's output wired to the next flop's scan
+# input, have no cell to swap and may fill a shorter list.
 set swapped {}
 set rejected {}
 for {set round 1} {$round <= 200} {incr round} {
   set candidates {}
-  foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $hold_target_ps -group_path_count 200 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $port_hold_target_ps -group_path_count 5000 -endpoint_path_count 1] {
+    if {[get_property $path slack] >= $hold_target_ps && [get_ports -quiet [get_full_name [get_property $path startpoint]]] eq ""} {
+      continue
+    }
     # Data path cells, from the endpoint back, without the flops.
     set cells {}
     foreach point [get_property $path points] {

@@ -359,6 +359,46 @@ not produced the figure.
      - \-
      - \-
      - \-
+   * - ``SIGNOFF_RELEASE=1 make signoff`` in the clean checkout, closed levels (``signoff run signoff/LEVEL.toml --release``)
+     - 454d25a (flow d885d78)
+     - mdu_bank, mdu_dispatch, mdu_top
+     - sign-off, release bars (SIGNOFF PASS each)
+     - 0 (worst +11.2, +20.8, +40.6)
+     - 0
+     - +4.1, +2.0, +0.4
+     - 0
+     - 0 beyond stock
+     - 105.246 x 96.660, 78.894 x 89.640, 394.200 x 197.100
+   * - ``make eco-layout-mdu_dispatch``, third run (port paths kept), in that ``make signoff`` (``--release``)
+     - 9dbb81d
+     - mdu_dispatch_eco
+     - sign-off, release bars (SIGNOFF PASS)
+     - 0 (worst +1.2)
+     - 0
+     - +3.2
+     - 0
+     - 0 beyond stock
+     - 78.894 x 89.640
+   * - ``make eco-layout-mdu_top`` over the third run, ``signoff run signoff/mdu_top_eco.toml --record`` (stopped in DRC)
+     - 23cd2b3
+     - mdu_top_eco
+     - sign-off (FAIL: routing, M5 and M6 spacing to the new abstract)
+     - 0 (worst +38.9, flow's report)
+     - 0
+     - +0.4 (flow's report)
+     - 0
+     - not finished
+     - 394.200 x 197.100
+   * - ``make flat-timing-eco`` over the third run
+     - 23cd2b3
+     - flat, after the ECO
+     - flat timing
+     - -6.0
+     - -6.5
+     - -0.9 (func), +4.6 (shift)
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -380,6 +420,9 @@ Records
 - ``signoff_run.rst``: the top's stuck violation and the scan-enable
   keep-out, the top of flow d885d78 and its sign-off, flat timing, the
   clean ``make signoff`` run and the handler-base ECO runs.
+- ``release_run.rst``: why the ECO's dispatch missed hold, the third and
+  fourth ECO runs, the top relinked with the ECO's abstract, and ``make
+  signoff`` with the release bars.
 - ``closure_run.rst``: the rebuild of both partitions from a clean
   checkout, the ECO round that sign-off failed, the threshold swap, and the
   top at global route.

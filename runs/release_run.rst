@@ -1,0 +1,166 @@
+The third ECO run, the top over the ECO, and the release runs
+=============================================================
+
+Runs of 2026-12-26 from 06:38 on. Each figure names its run. Figures
+through the SRAMs, power and IR drop are estimates, since the fakeram views
+are typical only.
+
+Why the ECO's dispatch missed hold
+----------------------------------
+
+The second ECO run missed hold at FF by 5.6 ps from ``desc_args[183]`` to
+``prefetch[2].u_prefetch.input_word[83]_reg`` (its sign-off report,
+``timing/func/FF/hold.rpt``). The cells on that path, read from each stage's
+database of that run (an odb query by instance name)::
+
+    closed   desc_args[183] -> hold2085 (HB2xp67_R) -> input1409 (BUFx2_R) -> reg
+    5_cts    desc_args[183] -> hold3683 (HB2xp67_R) -> hold2085 (HB2xp67_R, moved 18 um away) -> input1409 -> reg
+    5_grt    desc_args[183] -> hold3683 (BUFx2_L) -> input1409 -> reg
+
+The ECO script's 15 ps port-hold block put hold3683 at the port, where the
+legalizer pushed hold2085 18 um away. The flow's global route stage then
+repairs setup against port budgets widened by its 30 ps port guard: on
+global-route parasitics 164 endpoints failed setup, the worst the input
+path ``desc_args[152]`` at -153.2 ps with two HB2 cells, and the repair
+removed 70 buffers and made 99 cells faster (``logs/5_grt.log``: RSZ-0059,
+RSZ-0051). Its hold repair then restored only the flow's 5 ps margin (5.2 ps
+at global route), and detailed routing took that and more (-3.7 ps in the
+finish stage's report, -5.6 ps at sign-off). On the first ECO run, without
+the block, the same repair removed ``hold2562`` from the ``desc_slot[26]``
+path (4 buffers removed, 4 cells made faster), which then missed by 3.0 ps.
+
+The input port paths of the prefetch buffers sit in a narrow window: their
+capture registers hang on free-running leaves that arrive 34 ps after the
+reference register (a gated one) at FF and 41 ps before it at SS, so hold
+wants about 45 ps from the port at FF while setup leaves about 220 ps at
+SS, and an HB2 cell takes about four times as long at SS as at FF. The
+closed block met both (hold +2.0 ps); the flow's repair, judging setup with
+the guard, undid that.
+
+The third ECO run
+-----------------
+
+Changes (commits 6d7aa64, 9dbb81d): the port-hold block is gone. The ECO
+script marks every net that a buffer or delay cell on an input port path
+drives as do-not-touch, so that no such cell can be removed, and each such
+cell that a port does not drive directly, so that it keeps its size and
+flavour. With the ports' own loads marked too, the global route stage's
+hold repair stopped on ``desc_handler[0]`` (RSZ-3009, no loads to buffer;
+first try of 6d7aa64). A new hold-swap stage after the flow's slew swap
+clears the marks and moves data-path cells from the L to the R flavour where
+hold at FF is under 8 ps, as long as setup at SS stays at or above 5 ps.
+
+``make eco-layout-mdu_dispatch`` in the clean checkout (commit 9dbb81d,
+inside ``make signoff``, step ``layout-eco-mdu_dispatch``, 4,232 s)::
+
+    eco: 1224 buffers and delay cells on input port paths kept, 1224 nets and 712 cells marked do-not-touch
+    eco: mdu_dispatch handler base, 245 cells added, 29 removed, 20539 wires removed for the flow's routing, 38 s
+    timing: mdu_dispatch 5_grt_routed, ... setup -84.4 ps (tns -571.0) at SS, hold -9.4 ps (tns -14.6) at FF
+    timing: mdu_dispatch 5_grt, ... setup 10.2 ps (tns 0.0) at SS, hold 2.8 ps (tns 0.0) at FF
+    5_route mdu_dispatch_eco: 3898 s
+    route: mdu_dispatch, 1936 do-not-touch marks cleared
+    route: mdu_dispatch, 4 cells moved to a slower flavour for hold, hold at FF 3.2 ps before and 3.2 ps after, setup at SS 16.0 ps before and 16.0 ps after, 0 swaps refused for setup
+    timing: mdu_dispatch 6_final, 83674 instances, 958 in the clock tree, setup 6.0 ps (tns 0.0) at SS, hold 3.2 ps (tns 0.0) at FF
+    equiv: structure passed, ABC iprove on a miter with 5330 inputs: equivalent
+    timing: mdu_dispatch 6_final, adder_setup_ss 93.5, adder_hold_ff 36.4, new_flops_setup_ss 368.6, new_flops_hold_ff 48.1, ...
+
+At global route no setup repair touched the port paths, and the hold repair
+inserted nothing there (the worst, ``cfg_addr[0]``, stayed at 2.8 ps, held
+by the setup margin). The hold swap moved four cells but not the worst
+path, which has no L cell. ``signoff run signoff/mdu_dispatch_eco.toml
+--only slack`` on that database (before the pending row was removed): setup
++1.2 ps at SS, hold +3.2 ps at FF; the row ``mdu_dispatch-eco:slack`` was
+removed (6e267cd). Setup fell from +13.2 ps: the kept hold cells cost the
+port paths setup at SS, within the window above.
+
+The top over the ECO
+--------------------
+
+``eco/top_relink.tcl`` (commits 6d7aa64, 9d1f1b4, 23cd2b3) reads the closed
+top's routed database before fill, reads the ECO's LEF from a run-time copy
+as a library of its own, checks that outline and pins (name, direction,
+use, shapes) are the closed abstract's, moves ``u_dispatch`` to it with
+``swapMaster`` and removes the closed abstract's library. The closed
+database marks the dispatch's ``clk`` pin CLOCK where the LEF says SIGNAL;
+the new abstract takes that use. A trial on the second ECO run's dispatch
+(scratch folder, then ``signoff run --only frozen,macros`` with a scratch
+configuration): ``frozen`` and ``macros`` passed but for their pending rows,
+which were removed (4512edc).
+
+In ``make signoff`` the step ``layout-eco-mdu_top`` failed in the finish
+stage's GDS merge: KLayout reads every LEF in the DEF's folder, found the
+run-time copy there beside the one named in the technology file, and
+stopped on the duplicate macro (``logs/6_final.gds.log``). The copy now sits
+in a folder of its own (23cd2b3), and ``make eco-layout-mdu_top`` was run
+again by hand in the same checkout while the top's sign-off step ran
+(finish 241 s)::
+
+    check: pin uses carried from the closed abstract in the database: clk CLOCK
+    check: the ECO's abstract has the closed one's outline and 763 pins; obstruction shapes 10 closed, 10 after the ECO
+    check: u_dispatch now uses the ECO's abstract, and the closed abstract's library is removed
+    timing: mdu_top 6_final, 884312 instances, 826 in the clock tree, setup 38.9 ps (tns 0.0) at SS, hold 0.4 ps (tns 0.0) at FF
+
+``make signoff`` with the release bars
+--------------------------------------
+
+``SIGNOFF_RELEASE=1 make signoff`` in the clean checkout of the first run
+(the fresh clone of d885d78 whose empty ``build/`` the first invocation
+filled from 00:26), started at 07:02 at commit 454d25a. Make found every
+closed level's layout up to date (the flow and its inputs are those of
+d885d78) and rebuilt the ECO's dispatch (third ECO run, commit 9dbb81d).
+Every sign-off step ran ``signoff run signoff/LEVEL.toml --release``. Steps,
+from ``build/signoff-steps``::
+
+    signoff: pass layout-mdu_bank (1 s)
+    signoff: pass layout-mdu_dispatch (1 s)
+    signoff: pass layout-mdu_top (3 s)
+    signoff: pass signoff-mdu_bank (1004 s)
+    SIGNOFF PASS mdu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: pass signoff-mdu_dispatch (2087 s)
+    SIGNOFF PASS mdu_dispatch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: pass layout-eco-mdu_dispatch (4232 s)
+    signoff: pass signoff-mdu_top (1552 s)
+    SIGNOFF PASS mdu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: FAIL layout-eco-mdu_top (185 s)
+    signoff: pass floorplan-mdu_bank (4 s)
+    signoff: pass scan-mdu_bank (133 s)
+    signoff: pass floorplan-mdu_dispatch (3 s)
+    signoff: pass scan-mdu_dispatch (84 s)
+    signoff: pass floorplan-mdu_top (34 s)
+    signoff: pass scan-mdu_top (45 s)
+    signoff: pass floorplan-bad-input (34 s)
+    signoff: FAIL flat-timing (151 s)
+    signoff: pass flat-timing-selftest (280 s)
+    signoff: pass ir-split (0 s)
+    signoff: pass scan-mdu_dispatch_eco (79 s)
+    signoff: FAIL flat-timing-eco (119 s)
+    signoff: pass signoff-mdu_dispatch_eco (542 s)
+    SIGNOFF PASS mdu_dispatch-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: FAIL signoff-mdu_top_eco (1214 s)
+    signoff: FAIL ir-split-eco (0 s)
+    signoff: 18 passed, 5 failed
+
+- The three closed levels pass the release bars, with the figures of
+  ``runs/signoff.csv``: bank setup +11.2 ps, hold +4.1 ps; dispatch +20.8
+  ps, +2.0 ps; top +40.6 ps, +0.4 ps. The same two partition runs had been
+  made by hand from 06:38 on the same databases (SIGNOFF PASS both).
+- ``layout-eco-mdu_top`` failed on the LEF copy (above); it was rebuilt by
+  hand at 23cd2b3 while ``signoff-mdu_top`` ran, so the later steps read it.
+- ``flat-timing`` fails as before: setup -4.4 ps at SS, u_bank2 port
+  registers +32.1 ps; hold +0.4 ps (func) and +5.6 ps (shift) at FF;
+  scan_en setup +4973.4 ps, hold +144.0 ps. ``ir-split``: 2.45% of 3.0%.
+  Every scan chain of the three levels flushes (the top's own chains 10
+  and 11, 1,579 and 1,578 flops; the partitions' in their own runs).
+- The third ECO run's dispatch passes the release bars (setup +1.2 ps,
+  hold +3.2 ps, 15,276 nets rerouted, record 21 of 21 against the second
+  run's rows).
+- ``flat-timing-eco`` failed: setup -6.0 ps at SS, and hold -0.9 ps at FF
+  from the top's ``cfg_addr[0]_reg`` into ``u_dispatch/cfg_addr_q[0]_reg``,
+  which the dispatch alone reads at 8.4 ps against its port budget.
+- ``signoff-mdu_top_eco`` was stopped by hand at 1,214 s. A record run of
+  the same configuration on the same database, stopped in its DRC, had
+  already failed ``routing``: M5 and M6 spacing between the new abstract's
+  obstruction and the top's net10626 at x = 160.423 um, 0.151 um inside the
+  dispatch, where the third run's routing reached 0.181 um from the
+  dispatch's west edge (0.229 um closed). ``ir-split-eco`` then had no
+  top ECO report to read.

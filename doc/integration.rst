@@ -300,7 +300,4 @@ that found them.
   on one top input path (``core_rd_pop_ctx[3]``), counted from the flat
   mean clock arrival, and three ``u_bank2`` port registers lie 32.1 ps
   from that mean against the project's 30 ps. Each level alone signs off.
-- After the handler-base ECO the dispatch misses hold by 5.6 ps at FF on
-  two input-port paths (``desc_args``); its views after the ECO carry that
-  miss.
 - Release 1.0 has not been cut.

@@ -164,3 +164,100 @@ from ``build/signoff-steps``::
   dispatch, where the third run's routing reached 0.181 um from the
   dispatch's west edge (0.229 um closed). ``ir-split-eco`` then had no
   top ECO report to read.
+
+The fourth ECO run
+------------------
+
+Changes (commits 9a4feb3, d7d557e):
+
+- Routing blockages on each routing layer of the closed abstract's
+  obstructions (M1 to M6) over the strips between its rectangle (0.229 to
+  78.611 um by 0 to 88.583 um) and the die edge, 18 in all; the hold-swap
+  stage removes them after detailed routing.
+- The hold swap reads up to 5,000 endpoints a round and brings input port
+  paths to 12 ps. On a copy of the third run's database (the stage run by
+  hand with a round printout) it moved ``hold2735`` and six other cells,
+  and the ``cfg_addr[0]`` path went from 8.4 to 12.9 ps, setup unchanged.
+
+``make eco-layout-mdu_dispatch`` in the second build folder (the one
+``build/`` of the working checkout points to, whose closed databases are
+byte-identical to the clean checkout's), ECO stages from 09:00::
+
+    eco: 18 routing blockages keep the ECO's routing inside the closed abstract's obstructions
+    eco: 1224 buffers and delay cells on input port paths kept, 1224 nets and 712 cells marked do-not-touch
+    timing: mdu_dispatch 5_grt, 21393 instances, 958 in the clock tree, setup 10.1 ps (tns 0.0) at SS, hold 3.4 ps (tns 0.0) at FF
+    route: mdu_dispatch, 0 router violations, 0 antenna nets
+    route: mdu_dispatch, 1936 do-not-touch marks cleared, 18 routing blockages removed
+    route: mdu_dispatch, 16 cells moved to a slower flavour for hold, hold at FF 1.9 ps before and 1.9 ps after, setup at SS 12.3 ps before and 12.3 ps after, 0 swaps refused for setup
+    timing: mdu_dispatch 6_final, 83669 instances, 958 in the clock tree, setup 20.7 ps (tns 0.0) at SS, hold 1.9 ps (tns 0.0) at FF
+    equiv: structure passed, ABC iprove on a miter with 5330 inputs: equivalent
+    timing: mdu_dispatch 6_final, adder_setup_ss 94.8, adder_hold_ff 41.5, new_flops_setup_ss 366.3, new_flops_hold_ff 46.6, ...
+
+The router took six iterations to 0 violations (15,235 after the first,
+3,536 after the second; the third run had 14,864 and 3,238). The abstract's
+obstructions now start at x = 0.709 um and end at 78.503 um, inside the
+closed ones. The worst hold at FF (1.9 ps) is a scan shift path, a flop's
+output wired to the next flop's scan input, with no cell to swap.
+
+``signoff run signoff/mdu_dispatch_eco.toml --release`` on it: SIGNOFF
+PASS, 30 passed (record 21 of 21 against the second run's rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - closed dispatch
+     - third ECO run
+     - fourth ECO run
+   * - setup at SS
+     - +20.8 ps
+     - +1.2 ps
+     - +20.0 ps
+   * - hold at FF (TT)
+     - +2.0 ps
+     - +3.2 ps
+     - +1.9 ps (+13.8 ps)
+   * - adder path, setup at SS (flow's report)
+     - 665.1 ps
+     - 93.5 ps
+     - 94.8 ps
+   * - cells added, removed, resized, moved (``frozen``)
+     - \-
+     - \-
+     - 275, 29, 37, 282
+   * - nets rerouted
+     - \-
+     - 15,276
+     - 15,270
+   * - port skew, clock slew at TT, IR drop, power
+     - 17.9 ps, 30.7 ps, 0.32%, 16.0 mW
+     - \-
+     - 20.5 ps, 44.0 ps, 0.32%, 16.1 mW
+   * - launch latency
+     - 10 cycles
+     - 10 cycles
+     - 10 cycles
+   * - DRC beyond stock, LVS, frozen, equivalence
+     - 0, pass
+     - 0, pass, pass, pass
+     - 0, pass, pass, pass
+
+Both scan chains of the dispatch after the ECO flush (``make
+scan-flush-mdu_dispatch FLOW_BUILD=build/flow-eco``: 2,291 and 2,256
+flops).
+
+Flat timing after the ECO (``make flat-timing-eco``)::
+
+    flat: FAIL func FF, hold slack -0.1 ps, tns -0.1 ps
+    flat: FAIL func SS, setup slack -5.9 ps, tns -6.2 ps
+    flat: FAIL func SS, 3 port registers of u_bank2 lie beyond 30.0 ps of the flat mean, worst u_bank2/cmd_len_q[3]_reg/CLK +32.0 ps
+    flat: shift FF setup not timed, hold 4.0 ps, tns 0.0 ps hold
+    flat: shift FF scan_en hold 144.7 ps at 31614 pins (31260 scan flops, 354 clock gates), ...
+
+The hold miss runs from the top's ``cfg_data[1]_reg``, on the configuration
+clock gate's branch (271.1 ps at FF), through an HB2 cell and the input
+buffer, both R flavour, into ``u_dispatch/cfg_data_q[1]_reg`` on the leaf
+``clkbuf_leaf_2_clk_regs`` (374.3 ps), one of the ten leaves that took the
+ECO's new flops. The dispatch's own sign-off reads its port budget, not the
+top's early launch, and the hold swap has no L cell to move on that path.
+The setup miss is the closed design's (``core_rd_pop_ctx[3]``).

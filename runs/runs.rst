@@ -399,6 +399,26 @@ not produced the figure.
      - \-
      - \-
      - \-
+   * - ``make eco-layout-mdu_dispatch``, fourth run (edge blockages, port hold swap), ``signoff run signoff/mdu_dispatch_eco.toml --release``
+     - d7d557e
+     - mdu_dispatch_eco
+     - sign-off, release bars (SIGNOFF PASS)
+     - 0 (worst +20.0)
+     - 0
+     - +1.9
+     - 0
+     - 0 beyond stock
+     - 78.894 x 89.640
+   * - ``make flat-timing-eco`` over the fourth run
+     - d7d557e
+     - flat, after the ECO
+     - flat timing
+     - -5.9
+     - -6.2
+     - -0.1 (func), +4.0 (shift)
+     - \-
+     - \-
+     - \-
 
 Records
 -------

@@ -72,3 +72,22 @@ mdu_top,setup_slack_ns,0.040601
 mdu_top,synth_cells,7762
 mdu_top,timed_endpoints,17304
 mdu_top,wire_length_um,567113
+mdu_top-eco,bench_dispatches_per_kcycle,500
+mdu_top-eco,bench_l0_flits_per_kcycle,1000
+mdu_top-eco,bench_l15_flits_per_kcycle,1000
+mdu_top-eco,bench_l1_flits_per_kcycle,1000
+mdu_top-eco,bench_launch_latency_base_max_cycles,10
+mdu_top-eco,bench_launch_latency_max_cycles,10
+mdu_top-eco,bench_link_flits_per_kcycle,1000
+mdu_top-eco,cell_area_um2,2358.88
+mdu_top-eco,core_area_um2,76424.3
+mdu_top-eco,die_area_um2,77696.8
+mdu_top-eco,excepted_endpoints,0
+mdu_top-eco,exceptions,2
+mdu_top-eco,hold_slack_ns,0.000356
+mdu_top-eco,period_ns,1.111
+mdu_top-eco,power_mw,122.438
+mdu_top-eco,setup_slack_ns,0.040588
+mdu_top-eco,synth_cells,7762
+mdu_top-eco,timed_endpoints,17304
+mdu_top-eco,wire_length_um,567113

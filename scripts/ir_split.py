@@ -17,8 +17,11 @@ def level_drop(folder):
         raise SystemExit(f"ir: FAIL no {report}")
     data = json.loads(report.read_text())
     name = data.get("name")
+    # A level after the handler-base ECO is signed off as NAME-eco.
+    if isinstance(name, str) and name.endswith("-eco"):
+        name = name[:-len("-eco")]
     if name not in SHARES:
-        raise SystemExit(f"ir: FAIL {report} is for {name!r}, not a level of this design")
+        raise SystemExit(f"ir: FAIL {report} is for {data.get('name')!r}, not a level of this design")
     status = data.get("checks", {}).get("ir", {}).get("status")
     if status is None:
         raise SystemExit(f"ir: FAIL the sign-off run in {folder} did not run its ir check")

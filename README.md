@@ -19,60 +19,64 @@ model in `model/`, the flow in `flow/` with its constraints in
 `constraints/`, the sign-off configuration in `signoff/`, the handler-base
 ECO in `eco/` and the run records in `runs/`.
 
-**Status.** `mdu_bank`, `mdu_dispatch` and `mdu_top` each give SIGNOFF PASS
-in one `make signoff` run from a clean checkout of flow d885d78 with an
-empty `build/`: every level's layout, the ECO's layouts and the three
-sign-off steps completed, and the run was stopped in its top ECO sign-off
-step before landing; its dispatch ECO step gave SIGNOFF OPEN on the
-pending hold miss (`runs/signoff_run.rst`; the checkout was moved
-to later commits that change no file a finished stage had read before its
-sign-off steps). **The design is not signed off as a whole:** flat
-timing misses setup by 4.4 ps at one input path and the cross-level port
-register check by 2.1 ps at three u_bank2 registers, the handler-base ECO's
-dispatch misses hold by 5.6 ps at FF at two input-port endpoints, and release 1.0 was
-not cut (see Closed and open). The RTL is frozen at commit 0fee819.
+**Status.** All five sign-off configurations pass the release bars
+(`signoff run signoff/NAME.toml --release`, SIGNOFF PASS): `mdu_bank`,
+`mdu_dispatch` and `mdu_top` in `SIGNOFF_RELEASE=1 make signoff` on a clean
+checkout (commit 454d25a, flow d885d78; its layouts were built from an
+empty `build/` by the first `make signoff` in that checkout), and the
+handler-base ECO's dispatch and the top over it on the fourth ECO run
+(commit d7d557e), made after that run in a second build folder whose closed
+databases are byte-identical (`runs/release_run.rst`). **The design is not
+signed off as a whole:** flat timing misses setup by 4.4 ps at one input
+path and the cross-level port register check by 2.1 ps at three u_bank2
+registers (after the ECO: setup -5.9 ps, hold -0.1 ps at FF, port registers
++32.0 ps), and release 1.0 has not been cut (see Closed and open). The RTL
+is frozen at commit 0fee819.
 
 ## Targets and results
 
-Level figures come from the clean `make signoff` run (its sign-off steps
-`signoff run signoff/LEVEL.toml`, flow d885d78; the partitions' databases
-are byte-identical to those recorded at 1ea13cb, and the top's to those of
-the `--record` run that wrote its row of `runs/signoff.csv`), flat figures from
-`make flat-timing` on that top, and ECO figures from the clean run's ECO
-databases (`make eco-layout-mdu_dispatch` with the ECO script of commit
-b17fdd0, `make eco-layout-mdu_top` of commit 6077349). Figures through the SRAMs, and power and IR drop, are estimates
-because the fakeram views are typical only.
+Level figures come from the sign-off steps of `SIGNOFF_RELEASE=1 make
+signoff` in the clean checkout (`signoff run signoff/LEVEL.toml --release`,
+commit 454d25a, flow d885d78; the partitions' databases are byte-identical
+to those recorded at 1ea13cb, and every figure equals its row in
+`runs/signoff.csv`), flat figures from that run's `make flat-timing` step,
+and ECO figures from the fourth ECO run (`make eco-layout-mdu_dispatch` and
+`make eco-layout-mdu_top` at commit d7d557e on the closed databases of
+the same flow, in a second build folder whose closed databases are
+byte-identical to the clean checkout's). Figures through the SRAMs, and
+power and IR drop, are estimates because the fakeram views are typical
+only.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Router link throughput | at least 1000 flits per 1000 cycles | 1000 | bench `workload` in `signoff run` at every level | d885d78 |
-| Dispatch rate, two-flit messages | at least 500 per 1000 cycles | 500 | bench `workload` | d885d78 |
-| Header to launch latency | at most 12 cycles | 10 | bench `latency` | d885d78 |
-| Single priority, L = 0, 1, 15 | 1000 flits per 1000 cycles each | 1000, 1000, 1000 | bench `l0`, `l1`, `l15` | d885d78 |
+| Router link throughput | at least 1000 flits per 1000 cycles | 1000 | bench `workload` in `signoff run` at every level | 454d25a |
+| Dispatch rate, two-flit messages | at least 500 per 1000 cycles | 500 | bench `workload` | 454d25a |
+| Header to launch latency | at most 12 cycles | 10 | bench `latency` | 454d25a |
+| Single priority, L = 0, 1, 15 | 1000 flits per 1000 cycles each | 1000, 1000, 1000 | bench `l0`, `l1`, `l15` | 454d25a |
 | Bank size, `RD_DEPTH` in 4 to 6 | nearest 19,000 cells | 18,834 at `RD_DEPTH` 4 (19,670 at 5 and 21,225 at 6 at 9bdccf8) | `signoff run signoff/mdu_bank.toml` (size) | 61c3521 |
 | Dispatch size | 20,000 cells (estimate) | 16,368 | `signoff run signoff/mdu_dispatch.toml` (size) | 61c3521 |
 | Top's own logic | 12,000 cells (estimate) | 7,762 | `make synth-mdu_top` | bcf0c25 |
-| Die area goals | bank at most 10,174, dispatch 7,073, top 77,697 um2 | 10,173.1, 7,072.1, 77,696.8 um2 | `signoff run signoff/LEVEL.toml` (goals) | d885d78 |
+| Die area goals | bank at most 10,174, dispatch 7,073, top 77,697 um2 | 10,173.1, 7,072.1, 77,696.8 um2 | `signoff run signoff/LEVEL.toml --release` (goals) | 454d25a |
 | Starting utilization | 56% in every partition | bank 56.1%, dispatch 56.3% | `scripts/check_floorplan.tcl` on the rebuilt partitions | 1ea13cb |
 | Top outline | 2:1 rectangle | 394.200 x 197.100 um | `scripts/check_floorplan.tcl` | f8c454c |
 | Plain channels between partitions | at most 10 um | 8.856 to 9.072 um beside the lanes, 0.540 um between north and south banks; lanes 35.964 and 30.942 um | `scripts/check_floorplan.tcl` | f8c454c |
 | Top congestion | no overflow | 0 overflow at global route, 0 router violations after pass 17 | `make final-mdu_top` | d885d78 |
-| Setup at SS, 1.111 ns, 5% OCV, 33 ps | no negative slack | bank +11.2 ps, dispatch +20.8 ps, top +40.6 ps | `signoff run signoff/LEVEL.toml` | d885d78 |
-| Hold at FF | no negative slack | bank +4.1 ps, dispatch +2.0 ps, top +0.4 ps | `signoff run signoff/LEVEL.toml` | d885d78 |
-| Flat timing across the levels | no negative slack | setup -4.4 ps at SS at 1 endpoint (pending); hold +0.4 ps in func and +5.6 ps in shift mode at FF | `make flat-timing` | d885d78 |
-| Port registers across the levels | within 30 ps of the flat mean clock arrival | u_bank2 up to +32.1 ps at SS at 3 of 789 registers (pending); u_dispatch +23.0 ps | `make flat-timing` | d885d78 |
-| Port skew within a level | 5% of the period (55.6 ps) | bank 20.4 ps, dispatch 17.9 ps, top 34.2 ps | `signoff run signoff/LEVEL.toml` | d885d78 |
-| Clock slew at registers | at most 60 ps at TT | bank 41.7 ps, dispatch 30.7 ps, top 48.6 ps | `signoff run signoff/LEVEL.toml` | d885d78 |
-| Static IR drop | 1.0% per partition rail, 2.0% at the top, 3% together | bank 0.55%, dispatch 0.32%, top 1.89% | `signoff run signoff/LEVEL.toml` | d885d78 |
-| DRC and LVS | no error beyond a stock block's | 0 beyond stock at every level, LVS pass | `signoff run signoff/LEVEL.toml` | d885d78 |
-| Power on the workload | (reported) | bank 24.3 mW, dispatch 16.0 mW, top 122.3 mW | `signoff run signoff/LEVEL.toml` | d885d78 |
-| Scan chains | every chain shifts | every chain of the partitions flushes (bank 2, dispatch 2); the top's on the second layout | `make scan-flush-LEVEL SCAN_STAGE=6_final` | 1ea13cb, f8c454c |
-| Scan enable to every scan-enable pin, shift period | no negative slack | setup +4973.4 ps at SS, hold +144.0 ps at FF at 31,579 pins | `make flat-timing` (shift sessions) | d885d78 |
+| Setup at SS, 1.111 ns, 5% OCV, 33 ps | no negative slack | bank +11.2 ps, dispatch +20.8 ps, top +40.6 ps | `signoff run signoff/LEVEL.toml --release` | 454d25a |
+| Hold at FF | no negative slack | bank +4.1 ps, dispatch +2.0 ps, top +0.4 ps | `signoff run signoff/LEVEL.toml --release` | 454d25a |
+| Flat timing across the levels | no negative slack | setup -4.4 ps at SS at 1 endpoint (pending); hold +0.4 ps in func and +5.6 ps in shift mode at FF | `make flat-timing` in `make signoff` | 454d25a |
+| Port registers across the levels | within 30 ps of the flat mean clock arrival | u_bank2 up to +32.1 ps at SS at 3 of 789 registers (pending); u_dispatch +23.0 ps | `make flat-timing` in `make signoff` | 454d25a |
+| Port skew within a level | 5% of the period (55.6 ps) | bank 20.4 ps, dispatch 17.9 ps, top 34.2 ps | `signoff run signoff/LEVEL.toml --release` | 454d25a |
+| Clock slew at registers | at most 60 ps at TT | bank 41.7 ps, dispatch 30.7 ps, top 48.6 ps | `signoff run signoff/LEVEL.toml --release` | 454d25a |
+| Static IR drop | 1.0% per partition rail, 2.0% at the top, 3% together | bank 0.55%, dispatch 0.32%, top 1.89%; 2.45% together | `signoff run signoff/LEVEL.toml --release`, `scripts/ir_split.py` | 454d25a |
+| DRC and LVS | no error beyond a stock block's | 0 beyond stock at every level, LVS pass | `signoff run signoff/LEVEL.toml --release` | 454d25a |
+| Power on the workload | (reported) | bank 24.3 mW, dispatch 16.0 mW, top 122.3 mW | `signoff run signoff/LEVEL.toml --release` | 454d25a |
+| Scan chains | every chain shifts | every chain flushes: bank 2, dispatch 2, the top's own 2 (1,579 and 1,578 flops), the dispatch after the ECO 2 (2,291 and 2,256) | `make scan-flush-LEVEL SCAN_STAGE=6_final` in `make signoff` | 454d25a |
+| Scan enable to every scan-enable pin, shift period | no negative slack | setup +4973.4 ps at SS, hold +144.0 ps at FF at 31,579 pins | `make flat-timing` (shift sessions) in `make signoff` | 454d25a |
 | Hold cells per level | (reported) | bank 2,414, dispatch 1,278, top 1,630, at global route | stage reports `5_grt.timing` | d885d78 |
-| Handler-base ECO launch latency | at most 12 cycles | 10 | `signoff run signoff/mdu_dispatch_eco.toml` (bench, goals) | b17fdd0 |
+| Handler-base ECO launch latency | at most 12 cycles | 10 | `signoff run signoff/mdu_dispatch_eco.toml --release` (bench, goals) | d7d557e |
 | SLVT share | at most 28% of cells | 0% at every level after routing | `scripts/check_floorplan.tcl` | 1ea13cb, f8c454c |
-| Coverage, lines and branches | at least 90% | 100% and 100% at every level | `signoff run signoff/LEVEL.toml` | d885d78 |
-| Mutants | 26 of 30 and 14 of 20 | 93.3% overall, every control mutant caught, at every level | `signoff run signoff/LEVEL.toml` | d885d78 |
+| Coverage, lines and branches | at least 90% | 100% and 100% at every level | `signoff run signoff/LEVEL.toml --release` | 454d25a |
+| Mutants | 26 of 30 and 14 of 20 | 93.3% overall, every control mutant caught, at every level | `signoff run signoff/LEVEL.toml --release` | 454d25a |
 
 ## Handler-base ECO
 
@@ -87,26 +91,34 @@ bench runs pass and 8 of 8 hand mutants of the new logic fail the bench
 `make eco-layout-mdu_dispatch` copies the changed cones from the patched
 netlist into the closed dispatch database, splices the 37 new flops into
 scan chain 0, removes every signal wire and runs the flow's own global
-route, detailed route, swap and finish stages in `build/flow/mdu_dispatch_eco`
-(routing only the touched nets left corner-spacing violations that sign-off
-found). `make eco-layout-mdu_top` finishes the closed top over the ECO's
-dispatch views and GDS, keeping the top's netlist, placement and wires.
-On the clean run's databases (ECO script of commit b17fdd0, top stage of
-6077349):
+route, detailed route, swap and finish stages in
+`build/flow/mdu_dispatch_eco` (routing only the touched nets left
+corner-spacing violations that sign-off found). The buffers and delay cells
+of the input port paths are kept as the closed block has them (the flow's
+setup repair, judging them against its guarded port budgets, had stripped
+hold cells there), routing blockages keep the rerouted shapes inside the
+closed abstract's obstructions, and a last stage moves cells to the slower
+threshold flavour where hold is short. `make eco-layout-mdu_top` takes the
+closed routed top with the dispatch instance on the ECO's abstract (same
+outline and pins) and finishes it over the ECO's views and GDS, keeping the
+top's netlist, placement and wires. Fourth ECO run (commit d7d557e):
 
 | Figure | Dispatch after the ECO | Top after the ECO |
 |---|---|---|
-| cells added, removed (ECO script) | 245, 29, plus 132 port hold cells | none |
-| cells added, removed, moved, resized; nets rerouted (sign-off `frozen`) | 421, 102, 806, 59; 15,437 (every wire is routed again) | database byte-identical to the closed top |
+| cells added, removed (ECO script) | 245, 29; 1,224 port-path cells kept, 18 edge blockages while routing | none |
+| cells added, removed, resized, moved; nets rerouted (sign-off `frozen`) | 275, 29, 37, 282; 15,270 (every wire is routed again) | 0, 0, 0, 0; 0 (netlist, placement, pins and outline kept) |
 | proof against the patched netlist | equivalent (5,330 miter inputs); sign-off `equiv` pass | sign-off `equiv` pass |
-| adder path (handler address register to table pins), setup at SS | 665.1 ps before, 87.0 ps after (flow's report) | |
-| setup at SS, hold at FF | +13.2 ps, **-5.6 ps** at 2 endpoints (pending) | +38.9 ps, +0.4 ps (flow's finish report) |
+| adder path (handler address register to table pins), setup at SS | 665.1 ps before, 94.8 ps after (flow's report) | |
+| setup at SS, hold at FF | +20.0 ps, +1.9 ps (hold at TT +13.8 ps) | +40.6 ps, +0.4 ps (hold at TT +13.4 ps) |
+| port skew, clock slew at TT, IR drop, power | 20.5 ps, 44.0 ps, 0.32%, 16.1 mW | 34.2 ps, 48.6 ps, 1.89%, 122.4 mW; 2.45% with the worst partition |
 | launch latency | 10 cycles (goal at most 12) | |
-| DRC beyond stock, LVS | 0, pass | DRC not finished, LVS pass (sign-off run stopped before landing) |
-| sign-off verdict | SIGNOFF OPEN, slack alone (the clean run's step `signoff-mdu_dispatch_eco`, 29 passed) | fails `macros` (its database holds the closed dispatch abstract, whose obstructions differ) and `frozen` (outline, read from the DEF start's rows); both pending |
+| DRC beyond stock, LVS | 0, pass | 0, pass |
+| sign-off verdict | SIGNOFF PASS with `--release` (30 passed) | SIGNOFF PASS with `--release` (31 passed), after a `--record` run (30 passed) |
 
-The first ECO run, with the flow's port hold margin, missed hold by 3.0 ps
-on another input path; `runs/signoff_run.rst` has both runs.
+The first three ECO runs missed hold by 3.0 ps and 5.6 ps, then passed with
+setup +1.2 ps and hold +3.2 ps but grew the dispatch's routed extent, which
+the top's wires then violated; `runs/release_run.rst` has the causes and
+`runs/signoff_run.rst` the first two runs.
 
 ## Closed and open
 
@@ -121,38 +133,43 @@ Closed:
   front of their bank, late gates, leaves and partitions moved up the tree,
   early partitions delayed); the scan-enable tree at every level, kept
   clear of the top's M7 strap columns.
-- `mdu_bank`, `mdu_dispatch` and `mdu_top`: SIGNOFF PASS on flow d885d78.
-- The project's own checks: scan flush, floorplan targets, flat timing with
-  the cross-level clock check and the scan-enable check, the IR split, and
-  the path excerpts, each seen to fail on a bad input.
-- The handler-base ECO's function, its layout stages for the dispatch and
-  the top, both ECO sign-off configurations with their `[frozen]` tables and
-  goals, and `make views` for both ECO levels.
+- `mdu_bank`, `mdu_dispatch` and `mdu_top`: SIGNOFF PASS with the release
+  bars on flow d885d78, in `make signoff`.
+- The project's own checks: scan flush of every chain at every level,
+  floorplan targets, flat timing with the cross-level clock check and the
+  scan-enable check, the IR split, and the path excerpts, each seen to fail
+  on a bad input.
+- The handler-base ECO: its function (model, bench, hand mutants), the
+  dispatch layout stage with its port-path, routed-extent and hold-swap
+  steps, the top over it with the ECO's abstract, both ECO sign-off
+  configurations with their `[frozen]` tables and goals, and `make views`
+  for both ECO levels. Both ECO levels give SIGNOFF PASS with the release bars on the fourth ECO run.
+- CI: `.ci/run` on a clean clone with an empty HOME passed 14 of 14 steps
+  in 1,323 s at commit 2c5f4cc, with an ECO route and the top's sign-off
+  beside it; the hand mutants now compile at -O0 (333 s for all eight,
+  1,664 s before).
 
 Open:
 - Flat timing (`signoff/pending`): setup -4.4 ps at SS on one input path of
   the top, `core_rd_pop_ctx[3]` to `pop_valid[5]_reg`, whose capture
   register's clock arrives 64 ps before the flat mean arrival; and three
-  u_bank2 port registers at +32.1 ps from the flat mean (limit 30 ps).
-  After the ECO (`make flat-timing-eco`) the same path reads -6.9 ps and
-  the registers +31.9 ps; flat hold passes in both modes before and after.
-- The handler-base ECO's dispatch misses hold by 5.6 ps at FF on an input
-  port path (`signoff/pending`, `mdu_dispatch-eco:slack`), after two ECO runs
-  and one swap trial. There is no scripted post-route hold fix that keeps
-  sign-off's DRC clean.
-- The top over the ECO keeps the closed dispatch's abstract in its
-  database, so sign-off's `macros` check fails on the ECO's wider
-  obstructions, and `frozen` cannot take the identical database as its
-  start. The next step is to read the closed top again with the ECO's
-  abstract in `make eco-layout-mdu_top`.
-- `make signoff` on the clean checkout was stopped before landing: its top
-  ECO sign-off step and the scan, floorplan, flat and IR
-  checks after it had not completed. The scan flush of the top was last
-  run on the second top layout.
-- Release 1.0: no `signoff run --release` was made at any level.
-- CI with the ECO's hand mutants is estimated at about 40 minutes (each
-  mutant compiles its own Verilator bench for about 10 minutes, four at a
-  time), over the 20-minute goal.
+  u_bank2 port registers at +32.1 ps from the flat mean (limit 30 ps). After
+  the ECO (`make flat-timing-eco` on the fourth ECO run): setup -5.9 ps on
+  the same path, hold -0.1 ps at FF from the top's `cfg_data[1]_reg` into
+  the dispatch, whose cells on that path are R flavour already, and port
+  registers +32.0 ps. These have had two attempts on this flow.
+- `make signoff` has not run uninterrupted from an empty `build/` to its
+  end: the first invocation (from an empty `build/`) was stopped in its top
+  ECO step, the second (layouts up to date) had its top ECO layout step
+  fail on a LEF copy beside the DEF, rebuilt by hand in the same checkout,
+  and the fourth ECO run was made after it, in a second build folder.
+- Release 1.0 has not been cut: flat timing is open after two attempts on
+  this flow, and the ECO levels' release runs come from a second build
+  folder, not from the `make signoff` run.
+- CI takes about 22 minutes (1,323 s, measured beside other runs), over
+  the 20-minute goal. Running the four function sign-off runs side by side
+  would meet it, but one such run lost a mutant bench to "Text file busy"
+  when two ran together, so they run one at a time.
 - Left in the flow: the child-session extraction is written twice
   (`flow/route_swap.tcl`, `flow/post_route_eco.tcl`), `flow/finish.tcl` has
   its own unrouted-net loop, and the swap stage looks only at nets driven by
@@ -185,7 +202,7 @@ The project needs these installed tools:
 | `make scan-flush-LEVEL` | flushes every scan chain of a placed level (`SCAN_STAGE=6_final` for the routed one) |
 | `make final-LEVEL`, `make handoff-LEVEL` | a level through routing to GDS, and its hand-off views (`make views` for every level) |
 | `make flat-timing`, `make flat-timing-selftest` | flat timing of the routed levels in OpenSTA, and its bad-input cases |
-| `make signoff` | every level to GDS, `signoff run` at each level and the project's own checks (`SIGNOFF_RECORD=1` records the figures) |
+| `make signoff` | every level to GDS, `signoff run` at each level and the project's own checks (`SIGNOFF_RECORD=1` records the figures, `SIGNOFF_RELEASE=1` runs every level with `--release`) |
 | `make gpl-mdu_bank` | the bank through global placement, with the constraint checks |
 | `make eco-LEVEL` | the post-route ECO round on a routed level, beside the chain (`5_eco.odb` and `5_eco.report`) |
 | `make eco-src`, `make eco-bench`, `make eco-model`, `make eco-mutants` | the handler-base ECO patch applied to a copy of the RTL, model and bench, and their runs |

@@ -261,3 +261,41 @@ buffer, both R flavour, into ``u_dispatch/cfg_data_q[1]_reg`` on the leaf
 ECO's new flops. The dispatch's own sign-off reads its port budget, not the
 top's early launch, and the hold swap has no L cell to move on that path.
 The setup miss is the closed design's (``core_rd_pop_ctx[3]``).
+
+The top over the fourth run
+---------------------------
+
+``make eco-layout-mdu_top`` (commit d7d557e; relink 1 s, finish 240 s)::
+
+    check: pin uses carried from the closed abstract in the database: clk CLOCK
+    check: the ECO's abstract has the closed one's outline and 763 pins; obstruction shapes 10 closed, 10 after the ECO
+    check: u_dispatch now uses the ECO's abstract, and the closed abstract's library is removed
+    timing: mdu_top 6_final, 884312 instances, 826 in the clock tree, setup 38.9 ps (tns 0.0) at SS, hold 0.4 ps (tns 0.0) at FF
+
+``signoff run signoff/mdu_top_eco.toml --record`` (no row of this
+configuration was in ``runs/signoff.csv`` yet): SIGNOFF PASS, 30 passed,
+19 figures written to ``runs/signoff.csv`` (commit 1c65cf7). Then ``signoff run signoff/mdu_top_eco.toml --release``:
+SIGNOFF PASS, 31 passed, record 21 of 21.
+
+- frozen: netlist, placement, pins and outline kept; 0 cells added,
+  removed, resized or moved, 0 nets rerouted;
+- routing passes: the M5 and M6 spacing failures of the third run are gone;
+- setup +40.6 ps at SS, hold +0.4 ps at FF (+13.4 ps at TT), port skew
+  34.2 ps, clock slew 48.6 ps at TT, IR drop 1.89%, power 122.4 mW;
+- DRC: 0 beyond stock (the deck on 160 of 800 windows, as at every top
+  run), LVS pass.
+
+``scripts/ir_split.py`` on the bank's, the ECO dispatch's and the ECO top's
+runs first refused the ECO runs' names (``mdu_dispatch-eco``); it now reads
+a name ending in ``-eco`` as its level: bank 0.55%, dispatch 0.32%, top
+1.89%, worst partition and top together 2.45% of 3.0%. A run of another
+name, or a missing level, still fails it.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 2c5f4cc with an empty HOME, with the third
+ECO run's detailed route and the top's sign-off beside it: 14 passed, 0
+failed, 1,323 s. Steps: function-mdu_top 457 s beside the flow 201 s,
+function-mdu_bank 256 s, function-mdu_dispatch 240 s, the ECO's hand
+mutants beside function-mdu_dispatch_eco, the early and floorplan checks.

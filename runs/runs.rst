@@ -419,6 +419,16 @@ not produced the figure.
      - \-
      - \-
      - \-
+   * - ``make eco-layout-mdu_top`` over the fourth run, ``signoff run signoff/mdu_top_eco.toml --record``, then ``--release``
+     - d7d557e, 1c65cf7
+     - mdu_top_eco
+     - sign-off, release bars (SIGNOFF PASS)
+     - 0 (worst +40.6)
+     - 0
+     - +0.4
+     - 0
+     - 0 beyond stock
+     - 394.200 x 197.100
 
 Records
 -------

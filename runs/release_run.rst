@@ -274,8 +274,9 @@ The top over the fourth run
 
 ``signoff run signoff/mdu_top_eco.toml --record`` (no row of this
 configuration was in ``runs/signoff.csv`` yet): SIGNOFF PASS, 30 passed,
-19 figures written to ``runs/signoff.csv`` (commit 1c65cf7). Then ``signoff run signoff/mdu_top_eco.toml --release``:
-SIGNOFF PASS, 31 passed, record 21 of 21.
+19 figures written to ``runs/signoff.csv`` (commit 1c65cf7). Then
+``signoff run signoff/mdu_top_eco.toml --release``: SIGNOFF PASS, 31
+passed, record 21 of 21.
 
 - frozen: netlist, placement, pins and outline kept; 0 cells added,
   removed, resized or moved, 0 nets rerouted;

@@ -300,4 +300,8 @@ that found them.
   on one top input path (``core_rd_pop_ctx[3]``), counted from the flat
   mean clock arrival, and three ``u_bank2`` port registers lie 32.1 ps
   from that mean against the project's 30 ps. Each level alone signs off.
+- After the handler-base ECO, flat timing also misses hold at FF by 0.1 ps
+  from the top's ``cfg_data[1]_reg`` into the dispatch's
+  ``cfg_data_q[1]_reg``, and setup by 5.9 ps on the same top input path.
+  Both ECO levels sign off alone.
 - Release 1.0 has not been cut.

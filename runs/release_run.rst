@@ -300,3 +300,9 @@ ECO run's detailed route and the top's sign-off beside it: 14 passed, 0
 failed, 1,323 s. Steps: function-mdu_top 457 s beside the flow 201 s,
 function-mdu_bank 256 s, function-mdu_dispatch 240 s, the ECO's hand
 mutants beside function-mdu_dispatch_eco, the early and floorplan checks.
+
+``.ci/run`` on a clean clone of 0ce5fb4 with an empty HOME, the machine
+otherwise idle: 14 passed, 0 failed, 1,122 s. Steps: function-mdu_top 359 s
+beside the flow 138 s, function-mdu_bank 225 s, function-mdu_dispatch
+221 s, eco-mutants 220 s beside function-mdu_dispatch_eco 244 s, the early
+checks 69 s, the floorplan checks 2 s.

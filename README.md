@@ -143,7 +143,8 @@ Closed:
   dispatch layout stage with its port-path, routed-extent and hold-swap
   steps, the top over it with the ECO's abstract, both ECO sign-off
   configurations with their `[frozen]` tables and goals, and `make views`
-  for both ECO levels. Both ECO levels give SIGNOFF PASS with the release bars on the fourth ECO run.
+  for both ECO levels. Both ECO levels give SIGNOFF PASS with the release
+  bars on the fourth ECO run.
 - CI: `.ci/run` on a clean clone of 0ce5fb4 with an empty HOME passed 14
   of 14 steps in 1,122 s (18.7 minutes) on an otherwise idle machine,
   within the 20-minute goal, and 1,323 s beside other runs; the hand

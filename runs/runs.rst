@@ -460,4 +460,5 @@ Records
   latest sign-off run, written by ``scripts/path_excerpts.py``.
 - ``flat_paths.txt``: the worst flat paths (func at SS and FF, shift at
   FF) on the top of flow d885d78, excerpts of the reports of ``make
-  flat-timing``.
+  flat-timing``, and the worst func paths at SS and FF after the fourth
+  ECO run (``make flat-timing-eco``).

@@ -2,11 +2,13 @@
 # Include after eco/eco.mk, whose patched copy the synthesis reads.
 ECO_LAYOUT_DIR := $(FLOW_BUILD)/mdu_dispatch_eco
 ECO_LAYOUT_INPUT := $(FLOW_BUILD)/mdu_dispatch/6_final.odb
+# The closed abstract, whose obstructions bound the ECO's routing.
+ECO_CLOSED_LEF := $(FLOW_BUILD)/mdu_dispatch/views/mdu_dispatch.lef
 ECO_LAYOUT_THREADS := $(FLOW_THREADS_mdu_dispatch)
 ECO_LAYOUT_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(mdu_dispatch_RTL))
 ECO_LAYOUT_ENV = $(call FLOW_ENV,mdu_dispatch) RESULTS=$(ECO_LAYOUT_DIR) THREADS=$(ECO_LAYOUT_THREADS) \
   ECO_CLOSED=$(ECO_LAYOUT_INPUT) ECO_SYNTH=$(ECO_LAYOUT_DIR)/synth/1_synth.v \
-  ECO_NETLIST=$(ECO_LAYOUT_DIR)/6_final.v ECO_CLOSED_LEF=$(FLOW_BUILD)/mdu_dispatch/views/mdu_dispatch.lef PYTHON_EXE=$(PYTHON_EXE)
+  ECO_NETLIST=$(ECO_LAYOUT_DIR)/6_final.v ECO_CLOSED_LEF=$(ECO_CLOSED_LEF) PYTHON_EXE=$(PYTHON_EXE)
 ECO_LAYOUT_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(ECO_LAYOUT_THREADS) -exit
 
 # eco_layout_run: log name, command
@@ -30,7 +32,7 @@ $(ECO_LAYOUT_DIR)/synth/1_synth.v: $(ECO_SRC)/.patched flow/synth.tcl flow/setti
 # flow's own stages from global route on then run in the ECO's folder.
 # Timing of the adder's endpoints is read on the closed database and after
 # the finish.
-$(ECO_LAYOUT_DIR)/5_cts.odb: $(ECO_LAYOUT_INPUT) $(FLOW_BUILD)/mdu_dispatch/views/mdu_dispatch.lef $(ECO_LAYOUT_DIR)/synth/1_synth.v eco/handler_base_layout.tcl eco/handler_base_edit.tcl eco/handler_base_netlist.py flow/eco_route.tcl
+$(ECO_LAYOUT_DIR)/5_cts.odb: $(ECO_LAYOUT_INPUT) $(ECO_CLOSED_LEF) $(ECO_LAYOUT_DIR)/synth/1_synth.v eco/handler_base_layout.tcl eco/handler_base_edit.tcl eco/handler_base_netlist.py flow/eco_route.tcl
 	@mkdir -p $(ECO_LAYOUT_DIR)/logs
 	@rm -f $@
 	$(call eco_layout_run,5_eco,$(ECO_LAYOUT_OPENROAD) eco/handler_base_layout.tcl)

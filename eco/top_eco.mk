@@ -30,10 +30,10 @@ endef
 # block's routed shapes. Sign-off's DRC of the merged GDS judges the top's
 # wires against the new shapes.
 ECO_TOP_PINS = sed '/^  OBS/,/^  END$$/d' $(1)
-$(ECO_TOP_DIR)/5_swap.odb: $(ECO_TOP_CLOSED) $(FLOW_BUILD)/mdu_dispatch/views/mdu_dispatch.lef $(ECO_LAYOUT_DIR)/views/mdu_dispatch.lef $(FLOW_BUILD)/mdu_bank/views/mdu_bank.lef eco/top_relink.tcl
+$(ECO_TOP_DIR)/5_swap.odb: $(ECO_TOP_CLOSED) $(ECO_CLOSED_LEF) $(ECO_LAYOUT_DIR)/views/mdu_dispatch.lef $(FLOW_BUILD)/mdu_bank/views/mdu_bank.lef eco/top_relink.tcl
 	@mkdir -p $(ECO_TOP_DIR)/logs
 	@rm -f $@
-	@cmp <($(call ECO_TOP_PINS,$(FLOW_BUILD)/mdu_dispatch/views/mdu_dispatch.lef)) <($(call ECO_TOP_PINS,$(ECO_LAYOUT_DIR)/views/mdu_dispatch.lef)) \
+	@cmp <($(call ECO_TOP_PINS,$(ECO_CLOSED_LEF))) <($(call ECO_TOP_PINS,$(ECO_LAYOUT_DIR)/views/mdu_dispatch.lef)) \
 	  || { echo "the ECO changed the dispatch's outline or pins, which the top's database holds"; exit 1; }
 	ln -sfn $(abspath $(FLOW_BUILD)/mdu_bank) $(ECO_TOP_ROOT)/mdu_bank
 	ln -sfn $(abspath $(ECO_LAYOUT_DIR)) $(ECO_TOP_ROOT)/mdu_dispatch

@@ -63,6 +63,9 @@ $(foreach corner,$(BACKEND_CORNERS),$(call backend_view,$(1),$(corner)))
 $(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1).gds: $(FLOW_BUILD)/$(1)/views/$(1)_slow.lib
 	@test -s $$@
 
+$(foreach corner,$(BACKEND_CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_$(corner).clock): $(FLOW_BUILD)/$(1)/views/%.clock: $(FLOW_BUILD)/$(1)/views/%.lib
+	@test -s $$@
+
 .PHONY: handoff-$(1)
 handoff-$(1): $(FLOW_BUILD)/$(1)/views/$(1).lef $(FLOW_BUILD)/$(1)/views/$(1).gds $(foreach corner,$(BACKEND_CORNERS),$(FLOW_BUILD)/$(1)/views/$(1)_$(corner).lib)
 
@@ -73,7 +76,8 @@ $(foreach level,$(FLOW_PARTITIONS),$(eval $(call backend_partition,$(level))))
 # TOP LEVEL
 # From the clock tree on, the top reads the partitions' hand-off timing views
 # at the slow and fast corners, and its GDS takes in their layouts.
-BACKEND_TOP_TIMING := $(foreach level,$(FLOW_PARTITIONS),$(foreach corner,slow fast,$(FLOW_BUILD)/$(level)/views/$(level)_$(corner).lib))
+BACKEND_TOP_TIMING := $(foreach level,$(FLOW_PARTITIONS),$(foreach corner,slow fast,$(FLOW_BUILD)/$(level)/views/$(level)_$(corner).lib \
+  $(FLOW_BUILD)/$(level)/views/$(level)_$(corner).clock))
 BACKEND_TOP_LAYOUT := $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/views/$(level).lef $(FLOW_BUILD)/$(level)/views/$(level).gds)
 $(eval $(call backend_level,mdu_top,$(BACKEND_TOP_TIMING),$(BACKEND_TOP_LAYOUT)))
 $(foreach corner,$(BACKEND_CORNERS),$(eval $(call backend_view,mdu_top,$(corner))))

@@ -87,4 +87,328 @@ puts [format "route: %s, %d drivers moved to the L flavour for load slew over %.
 if {$worst_after > $max_slew_ps} {
   error [format "load slew %.1f ps is still over %.0f ps after the swap" $worst_after $max_slew_ps]
 }
+
+# TOP FLOPS AGAINST THE PARTITIONS
+# See the setting balance_top_flops in settings_route.tcl. The top's flops
+# are grouped by the highest clock cell that clocks none of the partitions
+# or macros, and in each group the buffers from there down, while each
+# drives one clock cell, move from the L to the R flavour, one at a time,
+# while that brings the group's late arrival at SS nearer to the shift the
+# partitions need. Every group gets the same shift at SS, so the top's own
+# skew stays as it was there; hold paths that the small differences at FF
+# leave under the floor are mended after it (below). A threshold swap
+# changes only the implant, so no wire changes.
+#
+# Run on a copy of the routed top of commit c4cfe32 (5_route.odb, with the
+# partitions of that build): 65 balance swaps and 23 hold swaps; the top's
+# flops 557.0 to 596.2 ps late at SS against the partitions' 595.4 ps; the
+# stage's setup at SS 39.5 to 33.6 ps and hold at FF 0.4 to 1.2 ps; then
+# make flat-timing over it passed all four sessions: setup +1.1 ps at SS
+# (was -4.4), port registers up to +28.4 ps (was +32.1), hold +1.2 ps func
+# and +5.6 ps shift at FF (runs/release_run.rst).
+proc read_view_clock {name role} {
+  set path [file rootname [handoff_view $name $role]].clock
+  set channel [open $path]
+  set found {}
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {![regexp {^(flops|early_mean|late_mean) ([0-9.]+)$} $line -> key value]} {
+      error "unparsed line in $path: $line"
+    }
+    dict set found $key $value
+  }
+  close $channel
+  foreach key {flops early_mean late_mean} {
+    if {![dict exists $found $key]} {
+      error "$path gives no $key"
+    }
+  }
+  return $found
+}
+
+proc clock_cell_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# The clock cells from a clock pin up to the port, nearest first.
+proc clock_cells_above {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    lappend cells $driver
+    set input [clock_cell_input $driver]
+    if {$input eq "NULL"} {
+      error "clock cell [$driver getName] ([[$driver getMaster] getName]) has no A or CLK input"
+    }
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+proc is_buffer {inst} {
+  expr {[$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL" && [string match BUF* [[$inst getMaster] getName]]}
+}
+
+proc slower_flavour {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.*)_L$} [$master getName] -> base]} {
+    return NULL
+  }
+  set slower [[ord::get_db] findMaster ${base}_R]
+  if {$slower eq "NULL" || [$slower getWidth] != [$master getWidth] || [$slower getHeight] != [$master getHeight]} {
+    return NULL
+  }
+  return $slower
+}
+
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc top_flop_means {pins} {
+  set late {}
+  set early {}
+  foreach pin $pins {
+    lappend late [get_property [get_pins $pin] arrival_max_rise]
+    lappend early [get_property [get_pins $pin] arrival_min_rise]
+  }
+  list [mean_of $late] [mean_of $early]
+}
+
+# Moves the group's chain toward the shift. Where the chain ends at a cell
+# that drives several clock cells short of the shift, each branch below it
+# is taken on as a group of its own with the rest of the shift.
+proc shift_group {root pins shift} {
+  global balance_swaps balance_top_tolerance_ps
+  set block [ord::get_db_block]
+  set chain {}
+  set inst [$block findInst $root]
+  set last $inst
+  while {$inst ne "NULL"} {
+    set last $inst
+    if {[is_buffer $inst]} {
+      lappend chain $inst
+    }
+    set output [$inst findITerm [expr {[is_buffer $inst] ? "Y" : "GCLK"}]]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      break
+    }
+    set sinks {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [$iterm getInst]
+      }
+    }
+    if {[llength $sinks] != 1} {
+      break
+    }
+    set inst [lindex $sinks 0]
+    if {![is_buffer $inst] && ![string match ICG* [[$inst getMaster] getName]]} {
+      break
+    }
+  }
+  set probe [get_pins [lindex $pins 0]]
+  set start [get_property $probe arrival_max_rise]
+  set moved 0.0
+  set count 0
+  foreach inst $chain {
+    set slower [slower_flavour $inst]
+    if {$slower eq "NULL"} {
+      continue
+    }
+    set master [$inst getMaster]
+    $inst swapMaster $slower
+    set trial [expr {[get_property $probe arrival_max_rise] - $start}]
+    if {abs($trial - $shift) >= abs($moved - $shift)} {
+      $inst swapMaster $master
+      break
+    }
+    set moved $trial
+    incr count
+    lappend balance_swaps $inst $master
+  }
+  puts [format "route: group %s, %d flops, %d of %d chain buffers to R, %.1f of %.1f ps later at SS" $root [llength $pins] $count [llength $chain] $moved $shift]
+  if {$shift - $moved <= $balance_top_tolerance_ps} {
+    return
+  }
+  # Branches below the chain's last cell.
+  set branches {}
+  set direct 0
+  foreach pin $pins {
+    set above [clock_cells_above [$block findITerm $pin]]
+    set index [lsearch -exact [lmap cell $above {$cell getName}] [$last getName]]
+    if {$index < 0} {
+      error "$pin is not below [$last getName]"
+    }
+    if {$index == 0} {
+      incr direct
+      continue
+    }
+    dict lappend branches [[lindex $above [expr {$index - 1}]] getName] $pin
+  }
+  if {$direct} {
+    puts [format "route: group %s, %d flops on [$last getName] itself stay %.1f ps short" $root $direct [expr {$shift - $moved}]]
+  }
+  dict for {branch branch_pins} $branches {
+    shift_group $branch $branch_pins [expr {$shift - $moved}]
+  }
+}
+
+if {$balance_top_flops} {
+  # The partitions' flops: arrival at the clock pin plus the view's mean.
+  # With SS and FF loaded, the late arrival is the SS one, the early the FF.
+  set shared {}
+  set weight 0
+  set target_late 0.0
+  set target_early 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set clock_pin [$inst findITerm clk]
+    if {$clock_pin eq "NULL"} {
+      error "macro [$inst getName] has no clk pin"
+    }
+    foreach cell [clock_cells_above $clock_pin] {
+      dict set shared [$cell getName] 1
+    }
+    if {[$master getName] ni $partitions} {
+      continue
+    }
+    set slow [read_view_clock [$master getName] slow]
+    set fast [read_view_clock [$master getName] fast]
+    set flops [dict get $slow flops]
+    set pin [get_pins [$inst getName]/clk]
+    set late [expr {[get_property $pin arrival_max_rise] + [dict get $slow late_mean]}]
+    set early [expr {[get_property $pin arrival_min_rise] + [dict get $fast early_mean]}]
+    puts [format "route: %s flops %.1f ps late at SS, %.1f ps early at FF" [$inst getName] $late $early]
+    set target_late [expr {$target_late + $flops * $late}]
+    set target_early [expr {$target_early + $flops * $early}]
+    incr weight $flops
+  }
+  if {!$weight} {
+    error "no partition found to balance the top's flops against"
+  }
+  set target_late [expr {$target_late / $weight}]
+  set target_early [expr {$target_early / $weight}]
+
+  # The top's flops, grouped by the highest clock cell that is not shared.
+  set top_pins [flop_clock_pins]
+  set groups {}
+  foreach pin $top_pins {
+    set root ""
+    foreach cell [clock_cells_above [[ord::get_db_block] findITerm $pin]] {
+      if {[dict exists $shared [$cell getName]]} {
+        break
+      }
+      set root [$cell getName]
+    }
+    if {$root eq ""} {
+      error "the clock of $pin has no cell of its own below the shared tree"
+    }
+    dict lappend groups $root $pin
+  }
+  lassign [top_flop_means $top_pins] top_late top_early
+  set shift [expr {$target_late - $top_late}]
+  puts [format "route: top flops %.1f ps late at SS against the partitions' %.1f ps, %.1f ps early at FF against %.1f ps, %d groups" \
+    $top_late $target_late $top_early $target_early [dict size $groups]]
+
+  set balance_swaps {}
+  set setup_before_balance [worst_slack -scene SS -max]
+  set hold_before_balance [worst_slack -scene FF -min]
+  if {$shift > $balance_top_tolerance_ps} {
+    dict for {root pins} $groups {
+      shift_group $root $pins $shift
+    }
+  }
+  # The shifts match at SS, where they are measured, to within a swap, but
+  # not quite at FF. Hold paths that end under the floor then get cells on
+  # their data path moved to the R flavour, one swap a round, each kept only
+  # if the worst setup at SS stays at or above the lower of its value before
+  # the balance and setup_margin_ps.
+  set hold_swaps 0
+  set tried {}
+  for {set round 1} {[llength $balance_swaps] && $round <= 300} {incr round} {
+    set changed 0
+    foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $balance_hold_floor_ps -group_path_count 300 -endpoint_path_count 1] {
+      set cells {}
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq ""} {
+          continue
+        }
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        lappend cells $inst
+      }
+      foreach inst [lreverse $cells] {
+        if {[$inst getName] in $tried || [slower_flavour $inst] eq "NULL"} {
+          continue
+        }
+        lappend tried [$inst getName]
+        set master [$inst getMaster]
+        $inst swapMaster [slower_flavour $inst]
+        if {[worst_slack -scene SS -max] < min($setup_before_balance, $setup_margin_ps) - 0.05} {
+          $inst swapMaster $master
+          continue
+        }
+        lappend balance_swaps $inst $master
+        incr hold_swaps
+        set changed 1
+        break
+      }
+      if {$changed} {
+        break
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  puts "route: $hold_swaps data path cells moved to R for hold after the balance, [llength $tried] tried"
+
+  lassign [top_flop_means $top_pins] top_late_after top_early_after
+  set setup_after_balance [worst_slack -scene SS -max]
+  set hold_after_balance [worst_slack -scene FF -min]
+  puts [format "route: top flops %.1f ps late at SS after %d swaps (partitions %.1f ps), %.1f ps early at FF (partitions %.1f ps); setup at SS %.1f to %.1f ps, hold at FF %.1f to %.1f ps" \
+    $top_late_after [expr {[llength $balance_swaps] / 2}] $target_late $top_early_after $target_early \
+    $setup_before_balance $setup_after_balance $hold_before_balance $hold_after_balance]
+  foreach {side scene} {max SS min FF} {
+    set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] 0]
+    puts [format "route: worst %s path at %s after the balance, %s to %s, %.1f ps" $side $scene \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  if {$hold_after_balance < min($hold_before_balance, $balance_hold_floor_ps) - 0.05 || \
+      $setup_after_balance < min($setup_before_balance, $setup_margin_ps) - 0.05} {
+    foreach {inst master} $balance_swaps {
+      $inst swapMaster $master
+    }
+    puts "route: balance refused for its setup or hold, [expr {[llength $balance_swaps] / 2}] swaps taken back"
+  }
+}
+
 write_db $results/5_swap.odb

@@ -99,6 +99,48 @@ proc legalize_repair {} {
   }
 }
 
+# TOP FLOPS AGAINST THE PARTITIONS
+# Flat timing (make flat-timing) counts the port budgets and the port
+# register check from the mean clock arrival over every flop of the design.
+# On the routed top of commit c4cfe32 the top's own 3,157 flops arrived at
+# 515.4 ps at SS and 303.8 ps at FF, the partitions' at about 562 and 331 ps
+# (mean of early and late arrival). So an input path of the top with 40.6 ps
+# of setup at the top's sign-off, which counts from the top's own flops, read
+# -4.4 ps flat, and the top's flops pulled the flat mean 4.7 ps early, which
+# left three u_bank2 port registers +32.1 ps from it against the 30 ps limit.
+# The tree stage balances the top against the partitions with placement
+# estimates, each partition's flops taken a view's insertion delay after its
+# clock pin; after routing the two sides came out that far apart. The swap
+# stage of the top therefore measures both sides on the routed database, each
+# partition from its clock pin and the mean flop latency that its hand-off
+# view session wrote (views/NAME_ROLE.clock), and moves delay buffers that
+# clock only the top's flops to the slower threshold flavour until the top's
+# mean late arrival at SS is within this tolerance of the partitions'.
+set balance_top_flops [dict get {mdu_bank 0 mdu_dispatch 0 mdu_top 1} $::env(LEVEL)]
+set balance_top_tolerance_ps 5.0
+# A balance stays only if the top's worst hold at FF after it is at or above
+# the lower of its value before and this floor, and setup at SS likewise
+# against setup_margin_ps.
+set balance_hold_floor_ps 5.0
+
+# The clock pins of the flops: sequential cells that are neither macros nor
+# clock gates.
+proc flop_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      error "flop [$inst getName] ([$master getName]) has no CLK pin"
+    }
+    lappend pins [$inst getName]/CLK
+  }
+  return $pins
+}
+
 # GLOBAL ROUTING
 set routing_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 

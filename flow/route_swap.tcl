@@ -411,4 +411,83 @@ if {$balance_top_flops} {
   }
 }
 
+# PARTITION INPUTS
+# See partition_input_guard_ps in settings_route.tcl.
+proc faster_flavour {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.*)_R$} [$master getName] -> base]} {
+    return NULL
+  }
+  set faster [[ord::get_db] findMaster ${base}_L]
+  if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
+    return NULL
+  }
+  return $faster
+}
+
+proc hold_under {floor} {
+  llength [find_timing_paths -path_delay min -scenes FF -slack_max $floor -group_path_count 100000 -endpoint_path_count 1]
+}
+
+if {$partition_input_guard_ps > 0} {
+  set floor $balance_hold_floor_ps
+  set hold_before_guard [worst_slack -scene FF -min]
+  set under_before_guard [hold_under $floor]
+  set guard_swaps {}
+  set guard_tried {}
+  set guarded {}
+  for {set round 1} {$round <= 300} {incr round} {
+    set changed 0
+    foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $partition_input_guard_ps -group_path_count 2000 -endpoint_path_count 1] {
+      set endpoint [get_property $path endpoint]
+      set owner [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
+      if {$owner eq "NULL" || ![[$owner getMaster] isBlock]} {
+        continue
+      }
+      set name [get_full_name $endpoint]
+      if {![dict exists $guarded $name]} {
+        dict set guarded $name [get_property $path slack]
+      }
+      set slack [get_property $path slack]
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq ""} {
+          continue
+        }
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || \
+            [$inst getName] in $guard_tried || [faster_flavour $inst] eq "NULL"} {
+          continue
+        }
+        lappend guard_tried [$inst getName]
+        set master [$inst getMaster]
+        $inst swapMaster [faster_flavour $inst]
+        set gained [expr {[get_property [get_pins $name] slack_max] - $slack}]
+        if {$gained < 0.5 || [worst_slack -scene FF -min] < min($hold_before_guard, $floor) - 0.05 || [hold_under $floor] > $under_before_guard} {
+          $inst swapMaster $master
+          continue
+        }
+        lappend guard_swaps [$inst getName]
+        set changed 1
+        break
+      }
+      if {$changed} {
+        break
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  set worst_after {}
+  dict for {name before} $guarded {
+    lappend worst_after [list $name $before [get_property [get_pins $name] slack_max]]
+  }
+  puts [format "route: %d paths into partition pins under %.0f ps at SS, %d of the top's cells moved to L, %d tried, hold at FF %.1f to %.1f ps" \
+    [dict size $guarded] $partition_input_guard_ps [llength $guard_swaps] [llength $guard_tried] $hold_before_guard [worst_slack -scene FF -min]]
+  foreach row [lsort -real -index 2 $worst_after] {
+    puts [format "route: partition pin %s, setup at SS %.1f to %.1f ps" {*}$row]
+  }
+}
+
 write_db $results/5_swap.odb

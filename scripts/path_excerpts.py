@@ -4,7 +4,8 @@ import argparse
 import pathlib
 import sys
 
-LEVELS = ("mdu_bank", "mdu_dispatch", "mdu_top")
+# The closed levels, then the levels after the handler-base ECO.
+LEVELS = ("mdu_bank", "mdu_dispatch", "mdu_top", "mdu_dispatch_eco", "mdu_top_eco")
 CHECKS = (("setup", "SS"), ("hold", "FF"))
 
 

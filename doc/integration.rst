@@ -16,7 +16,10 @@ Views
 ``LEVEL.spef``, ``LEVEL.sdc`` and one Liberty model per corner
 (``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``). Each
 model is written in a session of its own, from constraints without a
-driving cell on the clock port. None of them is kept in the repository.
+driving cell on the clock port. The same session writes
+``LEVEL_ROLE.clock``, the mean early and late clock arrival of the level's
+flops from its clock port at that corner, which the top's flow adds to the
+arrival at a partition's clock pin. None of them is kept in the repository.
 
 ================ ============================================================
 View             Contents
@@ -71,8 +74,16 @@ Clock and reset
 - One clock, ``clk``, the tile clock at 900 MHz (1.111 ns), common to the
   router and the cores. There are no other clocks and no crossings. In scan
   shift the same pin runs at 100 MHz.
-- The block's clock latency at each corner is in its Liberty view. The chip
-  tree must balance it against the router's and cores' port registers.
+- The block's clock latency at each corner is in its Liberty view, and the
+  mean arrival of its flops in ``LEVEL_ROLE.clock``. The chip tree must
+  balance it against the router's and cores' port registers.
+- At the banks' ``scan_in`` pins, whose paths inside the bank run through
+  an HB2 hold cell, the top's sign-off against the Liberty views read 43 to
+  45 ps more setup than flat timing of the same paths
+  (``runs/flat_balance.rst``; the part of each cause in that difference
+  was not separated). The top's flow keeps 55 ps at SS on every path into
+  a partition pin for that reason. Integrators timing against the views
+  should keep a like margin, or time flat.
 - ``rst_n`` is synchronous and active low. It must come from a register on
   ``clk`` and is timed like a core port. It must be held low for at least 4
   cycles.
@@ -296,12 +307,12 @@ Open items
 These stand at the time of writing; the README lists them with the runs
 that found them.
 
-- Flat timing of the three levels together misses setup by 4.4 ps at SS
-  on one top input path (``core_rd_pop_ctx[3]``), counted from the flat
-  mean clock arrival, and three ``u_bank2`` port registers lie 32.1 ps
-  from that mean against the project's 30 ps. Each level alone signs off.
-- After the handler-base ECO, flat timing also misses hold at FF by 0.1 ps
-  from the top's ``cfg_data[1]_reg`` into the dispatch's
-  ``cfg_data_q[1]_reg``, and setup by 5.9 ps on the same top input path.
-  Both ECO levels sign off alone.
-- Release 1.0 has not been cut.
+- None of the specification's targets is open. Release 1.0 signs off every
+  level and both ECO levels, and flat timing passes before and after the
+  ECO.
+- Thin margins, all passing:
+  - flat hold at FF, +1.2 ps in func mode;
+  - the cross-level port registers, +28.4 ps of 30;
+  - the top's own hold, +1.2 ps.
+- The banks' Liberty views give their ``scan_in`` pins 43 to 45 ps more
+  setup than flat timing does (see Clock and reset).

@@ -429,6 +429,126 @@ not produced the figure.
      - 0
      - 0 beyond stock
      - 394.200 x 197.100
+   * - ``flow/route_swap.tcl`` and ``flow/finish.tcl`` by hand on a copy of c4cfe32's routed top: the top's flops balanced against the partitions
+     - 477c2fc (trial)
+     - mdu_top
+     - finish (flow's report)
+     - 0 (worst +33.4)
+     - 0
+     - +1.2
+     - \-
+     - \-
+     - 394.200 x 197.100
+   * - ``make flat-timing`` over that trial top
+     - 477c2fc (trial)
+     - flat
+     - flat timing
+     - 0 (worst +1.1)
+     - 0
+     - +1.2 (func), +5.6 (shift)
+     - \-
+     - \-
+     - \-
+   * - ``make flat-timing`` over that trial top relinked to the fourth ECO run's dispatch
+     - 477c2fc (trial)
+     - flat, after the ECO
+     - flat timing
+     - -1.0
+     - -1.0
+     - not read
+     - \-
+     - \-
+     - \-
+   * - the same trial with the partition input guard, ``make flat-timing``
+     - 37e9428 (trial)
+     - flat
+     - flat timing
+     - 0 (worst +20.3)
+     - 0
+     - +1.2 (func), +5.6 (shift)
+     - \-
+     - \-
+     - \-
+   * - the same, relinked to the fourth ECO run's dispatch, ``make flat-timing``
+     - 37e9428 (trial)
+     - flat, after the ECO
+     - flat timing
+     - 0 (worst +18.2)
+     - 0
+     - +1.2 (func), +4.0 (shift)
+     - \-
+     - \-
+     - \-
+   * - ``SIGNOFF_RELEASE=1 make signoff`` on a clean checkout, empty ``build/``: ``signoff run signoff/mdu_bank.toml --release``
+     - 37e9428
+     - mdu_bank
+     - sign-off, release bars (SIGNOFF PASS)
+     - 0 (worst +11.2)
+     - 0
+     - +4.1
+     - 0
+     - 0 beyond stock
+     - 105.246 x 96.660
+   * - the same run, ``signoff/mdu_dispatch.toml --release``
+     - 37e9428
+     - mdu_dispatch
+     - sign-off, release bars (SIGNOFF PASS)
+     - 0 (worst +20.8)
+     - 0
+     - +2.0
+     - 0
+     - 0 beyond stock
+     - 78.894 x 89.640
+   * - the same run, ``signoff/mdu_top.toml --release``
+     - 37e9428
+     - mdu_top
+     - sign-off, release bars (SIGNOFF PASS)
+     - 0 (worst +35.7)
+     - 0
+     - +1.2
+     - 0
+     - 0 beyond stock
+     - 394.200 x 197.100
+   * - the same run, ``make flat-timing``
+     - 37e9428
+     - flat
+     - flat timing (pass)
+     - 0 (worst +20.3)
+     - 0
+     - +1.2 (func), +5.6 (shift)
+     - \-
+     - \-
+     - \-
+   * - the same run, ``signoff/mdu_dispatch_eco.toml --release``
+     - 37e9428
+     - mdu_dispatch_eco
+     - sign-off, release bars (SIGNOFF PASS)
+     - 0 (worst +17.1)
+     - 0
+     - +4.1
+     - 0
+     - 0 beyond stock
+     - 78.894 x 89.640
+   * - the same run, ``signoff/mdu_top_eco.toml --release``
+     - 37e9428
+     - mdu_top_eco
+     - sign-off, release bars (SIGNOFF PASS)
+     - 0 (worst +35.7)
+     - 0
+     - +1.2
+     - 0
+     - 0 beyond stock
+     - 394.200 x 197.100
+   * - the same run, ``make flat-timing-eco``
+     - 37e9428
+     - flat, after the ECO
+     - flat timing (pass)
+     - 0 (worst +17.3)
+     - 0
+     - +1.2 (func), +5.3 (shift)
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -456,9 +576,14 @@ Records
 - ``closure_run.rst``: the rebuild of both partitions from a clean
   checkout, the ECO round that sign-off failed, the threshold swap, and the
   top at global route.
-- ``worst_paths.txt``: the worst setup and hold paths of each level's
-  latest sign-off run, written by ``scripts/path_excerpts.py``.
+- ``flat_balance.rst``: why flat timing missed (the top's flops 42 ps
+  before the partitions' at SS), the swap stage's balance and partition
+  input guard, their trials, and the release run: ``SIGNOFF_RELEASE=1 make
+  signoff`` on a clean checkout of 37e9428 from an empty ``build/``.
+- ``worst_paths.txt``: the worst setup and hold paths of each level,
+  both ECO levels included, from the release run's sign-off reports,
+  written by ``scripts/path_excerpts.py``.
 - ``flat_paths.txt``: the worst flat paths (func at SS and FF, shift at
-  FF) on the top of flow d885d78, excerpts of the reports of ``make
-  flat-timing``, and the worst func paths at SS and FF after the fourth
-  ECO run (``make flat-timing-eco``).
+  FF), and the worst func paths at SS and FF after the ECO, excerpts of the
+  reports of ``make flat-timing`` and ``make flat-timing-eco`` in the
+  release run.

@@ -19,64 +19,56 @@ model in `model/`, the flow in `flow/` with its constraints in
 `constraints/`, the sign-off configuration in `signoff/`, the handler-base
 ECO in `eco/` and the run records in `runs/`.
 
-**Status.** All five sign-off configurations pass the release bars
-(`signoff run signoff/NAME.toml --release`, SIGNOFF PASS): `mdu_bank`,
-`mdu_dispatch` and `mdu_top` in `SIGNOFF_RELEASE=1 make signoff` on a clean
-checkout (commit 454d25a, flow d885d78; its layouts were built from an
-empty `build/` by the first `make signoff` in that checkout), and the
-handler-base ECO's dispatch and the top over it on the fourth ECO run
-(commit d7d557e), made after that run in a second build folder whose closed
-databases are byte-identical (`runs/release_run.rst`). **The design is not
-signed off as a whole:** flat timing misses setup by 4.4 ps at one input
-path and the cross-level port register check by 2.1 ps at three u_bank2
-registers (after the ECO: setup -5.9 ps, hold -0.1 ps at FF, port registers
-+32.0 ps), and release 1.0 has not been cut (see Closed and open). The RTL
-is frozen at commit 0fee819.
+**Status.** Release 1.0. One `SIGNOFF_RELEASE=1 make signoff` on a clean
+checkout of commit 37e9428, from an empty `build/`, built every level and
+both ECO levels and ran `signoff run signoff/NAME.toml --release` on each:
+`mdu_bank`, `mdu_dispatch`, `mdu_top`, the handler-base ECO's dispatch and
+the top over it all give SIGNOFF PASS. The project's own checks in that run
+pass too: flat timing before and after the ECO, the cross-level port
+register check, the scan-enable check, the IR split, the floorplan checks
+and the scan flush of every chain (`runs/flat_balance.rst`).
+`signoff/pending` is empty. The RTL is frozen at commit 0fee819.
 
 ## Targets and results
 
-Level figures come from the sign-off steps of `SIGNOFF_RELEASE=1 make
-signoff` in the clean checkout (`signoff run signoff/LEVEL.toml --release`,
-commit 454d25a, flow d885d78; the partitions' databases are byte-identical
-to those recorded at 1ea13cb, and every figure equals its row in
-`runs/signoff.csv`), flat figures from that run's `make flat-timing` step,
-and ECO figures from the fourth ECO run (`make eco-layout-mdu_dispatch` and
-`make eco-layout-mdu_top` at commit d7d557e on the closed databases of
-the same flow, in a second build folder whose closed databases are
-byte-identical to the clean checkout's). Figures through the SRAMs, and
-power and IR drop, are estimates because the fakeram views are typical
-only.
+Every figure below comes from one `SIGNOFF_RELEASE=1 make signoff` on a
+clean checkout of commit 37e9428, started from an empty `build/` on
+2026-12-26 at 13:10 (`runs/flat_balance.rst`). Level figures come from its
+`signoff run signoff/LEVEL.toml --release` steps, and flat figures from its
+`make flat-timing` and `make flat-timing-eco` steps. Rows with another
+commit name the run that measured them. Figures through the SRAMs, power
+and IR drop are estimates, because the fakeram views are typical only.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Router link throughput | at least 1000 flits per 1000 cycles | 1000 | bench `workload` in `signoff run` at every level | 454d25a |
-| Dispatch rate, two-flit messages | at least 500 per 1000 cycles | 500 | bench `workload` | 454d25a |
-| Header to launch latency | at most 12 cycles | 10 | bench `latency` | 454d25a |
-| Single priority, L = 0, 1, 15 | 1000 flits per 1000 cycles each | 1000, 1000, 1000 | bench `l0`, `l1`, `l15` | 454d25a |
-| Bank size, `RD_DEPTH` in 4 to 6 | nearest 19,000 cells | 18,834 at `RD_DEPTH` 4 (19,670 at 5 and 21,225 at 6 at 9bdccf8) | `signoff run signoff/mdu_bank.toml` (size) | 61c3521 |
-| Dispatch size | 20,000 cells (estimate) | 16,368 | `signoff run signoff/mdu_dispatch.toml` (size) | 61c3521 |
-| Top's own logic | 12,000 cells (estimate) | 7,762 | `make synth-mdu_top` | bcf0c25 |
-| Die area goals | bank at most 10,174, dispatch 7,073, top 77,697 um2 | 10,173.1, 7,072.1, 77,696.8 um2 | `signoff run signoff/LEVEL.toml --release` (goals) | 454d25a |
-| Starting utilization | 56% in every partition | bank 56.1%, dispatch 56.3% | `scripts/check_floorplan.tcl` on the rebuilt partitions | 1ea13cb |
-| Top outline | 2:1 rectangle | 394.200 x 197.100 um | `scripts/check_floorplan.tcl` | f8c454c |
-| Plain channels between partitions | at most 10 um | 8.856 to 9.072 um beside the lanes, 0.540 um between north and south banks; lanes 35.964 and 30.942 um | `scripts/check_floorplan.tcl` | f8c454c |
-| Top congestion | no overflow | 0 overflow at global route, 0 router violations after pass 17 | `make final-mdu_top` | d885d78 |
-| Setup at SS, 1.111 ns, 5% OCV, 33 ps | no negative slack | bank +11.2 ps, dispatch +20.8 ps, top +40.6 ps | `signoff run signoff/LEVEL.toml --release` | 454d25a |
-| Hold at FF | no negative slack | bank +4.1 ps, dispatch +2.0 ps, top +0.4 ps | `signoff run signoff/LEVEL.toml --release` | 454d25a |
-| Flat timing across the levels | no negative slack | setup -4.4 ps at SS at 1 endpoint (pending); hold +0.4 ps in func and +5.6 ps in shift mode at FF | `make flat-timing` in `make signoff` | 454d25a |
-| Port registers across the levels | within 30 ps of the flat mean clock arrival | u_bank2 up to +32.1 ps at SS at 3 of 789 registers (pending); u_dispatch +23.0 ps | `make flat-timing` in `make signoff` | 454d25a |
-| Port skew within a level | 5% of the period (55.6 ps) | bank 20.4 ps, dispatch 17.9 ps, top 34.2 ps | `signoff run signoff/LEVEL.toml --release` | 454d25a |
-| Clock slew at registers | at most 60 ps at TT | bank 41.7 ps, dispatch 30.7 ps, top 48.6 ps | `signoff run signoff/LEVEL.toml --release` | 454d25a |
-| Static IR drop | 1.0% per partition rail, 2.0% at the top, 3% together | bank 0.55%, dispatch 0.32%, top 1.89%; 2.45% together | `signoff run signoff/LEVEL.toml --release`, `scripts/ir_split.py` | 454d25a |
-| DRC and LVS | no error beyond a stock block's | 0 beyond stock at every level, LVS pass | `signoff run signoff/LEVEL.toml --release` | 454d25a |
-| Power on the workload | (reported) | bank 24.3 mW, dispatch 16.0 mW, top 122.3 mW | `signoff run signoff/LEVEL.toml --release` | 454d25a |
-| Scan chains | every chain shifts | every chain flushes: bank 2, dispatch 2, the top's own 2 (1,579 and 1,578 flops), the dispatch after the ECO 2 (2,291 and 2,256) | `make scan-flush-LEVEL SCAN_STAGE=6_final` in `make signoff` | 454d25a |
-| Scan enable to every scan-enable pin, shift period | no negative slack | setup +4973.4 ps at SS, hold +144.0 ps at FF at 31,579 pins | `make flat-timing` (shift sessions) in `make signoff` | 454d25a |
-| Hold cells per level | (reported) | bank 2,414, dispatch 1,278, top 1,630, at global route | stage reports `5_grt.timing` | d885d78 |
-| Handler-base ECO launch latency | at most 12 cycles | 10 | `signoff run signoff/mdu_dispatch_eco.toml --release` (bench, goals) | d7d557e |
-| SLVT share | at most 28% of cells | 0% at every level after routing | `scripts/check_floorplan.tcl` | 1ea13cb, f8c454c |
-| Coverage, lines and branches | at least 90% | 100% and 100% at every level | `signoff run signoff/LEVEL.toml --release` | 454d25a |
-| Mutants | 26 of 30 and 14 of 20 | 93.3% overall, every control mutant caught, at every level | `signoff run signoff/LEVEL.toml --release` | 454d25a |
+| Router link throughput | at least 1000 flits per 1000 cycles | 1000 | bench `workload` in `signoff run` at every level | 37e9428 |
+| Dispatch rate, two-flit messages | at least 500 per 1000 cycles | 500 | bench `workload` | 37e9428 |
+| Header to launch latency | at most 12 cycles | 10 | bench `latency` | 37e9428 |
+| Single priority, L = 0, 1, 15 | 1000 flits per 1000 cycles each | 1000, 1000, 1000 | bench `l0`, `l1`, `l15` | 37e9428 |
+| Bank size, `RD_DEPTH` in 4 to 6 | nearest 19,000 cells | 18,834 at `RD_DEPTH` 4 (19,670 at 5 and 21,225 at 6 at 9bdccf8) | `signoff run signoff/mdu_bank.toml` (size) | 37e9428 |
+| Dispatch size | 20,000 cells (estimate) | 16,368 | `signoff run signoff/mdu_dispatch.toml` (size) | 37e9428 |
+| Top's own logic | 12,000 cells (estimate) | 7,762 | `signoff run signoff/mdu_top.toml` (size) | 37e9428 |
+| Die area goals | bank at most 10,174, dispatch 7,073, top 77,697 um2 | 10,173.1, 7,072.1, 77,696.8 um2 | `signoff run signoff/LEVEL.toml --release` (goals) | 37e9428 |
+| Starting utilization | 56% in every partition | bank 56.1%, dispatch 56.3% | `scripts/check_floorplan.tcl` in `make signoff` | 37e9428 |
+| Top outline | 2:1 rectangle | 394.200 x 197.100 um | `scripts/check_floorplan.tcl` in `make signoff` | 37e9428 |
+| Plain channels between partitions | at most 10 um | 8.856 to 9.072 um beside the lanes, 0 um between north and south banks; lanes 35.964 and 30.942 um | `scripts/check_floorplan.tcl` in `make signoff` | 37e9428 |
+| Top congestion | no overflow | 0 overflow at global route, 0 router violations | stage logs of the top in `make signoff` | 37e9428 |
+| Setup at SS, 1.111 ns, 5% OCV, 33 ps | no negative slack | bank +11.2 ps, dispatch +20.8 ps, top +35.7 ps | `signoff run signoff/LEVEL.toml --release` | 37e9428 |
+| Hold at FF | no negative slack | bank +4.1 ps, dispatch +2.0 ps, top +1.2 ps | `signoff run signoff/LEVEL.toml --release` | 37e9428 |
+| Flat timing across the levels | no negative slack | setup +20.3 ps at SS; hold +1.2 ps in func and +5.6 ps in shift mode at FF; after the ECO setup +17.3 ps, hold +1.2 and +5.3 ps | `make flat-timing`, `make flat-timing-eco` in `make signoff` | 37e9428 |
+| Port registers across the levels | within 30 ps of the flat mean clock arrival | worst u_bank2 +28.4 ps at SS, u_dispatch +23.3 ps at FF; after the ECO +28.3 ps and +24.7 ps | `make flat-timing`, `make flat-timing-eco` | 37e9428 |
+| Port skew within a level | 5% of the period (55.6 ps) | bank 20.4 ps, dispatch 17.9 ps, top 36.7 ps | `signoff run signoff/LEVEL.toml --release` | 37e9428 |
+| Clock slew at registers | at most 60 ps at TT | bank 41.7 ps, dispatch 30.7 ps, top 48.6 ps | `signoff run signoff/LEVEL.toml --release` | 37e9428 |
+| Static IR drop | 1.0% per partition rail, 2.0% at the top, 3% together | bank 0.55%, dispatch 0.32%, top 1.89%; 2.45% together | `signoff run signoff/LEVEL.toml --release`, `scripts/ir_split.py` | 37e9428 |
+| DRC and LVS | no error beyond a stock block's | 0 beyond stock at every level, LVS pass | `signoff run signoff/LEVEL.toml --release` | 37e9428 |
+| Power on the workload | (reported) | bank 24.3 mW, dispatch 16.0 mW, top 122.3 mW | `signoff run signoff/LEVEL.toml --release` | 37e9428 |
+| Scan chains | every chain shifts | every chain flushes: bank 2, dispatch 2, the top's own 2 (1,579 and 1,578 flops), the dispatch after the ECO 2 (2,291 and 2,256) | `make scan-flush-LEVEL SCAN_STAGE=6_final` in `make signoff` | 37e9428 |
+| Scan enable to every scan-enable pin, shift period | no negative slack | setup +4,971.4 ps at SS, hold +131.6 ps at FF at 31,579 pins | `make flat-timing` (shift sessions) | 37e9428 |
+| Hold cells per level | (reported) | bank 2,414, dispatch 1,278, top 1,630, at global route | stage reports `5_grt.timing` | 37e9428 |
+| Handler-base ECO launch latency | at most 12 cycles | 10 | `signoff run signoff/mdu_dispatch_eco.toml --release` (bench, goals) | 37e9428 |
+| SLVT share | at most 28% of cells | 0% at every level | `scripts/check_floorplan.tcl` in `make signoff` | 37e9428 |
+| Coverage, lines and branches | at least 90% | 100% and 100% at every level | `signoff run signoff/LEVEL.toml --release` | 37e9428 |
+| Mutants | 26 of 30 and 14 of 20 | 93.3% overall, every control mutant caught, at every level | `signoff run signoff/LEVEL.toml --release` | 37e9428 |
 
 ## Handler-base ECO
 
@@ -101,24 +93,29 @@ closed abstract's obstructions, and a last stage moves cells to the slower
 threshold flavour where hold is short. `make eco-layout-mdu_top` takes the
 closed routed top with the dispatch instance on the ECO's abstract (same
 outline and pins) and finishes it over the ECO's views and GDS, keeping the
-top's netlist, placement and wires. Fourth ECO run (commit d7d557e):
+top's netlist, placement and wires. Both ran inside the `make signoff` of
+commit 37e9428:
 
 | Figure | Dispatch after the ECO | Top after the ECO |
 |---|---|---|
 | cells added, removed (ECO script) | 245, 29; 1,224 port-path cells kept, 18 edge blockages while routing | none |
-| cells added, removed, resized, moved; nets rerouted (sign-off `frozen`) | 275, 29, 37, 282; 15,270 (every wire is routed again) | 0, 0, 0, 0; 0 (netlist, placement, pins and outline kept) |
-| proof against the patched netlist | equivalent (5,330 miter inputs); sign-off `equiv` pass | sign-off `equiv` pass |
-| adder path (handler address register to table pins), setup at SS | 665.1 ps before, 94.8 ps after (flow's report) | |
-| setup at SS, hold at FF | +20.0 ps, +1.9 ps (hold at TT +13.8 ps) | +40.6 ps, +0.4 ps (hold at TT +13.4 ps) |
-| port skew, clock slew at TT, IR drop, power | 20.5 ps, 44.0 ps, 0.32%, 16.1 mW | 34.2 ps, 48.6 ps, 1.89%, 122.4 mW; 2.45% with the worst partition |
+| cells added, removed, resized, moved; nets rerouted (sign-off `frozen`) | 275, 29, 39, 288; 15,276 (every wire is routed again) | 0, 0, 0, 0; 0 (netlist, placement, pins and outline kept) |
+| proof against the patched netlist | equivalent; sign-off `equiv` pass | sign-off `equiv` pass |
+| adder path (handler address register to table pins), setup at SS | 665.1 ps before, 101.1 ps after (flow's report) | |
+| setup at SS, hold at FF | +17.1 ps, +4.1 ps (hold at TT +13.2 ps) | +35.7 ps, +1.2 ps (hold at TT +13.3 ps) |
+| port skew, clock slew at TT, IR drop, power | 19.6 ps, 43.8 ps, 0.32%, 16.1 mW | 36.7 ps, 48.6 ps, 1.89%, 122.4 mW; 2.45% with the worst partition |
 | launch latency | 10 cycles (goal at most 12) | |
 | DRC beyond stock, LVS | 0, pass | 0, pass |
-| sign-off verdict | SIGNOFF PASS with `--release` (30 passed) | SIGNOFF PASS with `--release` (31 passed), after a `--record` run (30 passed) |
+| sign-off verdict | SIGNOFF PASS with `--release` (30 passed) | SIGNOFF PASS with `--release` (31 passed) |
 
 The first three ECO runs missed hold by 3.0 ps and 5.6 ps, then passed with
 setup +1.2 ps and hold +3.2 ps but grew the dispatch's routed extent, which
-the top's wires then violated; `runs/release_run.rst` has the causes and
-`runs/signoff_run.rst` the first two runs.
+the top's wires then violated. `runs/release_run.rst` has the causes and the
+fourth run, and `runs/signoff_run.rst` the first two runs. The ECO's layout is
+not byte-identical from run to run: from the same closed database, its
+first stage wrote a different database at 37e9428 than at d7d557e (the same
+report, apart from the runtime). Sign-off passed on both. The cause was not
+looked into.
 
 ## Closed and open
 
@@ -129,51 +126,72 @@ Closed:
 - Full RTL of every level, frozen at 0fee819, the self-checking bench (12
   runs), the four-state reset simulation and the reference model.
 - Flow from synthesis to GDS and hand-off views at every level, with fixed
-  thread counts; the clock structure of the top (bus registers kept in
-  front of their bank, late gates, leaves and partitions moved up the tree,
-  early partitions delayed); the scan-enable tree at every level, kept
-  clear of the top's M7 strap columns.
-- `mdu_bank`, `mdu_dispatch` and `mdu_top`: SIGNOFF PASS with the release
-  bars on flow d885d78, in `make signoff`.
-- The project's own checks: scan flush of every chain at every level,
-  floorplan targets, flat timing with the cross-level clock check and the
-  scan-enable check, the IR split, and the path excerpts, each seen to fail
-  on a bad input.
-- The handler-base ECO: its function (model, bench, hand mutants), the
-  dispatch layout stage with its port-path, routed-extent and hold-swap
-  steps, the top over it with the ECO's abstract, both ECO sign-off
-  configurations with their `[frozen]` tables and goals, and `make views`
-  for both ECO levels. Both ECO levels give SIGNOFF PASS with the release
-  bars on the fourth ECO run.
-- CI: `.ci/run` on a clean clone of 0ce5fb4 with an empty HOME passed 14
-  of 14 steps in 1,122 s (18.7 minutes) on an otherwise idle machine,
-  within the 20-minute goal, and 1,323 s beside other runs; the hand
-  mutants now compile at -O0 (220 s for all eight in that run, 1,664 s
-  before). The function sign-off runs go one at a time, since one lost a
-  mutant bench to "Text file busy" when two ran together.
+  thread counts. It covers:
+  - the clock structure of the top: bus registers kept in front of their
+    bank, late gates, leaves and partitions moved up the tree, early
+    partitions delayed;
+  - the scan-enable tree at every level, kept clear of the top's M7 strap
+    columns;
+  - since 477c2fc and 37e9428, the swap stage of the top. After routing, it
+    balances the top's flops against the partitions' flops, measured from
+    each partition's clock pin and the flop mean that its view session
+    writes. It also keeps 55 ps of setup on every path into a partition pin
+    (`runs/flat_balance.rst`).
+- Release 1.0: `SIGNOFF_RELEASE=1 make signoff` on a clean checkout of
+  37e9428, from an empty `build/` (13:10 to 16:49, 3 h 38 min, 23 of 23 steps passed). It gives SIGNOFF
+  PASS with the release bars for `mdu_bank`, `mdu_dispatch`, `mdu_top`,
+  `mdu_dispatch_eco` and `mdu_top_eco`. Each level and both ECO levels were
+  built in that run. `signoff/pending` is empty.
+- The project's own checks all pass in that run:
+  - scan flush of every chain at every level;
+  - floorplan targets, with the bad-input case failing as it should;
+  - flat timing before and after the ECO, with the cross-level clock check
+    and the scan-enable check;
+  - the flat self-test and the IR split.
+
+  Each was seen to fail on a bad input. Flat timing and its port register
+  check had stayed open through two attempts. The third attempt, the
+  balance, closed them: setup -4.4 to +20.3 ps, port registers +32.1 to
+  +28.4 ps.
+- The handler-base ECO:
+  - its function: model, bench and hand mutants;
+  - the dispatch layout stage, with its port-path, routed-extent and
+    hold-swap steps;
+  - the top over it, with the ECO's abstract;
+  - both ECO sign-off configurations, with their `[frozen]` tables and
+    goals;
+  - `make views` for both ECO levels.
+- CI: `.ci/run` on a clean clone of 37e9428 with an empty HOME passed 14 of
+  14 steps in 1,174 s. It ran at the lowest priority, beside the release
+  run's partition routing. On an idle machine, at 0ce5fb4, it took 1,122 s.
 
 Open:
-- Flat timing (`signoff/pending`): setup -4.4 ps at SS on one input path of
-  the top, `core_rd_pop_ctx[3]` to `pop_valid[5]_reg`, whose capture
-  register's clock arrives 64 ps before the flat mean arrival; and three
-  u_bank2 port registers at +32.1 ps from the flat mean (limit 30 ps). After
-  the ECO (`make flat-timing-eco` on the fourth ECO run): setup -5.9 ps on
-  the same path, hold -0.1 ps at FF from the top's `cfg_data[1]_reg` into
-  the dispatch, whose cells on that path are R flavour already, and port
-  registers +32.0 ps. These have had two attempts on this flow.
-- `make signoff` has not run uninterrupted from an empty `build/` to its
-  end: the first invocation (from an empty `build/`) was stopped in its top
-  ECO step, the second (layouts up to date) had its top ECO layout step
-  fail on a LEF copy beside the DEF, rebuilt by hand in the same checkout,
-  and the fourth ECO run was made after it, in a second build folder.
-- Release 1.0 has not been cut: flat timing is open after two attempts on
-  this flow, and the ECO levels' release runs come from a second build
-  folder, not from the `make signoff` run.
-- Left in the flow: the child-session extraction is written twice
-  (`flow/route_swap.tcl`, `flow/post_route_eco.tcl`), `flow/finish.tcl` has
-  its own unrouted-net loop, and the swap stage looks only at nets driven by
-  R cells. The post-route ECO stage (`make eco-LEVEL`) stays out of the
-  chain.
+- Margins are thin in places, all passing:
+  - flat hold at FF, +1.2 ps in func mode (`head_flit[103]_reg` to
+    `u_steer.bank[0].bus_flit[103]_reg`, a top path at +1.2 ps at the
+    top's own sign-off too);
+  - the port registers, +28.4 ps of 30;
+  - the top's hold, +1.2 ps.
+- The top's tree stage still balances the partitions with the views'
+  insertion mid-points and placement estimates. The swap stage mends the
+  gap after routing, 88 threshold swaps at the top. Measuring the flops'
+  mean in the tree stage would change the top's tree and hold repair, and
+  was left for a later run.
+- The partitions' Liberty views give the banks' `scan_in` pins 43 to 45 ps
+  more setup than flat timing does (`doc/integration.rst`). The top's flow
+  guards it; the cause inside the views was not separated.
+- The ECO's layout is not byte-identical from run to run (see above).
+- `eco/hold_swap.tcl` removes every routing obstruction in the block, not
+  only the 18 that the ECO made. The closed dispatch has none today.
+- `runs/signoff.csv` holds the figures of earlier `--record` runs. The
+  release run's figures lie within the record check's bounds (the top's
+  setup +35.7 ps against +40.6 ps recorded).
+- Left in the flow:
+  - the child-session extraction is written twice (`flow/route_swap.tcl`,
+    `flow/post_route_eco.tcl`);
+  - `flow/finish.tcl` has its own unrouted-net loop;
+  - the slew swap looks only at nets driven by R cells;
+  - the post-route ECO stage (`make eco-LEVEL`) stays out of the chain.
 
 ## Tools
 

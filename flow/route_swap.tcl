@@ -105,7 +105,7 @@ if {$worst_after > $max_slew_ps} {
 # stage's setup at SS 39.5 to 33.6 ps and hold at FF 0.4 to 1.2 ps; then
 # make flat-timing over it passed all four sessions: setup +1.1 ps at SS
 # (was -4.4), port registers up to +28.4 ps (was +32.1), hold +1.2 ps func
-# and +5.6 ps shift at FF (runs/release_run.rst).
+# and +5.6 ps shift at FF (runs/flat_balance.rst).
 proc read_view_clock {name role} {
   set path [file rootname [handoff_view $name $role]].clock
   set channel [open $path]

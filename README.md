@@ -27,7 +27,10 @@ the top over it all give SIGNOFF PASS. The project's own checks in that run
 pass too: flat timing before and after the ECO, the cross-level port
 register check, the scan-enable check, the IR split, the floorplan checks
 and the scan flush of every chain (`runs/flat_balance.rst`).
-`signoff/pending` is empty. The RTL is frozen at commit 0fee819.
+`signoff/pending` is empty. The RTL is frozen at commit 0fee819. Release
+1.0 is the git tag `release-1.0`. The commits after 37e9428 change only the
+run records, the documentation, `scripts/path_excerpts.py`, `signoff/pending`
+and one comment in `flow/route_swap.tcl`.
 
 ## Targets and results
 

@@ -344,3 +344,9 @@ CI
 ``.ci/run`` on a clean clone of 37e9428, with an empty HOME, at the lowest
 CPU priority beside the release run's partition routing: 14 passed, 0
 failed, from 13:11:03 to 13:30:37 (1,174 s).
+
+``.ci/run`` on a clean clone of c95e351 failed 35 s into
+function-mdu_dispatch: "No space left on device". The cache folders of
+earlier runs had filled the disk. They were removed (62 GB then free). On a
+clean clone of 4f2b688, with an empty HOME and the machine otherwise idle,
+it then passed: 14 passed, 0 failed, from 17:12:38 to 17:31:05 (1,107 s).

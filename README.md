@@ -164,9 +164,10 @@ Closed:
   - both ECO sign-off configurations, with their `[frozen]` tables and
     goals;
   - `make views` for both ECO levels.
-- CI: `.ci/run` on a clean clone of 37e9428 with an empty HOME passed 14 of
-  14 steps in 1,174 s. It ran at the lowest priority, beside the release
-  run's partition routing. On an idle machine, at 0ce5fb4, it took 1,122 s.
+- CI: `.ci/run` on a clean clone with an empty HOME passed 14 of 14 steps:
+  - at 4f2b688, on an otherwise idle machine, in 1,107 s;
+  - at 37e9428, at the lowest priority beside the release run's partition
+    routing, in 1,174 s.
 
 Open:
 - Margins are thin in places, all passing:

@@ -37,10 +37,9 @@ FF. Both open items follow from that:
   partitions' own mean, so ``u_bank2``, whose clock enters 9 ps after the
   other banks' at SS, has port registers +32.1 ps from it.
 
-This corrects the reading of the previous session. There, the top's flops
-were measured at 557.0 ps against a flat mean of 557.5 ps, but that
-measurement took late arrivals, while the flat mean takes the mean of early
-and late arrival. The gated and free branches do swap order between FF and
+An earlier probe, not recorded in ``runs/``, put the top's flops at
+557.0 ps against a flat mean of 557.5 ps. That probe took late arrivals,
+while the flat mean takes the mean of early and late arrival. The gated and free branches do swap order between FF and
 SS. But that swap is not what leaves these two items open.
 
 Why the tree stage left the gap

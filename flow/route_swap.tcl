@@ -46,6 +46,39 @@ proc worst_load_slew {net} {
   return $worst
 }
 
+# The same cell in another threshold flavour, whose layout differs only in
+# its implant, so that a swap changes no wire: NULL where the cell is not of
+# flavour from, or where the twin is missing or has another outline.
+proc flavour_twin {inst from to} {
+  set master [$inst getMaster]
+  if {![regexp "^(.*)_${from}\$" [$master getName] -> base]} {
+    return NULL
+  }
+  set twin [[ord::get_db] findMaster ${base}_$to]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    return NULL
+  }
+  return $twin
+}
+
+# The cells on a timing path, in path order, without flops and macros. A
+# cell shows once for each of its pins on the path.
+proc data_path_insts {path} {
+  set insts {}
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq ""} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend insts $inst
+  }
+  return $insts
+}
+
 # The cells' Liberty limit is 320 ps, and swapped nets are brought 5% under it.
 set max_slew_ps 320
 set slew_target_ps [expr {$max_slew_ps * 0.95}]
@@ -69,10 +102,9 @@ foreach net [$block getNets] {
     continue
   }
   set worst_before [expr {max($worst_before, $slew)}]
-  set master [$driver getMaster]
-  set faster [[ord::get_db] findMaster [regsub {_R$} [$master getName] _L]]
-  if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
-    error "no faster flavour of [$master getName] with the same outline for [$driver getName]"
+  set faster [flavour_twin $driver R L]
+  if {$faster eq "NULL"} {
+    error "no faster flavour of [[$driver getMaster] getName] with the same outline for [$driver getName]"
   }
   $driver swapMaster $faster
   lappend swapped $net
@@ -170,18 +202,6 @@ proc is_buffer {inst} {
   expr {[$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL" && [string match BUF* [[$inst getMaster] getName]]}
 }
 
-proc slower_flavour {inst} {
-  set master [$inst getMaster]
-  if {![regexp {^(.*)_L$} [$master getName] -> base]} {
-    return NULL
-  }
-  set slower [[ord::get_db] findMaster ${base}_R]
-  if {$slower eq "NULL" || [$slower getWidth] != [$master getWidth] || [$slower getHeight] != [$master getHeight]} {
-    return NULL
-  }
-  return $slower
-}
-
 proc mean_of {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
@@ -233,7 +253,7 @@ proc shift_group {root pins shift} {
   set moved 0.0
   set count 0
   foreach inst $chain {
-    set slower [slower_flavour $inst]
+    set slower [flavour_twin $inst L R]
     if {$slower eq "NULL"} {
       continue
     }
@@ -353,25 +373,13 @@ if {$balance_top_flops} {
   for {set round 1} {[llength $balance_swaps] && $round <= 300} {incr round} {
     set changed 0
     foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $balance_hold_floor_ps -group_path_count 300 -endpoint_path_count 1] {
-      set cells {}
-      foreach point [get_property $path points] {
-        set cell [get_cells -quiet -of_objects [get_property $point pin]]
-        if {$cell eq ""} {
-          continue
-        }
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
-          continue
-        }
-        lappend cells $inst
-      }
-      foreach inst [lreverse $cells] {
-        if {[$inst getName] in $tried || [slower_flavour $inst] eq "NULL"} {
+      foreach inst [lreverse [data_path_insts $path]] {
+        if {[$inst getName] in $tried || [flavour_twin $inst L R] eq "NULL"} {
           continue
         }
         lappend tried [$inst getName]
         set master [$inst getMaster]
-        $inst swapMaster [slower_flavour $inst]
+        $inst swapMaster [flavour_twin $inst L R]
         if {[worst_slack -scene SS -max] < min($setup_before_balance, $setup_margin_ps) - 0.05} {
           $inst swapMaster $master
           continue
@@ -413,18 +421,6 @@ if {$balance_top_flops} {
 
 # PARTITION INPUTS
 # See partition_input_guard_ps in settings_route.tcl.
-proc faster_flavour {inst} {
-  set master [$inst getMaster]
-  if {![regexp {^(.*)_R$} [$master getName] -> base]} {
-    return NULL
-  }
-  set faster [[ord::get_db] findMaster ${base}_L]
-  if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
-    return NULL
-  }
-  return $faster
-}
-
 proc hold_under {floor} {
   llength [find_timing_paths -path_delay min -scenes FF -slack_max $floor -group_path_count 100000 -endpoint_path_count 1]
 }
@@ -445,23 +441,17 @@ if {$partition_input_guard_ps > 0} {
         continue
       }
       set name [get_full_name $endpoint]
-      if {![dict exists $guarded $name]} {
-        dict set guarded $name [get_property $path slack]
-      }
       set slack [get_property $path slack]
-      foreach point [get_property $path points] {
-        set cell [get_cells -quiet -of_objects [get_property $point pin]]
-        if {$cell eq ""} {
-          continue
-        }
-        set inst [$block findInst [get_full_name $cell]]
-        if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || \
-            [$inst getName] in $guard_tried || [faster_flavour $inst] eq "NULL"} {
+      if {![dict exists $guarded $name]} {
+        dict set guarded $name $slack
+      }
+      foreach inst [data_path_insts $path] {
+        if {[$inst getName] in $guard_tried || [flavour_twin $inst R L] eq "NULL"} {
           continue
         }
         lappend guard_tried [$inst getName]
         set master [$inst getMaster]
-        $inst swapMaster [faster_flavour $inst]
+        $inst swapMaster [flavour_twin $inst R L]
         set gained [expr {[get_property [get_pins $name] slack_max] - $slack}]
         if {$gained < 0.5 || [worst_slack -scene FF -min] < min($hold_before_guard, $floor) - 0.05 || [hold_under $floor] > $under_before_guard} {
           $inst swapMaster $master

@@ -30,7 +30,10 @@ and the scan flush of every chain (`runs/flat_balance.rst`).
 `signoff/pending` is empty. The RTL is frozen at commit 0fee819. Release
 1.0 is the git tag `release-1.0`. The commits after 37e9428 change only the
 run records, the documentation, `scripts/path_excerpts.py`, `signoff/pending`
-and one comment in `flow/route_swap.tcl`.
+and `flow/route_swap.tcl`: a comment, and after the tag one shared flavour
+lookup and one path-cell helper, with which the swap stage wrote the same
+databases (md5) and log lines as in the release run, for the top and the
+bank.
 
 ## Targets and results
 

@@ -349,3 +349,8 @@ function-mdu_dispatch: "No space left on device". The cache folders of
 earlier runs had filled the disk. They were removed (62 GB then free). On a
 clean clone of 4f2b688, with an empty HOME and the machine otherwise idle,
 it then passed: 14 passed, 0 failed, from 17:12:38 to 17:31:05 (1,107 s).
+On a clean clone of 23d7b6b, in the same conditions: 14 passed, 0 failed,
+from 17:34:56 to 17:55:44 (1,248 s). That is 48 s over the 20-minute goal.
+The steps took 247 s for function-mdu_bank and 267 s for
+function-mdu_dispatch, against 215 s and 205 s in the run before. The
+cause of that spread was not looked into.

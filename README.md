@@ -168,7 +168,9 @@ Closed:
     goals;
   - `make views` for both ECO levels.
 - CI: `.ci/run` on a clean clone with an empty HOME passed 14 of 14 steps:
-  - at 4f2b688, on an otherwise idle machine, in 1,107 s;
+  - at 23d7b6b, on an otherwise idle machine, in 1,248 s. That is 48 s over
+    the 20-minute goal, and the spread was not looked into;
+  - at 4f2b688, in the same conditions, in 1,107 s;
   - at 37e9428, at the lowest priority beside the release run's partition
     routing, in 1,174 s.
 

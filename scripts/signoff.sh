@@ -27,13 +27,6 @@ step_join layout-mdu_bank layout-mdu_dispatch
 # The partitions' sign-off runs follow each other, because both may write
 # runs/signoff.csv, and two runs side by side under load once lost a bench
 # to "Text file busy".
-after() {
-  while [[ ! -s $step_logs/$1.status ]]; do
-    sleep 10
-  done
-  shift
-  "$@"
-}
 
 step_start layout-mdu_top make place-mdu_top final-mdu_top handoff-mdu_top
 step_start signoff-mdu_bank signoff run signoff/mdu_bank.toml -j 5 --out build/signoff/mdu_bank "${record[@]}"

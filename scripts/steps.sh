@@ -42,6 +42,15 @@ step_start() {
   ) &
 }
 
+# after runs a command once the named background step has ended.
+after() {
+  while [[ ! -s $step_logs/$1.status ]]; do
+    sleep 5
+  done
+  shift
+  "$@"
+}
+
 step_join() {
   wait
   local name status seconds

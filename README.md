@@ -27,13 +27,21 @@ the top over it all give SIGNOFF PASS. The project's own checks in that run
 pass too: flat timing before and after the ECO, the cross-level port
 register check, the scan-enable check, the IR split, the floorplan checks
 and the scan flush of every chain (`runs/flat_balance.rst`).
-`signoff/pending` is empty. The RTL is frozen at commit 0fee819. Release
-1.0 is the git tag `release-1.0`. The commits after 37e9428 change only the
-run records, the documentation, `scripts/path_excerpts.py`, `signoff/pending`
-and `flow/route_swap.tcl`: a comment, and after the tag one shared flavour
-lookup and one path-cell helper, with which the swap stage wrote the same
-databases (md5) and log lines as in the release run, for the top and the
-bank.
+`signoff/pending` is empty. The RTL is frozen at commit 0fee819.
+
+Releases are named by commit, since tags do not travel with the
+repository:
+
+| Release | Commit | Figures from |
+|---|---|---|
+| 1.0 | b71d658 | the release run on 37e9428 |
+
+The commits from 37e9428 to b71d658 change only the run records, the
+documentation, `scripts/path_excerpts.py`, `signoff/pending` and a comment
+in `flow/route_swap.tcl`. Commit 23d7b6b, after release 1.0, shares one
+flavour lookup and one path-cell helper in `flow/route_swap.tcl`, with
+which the swap stage wrote the same databases (md5) and log lines as in the
+release run, for the top and the bank.
 
 ## Targets and results
 

@@ -42,11 +42,13 @@ step_start() {
   ) &
 }
 
-# after runs a command once the named background step has ended.
+# after runs a command once the named background step has ended. Inside
+# step_start it restarts that step's clock, so the wait is not counted.
 after() {
   while [[ ! -s $step_logs/$1.status ]]; do
     sleep 5
   done
+  start=$SECONDS
   shift
   "$@"
 }

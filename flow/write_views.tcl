@@ -28,7 +28,10 @@ read_sdc [write_view_constraints $level $views/${level}_$role.sdc]
 read_spef $results/6_final.spef
 
 # TIMING MODEL
-write_timing_model -library_name ${level}_$role -cell_name $level $views/${level}_$role.lib
+# This first model is the frame of the view. Its scalar constraints and
+# clock-to-output arcs are replaced below by tables over the pins' slews.
+set frame /tmp/views_${level}_${role}_[pid].lib
+write_timing_model -library_name ${level}_$role -cell_name $level $frame
 puts "views: $level $role timing model ($corner), worst internal setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 
 # FLOP CLOCK LATENCY
@@ -74,3 +77,183 @@ if {$role eq "slow"} {
   }
   puts "views: $level abstract with [regexp -all {\n  PIN } $text] pins, netlist, SPEF, SDC and GDS"
 }
+
+# SLEW TABLES
+# write_timing_model leaves out the derates and times every pin from an
+# ideal edge. The HB2 hold cell behind the bank's scan_in[1] then read 30 ps
+# faster than at the 79 ps slew that the top gives it, and every input
+# constraint lost 5% of the clock and data delay inside. Each input's setup
+# and hold constraint is therefore measured on this derated session over a
+# grid of data and clock slews, and each output's clock-to-output arc over
+# the clock slews and loads.
+set data_slews {10 20 40 80 160 320}
+set clock_slews {10 40 80 160}
+set clock_port [get_ports clk]
+set inputs [delete_from_list [all_inputs] $clock_port]
+set period [get_property [get_clocks clk] period]
+
+# Constraints
+# Without uncertainty, an input's setup constraint is the period less the
+# required time at its pin, and its hold constraint that required time.
+set_clock_uncertainty -setup 0 [get_clocks clk]
+set_clock_uncertainty -hold 0 [get_clocks clk]
+set constraints {}
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew $clock_port
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew $inputs
+    foreach port $inputs {
+      set name [get_full_name $port]
+      set pin [sta::find_pin $name]
+      foreach edge {rise fall} {
+        dict lappend constraints "$name setup_rising $edge" \
+          [expr {$period - [get_property $pin slack_max_$edge] - [get_property $pin arrival_max_$edge]}]
+        dict lappend constraints "$name hold_rising $edge" \
+          [expr {[get_property $pin arrival_min_$edge] - [get_property $pin slack_min_$edge]}]
+      }
+    }
+  }
+}
+
+# Clock-to-output arcs
+# A Liberty arc has one delay, and write_timing_model gives the latest,
+# which at FF read hold at the partitions' outputs up to 15 ps better than
+# flat timing. The fast view, which the top judges hold against, therefore
+# carries the earliest arrival at each output, and the others the latest.
+# The arcs are measured without derates, since the top derates them.
+set_timing_derate -early -cell_delay -net_delay 1.0
+set_timing_derate -late -cell_delay -net_delay 1.0
+set srams [get_lib_cells [lmap name $macro_names {format */%s $name}]]
+set_timing_derate -early -cell_delay 1.0 $srams
+set_timing_derate -late -cell_delay 1.0 $srams
+set arc_side [dict get {slow max typical max fast min} $role]
+
+# The frame gives each output the capacitance of its own wire, which the top
+# counts into the load of the arc. Each load of the table is therefore set
+# less that capacitance, and the SPEF read again after it.
+set channel [open $frame]
+set own_caps {}
+foreach {-> name cap} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : output;\s*capacitance : ([0-9.]+);} [read $channel]] {
+  dict set own_caps $name $cap
+}
+close $channel
+set output_loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+set outputs [all_outputs]
+set arcs {}
+foreach load $output_loads {
+  foreach port $outputs {
+    set name [get_full_name $port]
+    set own [expr {[dict exists $own_caps $name] ? [dict get $own_caps $name] : 0.0}]
+    set_load [expr {max(0.0, $load - $own)}] $port
+  }
+  read_spef $results/6_final.spef
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_port
+    foreach port $outputs {
+      set name [get_full_name $port]
+      set pin [sta::find_pin $name]
+      foreach edge {rise fall} {
+        dict set arcs "$name cell_$edge" "$clock_slew $load" [get_property $pin arrival_${arc_side}_$edge]
+        dict set arcs "$name ${edge}_transition" "$clock_slew $load" [get_property $pin slew_${arc_side}_$edge]
+      }
+    }
+  }
+}
+
+# The view
+# The frame's scalar constraints and load-only arcs give way to the tables.
+proc table_lines {indent group template rows columns values} {
+  set lines [list "$indent$group\($template) \{" \
+    "$indent  index_1(\"[join $rows {, }]\");" "$indent  index_2(\"[join $columns {, }]\");"]
+  set width [llength $columns]
+  set text {}
+  for {set row 0} {$row < [llength $rows]} {incr row} {
+    lappend text "\"[join [lrange $values [expr {$row * $width}] [expr {($row + 1) * $width - 1}]] {, }]\""
+  }
+  lappend lines "$indent  values([join $text {, }]);" "$indent\}"
+  return $lines
+}
+
+set channel [open $frame]
+set lines [split [read $channel] \n]
+close $channel
+file delete $frame
+set written {}
+set used {}
+set skip 0
+set pin ""
+set type ""
+set templates 0
+foreach line $lines {
+  if {$skip} {
+    incr skip -1
+    continue
+  }
+  if {!$templates && [regexp {^\s*lu_table_template\(} $line]} {
+    lappend written "  lu_table_template(view_constraint) \{" "    variable_1 : related_pin_transition;" \
+      "    variable_2 : constrained_pin_transition;" "    index_1(\"[join $clock_slews {, }]\");" \
+      "    index_2(\"[join $data_slews {, }]\");" "  \}"
+    lappend written "  lu_table_template(view_clock_to_output) \{" "    variable_1 : input_net_transition;" \
+      "    variable_2 : total_output_net_capacitance;" "    index_1(\"[join $clock_slews {, }]\");" \
+      "    index_2(\"[join $output_loads {, }]\");" "  \}"
+    set templates 1
+  }
+  if {[regexp {^\s*pin\("(.*)"\) \{$} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {^\s*timing_type : (\w+);$} $line -> type]} {
+  } elseif {$type in {setup_rising hold_rising} && [regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent edge]} {
+    set key "$pin $type $edge"
+    if {![dict exists $constraints $key]} {
+      error "no measured $type constraint for a $edge at $pin"
+    }
+    set values [dict get $constraints $key]
+    foreach value $values {
+      if {abs($value) > 1e6} {
+        error "no path times the $type constraint for a $edge at $pin"
+      }
+    }
+    lappend written {*}[table_lines $indent ${edge}_constraint view_constraint $clock_slews $data_slews \
+      [lmap value $values {format %.5f $value}]]
+    dict set used $key 1
+    set skip 2
+    continue
+  } elseif {$type eq "rising_edge" && [regexp {^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition)\(template_\d+\) \{$} $line -> indent table]} {
+    set key "$pin $table"
+    set values {}
+    foreach clock_slew $clock_slews {
+      foreach load $output_loads {
+        lappend values [dict get $arcs $key "$clock_slew $load"]
+      }
+    }
+    foreach value $values {
+      if {![string is double -strict $value] || abs($value) > 1e6} {
+        error "no path from clk times the $table of $pin"
+      }
+    }
+    lappend written {*}[table_lines $indent $table view_clock_to_output $clock_slews $output_loads \
+      [lmap value $values {format %.5f $value}]]
+    dict set used $key 1
+    set skip 3
+    continue
+  }
+  lappend written $line
+}
+# A measured constraint that the frame lacks must be one that no path times.
+dict for {key values} $constraints {
+  foreach value $values {
+    if {![dict exists $used $key] && abs($value) < 1e6} {
+      error "the frame has no [lindex $key 1] constraint for a [lindex $key 2] at [lindex $key 0], which a path times"
+    }
+  }
+}
+dict for {key values} $arcs {
+  foreach value [dict values $values] {
+    if {![dict exists $used $key] && [string is double -strict $value] && abs($value) < 1e6} {
+      error "the frame has no [lindex $key 1] arc at [lindex $key 0], which a path times"
+    }
+  }
+}
+set channel [open $views/${level}_$role.lib w]
+puts -nonewline $channel [join $written \n]
+close $channel
+puts "views: $level $role tables over [llength $data_slews] data and [llength $clock_slews] clock slews, [dict size $constraints] input constraints, [dict size $arcs] output arcs"

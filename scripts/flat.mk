@@ -81,3 +81,89 @@ flat-timing-selftest: $(FLAT_INPUTS)
 	@grep -q '^flat: FAIL shift SS, scan_en setup slack -[0-9.]* ps at .*, [0-9]* of [0-9]* scan enable pins miss$$' $(FLAT_SELFTEST_DIR)/scan_enable/shift.SS.log \
 	  || { cat $(FLAT_SELFTEST_DIR)/scan_enable.out; echo "flat: self-test FAIL, a scan_en 9 ns late was not caught"; exit 1; }
 	@echo "flat: self-test pass, the missing SPEF, the foreign SPEF, the 100 ps clock and the late scan_en all fail"
+
+# VIEWS AGAINST FLAT TIMING
+# The top over the partitions' hand-off Liberty views against flat timing,
+# pin by pin: setup at SS, hold at FF. The flat side writes a table of its
+# slacks, which the views side reads and judges.
+VIEW_DIR             ?= $(BUILD)/view-accuracy
+VIEW_BANK_LIB_SS     ?= $(FLOW_BUILD)/mdu_bank/views/mdu_bank_slow.lib
+VIEW_BANK_LIB_FF     ?= $(FLOW_BUILD)/mdu_bank/views/mdu_bank_fast.lib
+VIEW_DISPATCH_LIB_SS ?= $(FLOW_BUILD)/mdu_dispatch/views/mdu_dispatch_slow.lib
+VIEW_DISPATCH_LIB_FF ?= $(FLOW_BUILD)/mdu_dispatch/views/mdu_dispatch_fast.lib
+VIEW_FLAT_DIR        ?= $(VIEW_DIR)
+VIEW_CORNERS         := SS FF
+
+VIEW_ENV = LEVEL=mdu_top FLOW_DIR=flow CONSTRAINTS_DIR=$(FLAT_CONSTRAINTS) TMPDIR=/tmp \
+  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF)
+
+# view_run: side, corner, output folder, further environment
+define view_run
+	@mkdir -p $(3)
+	@$(VIEW_ENV) SIDE=$(1) CORNER=$(2) TABLE=$(3)/$(1).$(2).table $(4) \
+	    $(STA) -no_init -exit scripts/view_accuracy.tcl > $(3)/$(1).$(2).log 2>&1; \
+	  status=$$?; grep '^views: ' $(3)/$(1).$(2).log; \
+	  if [ $$status -ne 0 ]; then \
+	    grep -q '^views: FAIL ' $(3)/$(1).$(2).log || { tail -n 20 $(3)/$(1).$(2).log; echo "views: FAIL $(1) $(2), session stopped with status $$status"; }; \
+	    exit 1; \
+	  fi
+endef
+
+.PHONY: view-accuracy view-accuracy-selftest $(foreach corner,$(VIEW_CORNERS),view-accuracy-$(corner))
+
+define view_corner
+$(VIEW_FLAT_DIR)/flat.$(1).table: $(FLAT_INPUTS) scripts/view_accuracy.tcl $(FLAT_CONSTRAINTS)/mdu_top.func.sdc
+	$$(call view_run,flat,$(1),$(VIEW_FLAT_DIR),BANK_NETLIST=$(FLAT_BANK_NETLIST) DISPATCH_NETLIST=$(FLAT_DISPATCH_NETLIST) \
+	  BANK_SPEF=$(FLAT_BANK_SPEF) DISPATCH_SPEF=$(FLAT_DISPATCH_SPEF))
+
+view-accuracy-$(1): $(VIEW_FLAT_DIR)/flat.$(1).table
+	$$(call view_run,views,$(1),$(VIEW_DIR),BANK_LIB=$$(VIEW_BANK_LIB_$(1)) DISPATCH_LIB=$$(VIEW_DISPATCH_LIB_$(1)) \
+	  FLAT_TABLE=$(VIEW_FLAT_DIR)/flat.$(1).table)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+
+view-accuracy:
+	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(foreach corner,$(VIEW_CORNERS),view-accuracy-$(corner))
+
+# SELF-TEST
+# Against the flat tables of view-accuracy: a bank view whose scan_in[1]
+# setup constraint reads 45 ps short, as the release views did, a dispatch
+# view whose desc_args[84] hold constraint reads 15 ps short, and a missing
+# view must each fail, and for that reason.
+VIEW_SELFTEST_DIR := $(VIEW_DIR)/selftest
+
+# view_shift: pin, timing type, shift in ps, input view, output view
+define view_shift
+	@awk -v pin='pin("$(1)")' -v type='$(2);' -v shift=$(3) ' \
+	  /^ *pin\(/ { here = index($$0, pin) > 0 } \
+	  /timing_type :/ { kind = $$3 } \
+	  here && kind == type && /values\(/ { \
+	    rest = $$0; line = ""; \
+	    while (match(rest, /-?[0-9]+\.[0-9]+/)) { \
+	      line = line substr(rest, 1, RSTART - 1) sprintf("%.5f", substr(rest, RSTART, RLENGTH) + shift); \
+	      rest = substr(rest, RSTART + RLENGTH) \
+	    } \
+	    $$0 = line rest; changed++ \
+	  } \
+	  { print } \
+	  END { exit changed != 2 }' $(4) > $(5) \
+	  || { echo "views: self-test FAIL, no $(2) constraint of $(1) to shift in $(4)"; exit 1; }
+endef
+
+view-accuracy-selftest: $(foreach corner,$(VIEW_CORNERS),$(VIEW_FLAT_DIR)/flat.$(corner).table)
+	@rm -rf $(VIEW_SELFTEST_DIR) && mkdir -p $(VIEW_SELFTEST_DIR)/setup $(VIEW_SELFTEST_DIR)/hold $(VIEW_SELFTEST_DIR)/missing
+	$(call view_shift,scan_in[1],setup_rising,-45,$(VIEW_BANK_LIB_SS),$(VIEW_SELFTEST_DIR)/setup/mdu_bank_slow.lib)
+	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-accuracy-SS VIEW_DIR=$(VIEW_SELFTEST_DIR)/setup \
+	  VIEW_FLAT_DIR=$(VIEW_FLAT_DIR) VIEW_BANK_LIB_SS=$(VIEW_SELFTEST_DIR)/setup/mdu_bank_slow.lib > $(VIEW_SELFTEST_DIR)/setup.out 2>&1
+	@grep -q '^views: FAIL views SS, scan_in u_bank1/scan_in\[1\] setup slack .* beyond the ' $(VIEW_SELFTEST_DIR)/setup/views.SS.log \
+	  || { cat $(VIEW_SELFTEST_DIR)/setup.out; echo "views: self-test FAIL, a scan_in setup constraint 45 ps short was not caught"; exit 1; }
+	$(call view_shift,desc_args[84],hold_rising,-15,$(VIEW_DISPATCH_LIB_FF),$(VIEW_SELFTEST_DIR)/hold/mdu_dispatch_fast.lib)
+	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-accuracy-FF VIEW_DIR=$(VIEW_SELFTEST_DIR)/hold \
+	  VIEW_FLAT_DIR=$(VIEW_FLAT_DIR) VIEW_DISPATCH_LIB_FF=$(VIEW_SELFTEST_DIR)/hold/mdu_dispatch_fast.lib > $(VIEW_SELFTEST_DIR)/hold.out 2>&1
+	@grep -q '^views: FAIL views FF, data input u_dispatch/desc_args\[84\] hold slack .* beyond the ' $(VIEW_SELFTEST_DIR)/hold/views.FF.log \
+	  || { cat $(VIEW_SELFTEST_DIR)/hold.out; echo "views: self-test FAIL, a hold constraint 15 ps short was not caught"; exit 1; }
+	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) view-accuracy-SS VIEW_DIR=$(VIEW_SELFTEST_DIR)/missing \
+	  VIEW_FLAT_DIR=$(VIEW_FLAT_DIR) VIEW_BANK_LIB_SS=$(VIEW_SELFTEST_DIR)/missing/none.lib > $(VIEW_SELFTEST_DIR)/missing.out 2>&1
+	@grep -q '^views: FAIL views SS, BANK_LIB .*/none.lib is missing or empty$$' $(VIEW_SELFTEST_DIR)/missing/views.SS.log \
+	  || { cat $(VIEW_SELFTEST_DIR)/missing.out; echo "views: self-test FAIL, a missing view was not caught"; exit 1; }
+	@echo "views: self-test pass, the short setup constraint, the short hold constraint and the missing view all fail"

@@ -61,6 +61,8 @@ done
 step floorplan-bad-input expect_failure floorplan_check mdu_top 6_final tests/cases/floorplan_channel_narrow.tcl 1
 step flat-timing make -j 4 flat-timing
 step flat-timing-selftest make flat-timing-selftest
+step view-accuracy make -j 2 view-accuracy
+step view-accuracy-selftest make view-accuracy-selftest
 step ir-split python3 scripts/ir_split.py build/signoff/mdu_bank build/signoff/mdu_dispatch build/signoff/mdu_top
 step scan-mdu_dispatch_eco make scan-flush-mdu_dispatch FLOW_BUILD=build/flow-eco SCAN_STAGE=6_final SCAN_DIR=build/scan-final-eco
 step flat-timing-eco make -j 4 flat-timing-eco

@@ -25,7 +25,7 @@ step_report() {
     echo "$step_prefix: FAIL $name ($seconds s), last lines of $log:"
     tail -n 15 "$log"
   fi
-  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF |^figures:|^check: |^flat: |^scan: |^ir: |^eco: ' "$log" || true
+  grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^SIGNOFF |^figures:|^check: |^flat: |^views: |^scan: |^ir: |^eco: ' "$log" || true
 }
 
 # SIDE BY SIDE

@@ -122,17 +122,19 @@ set balance_top_tolerance_ps 5.0
 # the lower of its value before and this floor, and setup at SS likewise
 # against setup_margin_ps.
 set balance_hold_floor_ps 5.0
-# After the balance, on the same trial, the top's sign-off read its paths
-# from the scan_in ports into the banks' scan inputs at +45.8, +53.2 and
-# +53.9 ps against the bank's view, and flat timing read the same paths at
-# +1.1, +10.3 and +11.7 ps. Inside the bank each runs through an HB2 hold
-# cell at the input, whose delay the view gives 43 to 45 ps short of flat
-# timing. So the swap stage brings the top's paths that end at a partition's
-# pin to this much setup at SS, by moving the top's cells on them from the R
-# to the L flavour, each swap kept only if the path gains and hold at FF
-# keeps its worst value (or the floor above) with no more endpoints under
-# the floor.
-set partition_input_guard_ps [dict get {mdu_bank 0 mdu_dispatch 0 mdu_top 55} $::env(LEVEL)]
+# The swap stage brings the top's paths that end at a partition's pin to
+# this much setup at SS, by moving the top's cells on them from the R to the
+# L flavour, each swap kept only if the path gains and hold at FF keeps its
+# worst value (or the floor above) with no more endpoints under the floor.
+# make view-accuracy fails where a partition pin reads more than 10 ps more
+# setup against the views than flat timing (at most 6.4 ps on the release
+# layout). The top's sign-off also counts its port budgets from the top's
+# own flops, which arrived 9.0 ps before the flat mean at SS in the release
+# run, so a path from a top port into a partition reads that much less
+# flat. The guard covers both, rounded up. On a copy of the release top's
+# routed database with the slew-table views it moved one cell, and left the
+# worst such path (scan_in[3] to u_bank1/scan_in[1]) at +8.9 ps flat.
+set partition_input_guard_ps [dict get {mdu_bank 0 mdu_dispatch 0 mdu_top 20} $::env(LEVEL)]
 
 # The clock pins of the flops: sequential cells that are neither macros nor
 # clock gates.

@@ -116,10 +116,11 @@ foreach clock_slew $clock_slews {
 }
 
 # Clock-to-output arcs
-# A Liberty arc has one delay, and write_timing_model gives the latest,
-# which at FF read hold at the partitions' outputs up to 15 ps better than
-# flat timing. The fast view, which the top judges hold against, therefore
-# carries the earliest arrival at each output, and the others the latest.
+# A Liberty arc has one delay, and write_timing_model gives the latest. At
+# FF that put the bank's desc_args[20] 8.2 ps after its earliest arrival,
+# which hides hold at the top. The fast view, which the top judges hold
+# against, therefore carries the earliest arrival at each output, and the
+# others the latest.
 # The arcs are measured without derates, since the top derates them.
 set_timing_derate -early -cell_delay -net_delay 1.0
 set_timing_derate -late -cell_delay -net_delay 1.0

@@ -264,7 +264,7 @@ foreach class [lsort [dict keys $classes]] {
   set sorted [lsort -real -index 0 $class_rows]
   lassign [lindex $sorted end] high high_name
   lassign [lindex $sorted 0] low low_name
-  puts [format "views: %s %s %s, %d pins (%d untimed), views minus flat %+.1f ps (%s) to %+.1f ps (%s)" \
+  puts [format "views: %s %s %s, %d pins timed, %d untimed, views minus flat %+.1f ps (%s) to %+.1f ps (%s)" \
     $corner $check $class [llength $class_rows] $untimed_count $low $low_name $high $high_name]
 }
 finish

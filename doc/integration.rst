@@ -15,11 +15,37 @@ Views
 ``build/flow/LEVEL/views/``: ``LEVEL.gds``, ``LEVEL.lef``, ``LEVEL.v``,
 ``LEVEL.spef``, ``LEVEL.sdc`` and one Liberty model per corner
 (``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``). Each
-model is written in a session of its own, from constraints without a
-driving cell on the clock port. The same session writes
-``LEVEL_ROLE.clock``, the mean early and late clock arrival of the level's
-flops from its clock port at that corner, which the top's flow adds to the
-arrival at a partition's clock pin. None of them is kept in the repository.
+model is written in a session of its own, from the functional constraints
+without the driving cell and without the case value on ``scan_en``. The same
+session writes ``LEVEL_ROLE.clock``, the mean early and late clock arrival
+of the level's flops from its clock port at that corner, which the top's
+flow adds to the arrival at a partition's clock pin. None of them is kept in
+the repository.
+
+The session measures the model's timing itself, and the models assume the
+following:
+
+- Every input has a setup and a hold constraint to ``clk`` that is a table
+  over the slew at the pin (10 to 320 ps) and the slew at ``clk`` (10 to
+  160 ps). The derates of the constraints (5% on cells and wires, 10% on
+  the SRAMs) are already in it. Clock uncertainty is not.
+- Every output has a clock-to-output delay and slew that are tables over the
+  slew at ``clk`` and the load. They carry no derate, since the user's
+  constraints derate them as cell delays. The slow and typical models give
+  the latest arrival, the fast model the earliest. Setup must therefore be
+  timed against the slow model and hold against the fast one.
+- An output's capacitance is that of its wire inside the level, and the
+  load of its tables is the whole net's capacitance including it.
+- The clock tree path arcs of ``clk`` and ``LEVEL_ROLE.clock`` are taken
+  from an ideal edge at ``clk``.
+
+A model sees the wire inside its level from an ideal edge at an input and
+as part of a lumped load at an output, so it differs from flat timing most
+where those wires are long and the slews large. We compare the top over the partitions' models with flat
+timing at every partition pin (``make view-accuracy``). On the release
+layout the models read setup at SS from 18.4 ps worse to 6.4 ps better than
+flat timing, and hold at FF from 6.0 ps worse to 8.1 ps better. The record
+*The partition views against flat timing* gives the causes.
 
 ================ ============================================================
 View             Contents
@@ -77,13 +103,13 @@ Clock and reset
 - The block's clock latency at each corner is in its Liberty view, and the
   mean arrival of its flops in ``LEVEL_ROLE.clock``. The chip tree must
   balance it against the router's and cores' port registers.
-- At the banks' ``scan_in`` pins, whose paths inside the bank run through
-  an HB2 hold cell, the top's sign-off against the Liberty views read 43 to
-  45 ps more setup than flat timing of the same paths
-  (``runs/flat_balance.rst``; the part of each cause in that difference
-  was not separated). The top's flow keeps 55 ps at SS on every path into
-  a partition pin for that reason. Integrators timing against the views
-  should keep a like margin, or time flat.
+- The top's flow keeps 20 ps of setup at SS on every path into a
+  partition pin. It allows 10 ps for the partitions' models against flat
+  timing and 9 ps for the top's port budgets, which count from the top's
+  own flops, where flat timing counts from the mean over every flop. The
+  block's own models are written the same way but were not compared with
+  flat timing, so integrators timing against them should keep 10 ps at its
+  pins, or time flat.
 - ``rst_n`` is synchronous and active low. It must come from a register on
   ``clk`` and is timed like a core port. It must be held low for at least 4
   cycles.
@@ -314,5 +340,9 @@ that found them.
   - flat hold at FF, +1.2 ps in func mode;
   - the cross-level port registers, +28.4 ps of 30;
   - the top's own hold, +1.2 ps.
-- The banks' Liberty views give their ``scan_in`` pins 43 to 45 ps more
-  setup than flat timing does (see Clock and reset).
+- The models' residual against flat timing (see Views). On the two
+  partition outputs traced, ``u_bank0/rd_data[7]`` and
+  ``u_bank1/desc_args[20]``, flat timing reads 1.7 and 1.2 fF less wire
+  than the two levels' SPEF files hold together, and the models read hold
+  7.7 and 8.1 ps better. The other pins were not traced. The models of the
+  ECO levels and the typical models are not compared with flat timing.

@@ -340,9 +340,9 @@ that found them.
   - flat hold at FF, +1.2 ps in func mode;
   - the cross-level port registers, +28.4 ps of 30;
   - the top's own hold, +1.2 ps.
-- The models' residual against flat timing (see Views). On the two
-  partition outputs traced, ``u_bank0/rd_data[7]`` and
-  ``u_bank1/desc_args[20]``, flat timing reads 1.7 and 1.2 fF less wire
-  than the two levels' SPEF files hold together, and the models read hold
-  7.7 and 8.1 ps better. The other pins were not traced. The models of the
-  ECO levels and the typical models are not compared with flat timing.
+- The models' residual against flat timing (see Views). On the three
+  partition outputs traced, flat timing reads 1.2 to 3.9 fF less
+  capacitance than the models' pins and the top's SPEF hold together. The
+  models read those nets up to 8.1 ps better for hold and 18.4 ps worse
+  for setup. The other pins were not traced. The models of the ECO levels
+  and the typical models are not compared with flat timing.

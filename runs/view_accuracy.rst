@@ -116,10 +116,9 @@ A pin fails when the views read it more than 10 ps better or more than
 20 ps worse than flat timing. The 10 ps is what the top's partition input
 guard allows for, and it clears the 8.1 ps measured below. The 20 ps
 clears the 18.4 ps by which the views read the dispatch's ``cmd_slot``
-nets into ``u_bank3`` too slow. Those nets carry slews near 200 ps, and
-inside both partitions they run wires that the views see from an ideal edge
-or as a lumped load. A view that is pessimistic costs margin only, so the
-wider bound stands.
+nets into ``u_bank3`` too slow. Both come from the same nets, which a
+partition drives (below). A view that is pessimistic costs margin only, so
+the wider bound stands.
 
 ``make view-accuracy`` took 71 and 81 s with ``-j 2`` on three cores, each
 flat session about 2.0 GB. ``make view-accuracy-selftest`` reuses its flat
@@ -175,16 +174,24 @@ Both targets are steps of ``make signoff``, after the flat self-test.
 The release views were worst at the dispatch's ``desc_len[15]`` input,
 +91.2 ps, and at ``u_dispatch/scan_in[0]``, +60.6 ps. With the new views the
 largest optimism at SS is ``u_bank1/cmd_len[3]``, +6.4 ps, and at FF
-``u_dispatch/desc_args[84]``, +8.1 ps. We traced two of the FF cases:
+``u_dispatch/desc_args[84]``, +8.1 ps. The largest pessimism is
+``u_bank3/cmd_slot[2]`` at SS, -18.4 ps. We traced three of these nets,
+all driven from inside a partition:
 
-- ``u_bank0/rd_data[7]``: the bank's SPEF has 3.72 fF on the net and the
-  top's 3.90 fF, and flat timing reads 5.96 fF of wire;
-- ``u_bank1/desc_args[20]``: flat timing has 3.12 fF on the driver, the top
-  over the views 4.35 fF.
+- ``u_bank0/rd_data[7]`` (hold +7.7 ps): the bank's SPEF has 3.72 fF on the
+  net and the top's 3.90 fF, and flat timing reads 5.96 fF of wire.
+- ``u_bank1/desc_args[20]`` into the dispatch (hold +8.1 ps): flat timing
+  has 3.12 fF on the driver, the top over the views 4.35 fF.
+- ``u_dispatch/cmd_slot[26]`` into ``u_bank3/cmd_slot[2]`` (setup
+  -18.4 ps): the top over the views puts 23.98 fF on the arc (14.34 fF of
+  the top's wire, 5.73 and 3.91 fF of the two pins), flat timing 20.09 fF
+  on the driver. The views reach the bank's first cell 17.6 ps later and
+  with 216 against 189 ps of slew.
 
-So flat timing joins less of a partition's output wire than the SPEF files
-hold, and the views read these outputs 7.7 and 8.1 ps later. Why the join
-loses it was not found.
+So flat timing joins less of a partition-driven net than the SPEF files
+hold, and the views read those nets slower, which is pessimistic for
+setup and optimistic for hold. Why the join loses it was not found. The
+other pins were not traced.
 
 The guard (commit 7e1d6f5)
 --------------------------

@@ -8,11 +8,10 @@ set partitions {u_bank0 mdu_bank u_bank1 mdu_bank u_bank2 mdu_bank u_bank3 mdu_b
 # Setup is compared at SS and hold at FF, each from the worst path through
 # every partition pin. A view may read a pin at most 10 ps better than flat
 # timing, which is what the top's partition input guard allows for, and at
-# most 20 ps worse. On the release layout the views read up to 8.1 ps
-# better, where flat timing joins less of a partition's output wire than
-# its SPEF holds, and up to 18.4 ps worse on partition-to-partition nets
-# with slews near 200 ps, whose inner wires the views see from an ideal
-# edge.
+# most 20 ps worse. On the release layout the views read hold up to 8.1 ps
+# better and setup up to 18.4 ps worse, on nets that a partition drives,
+# where flat timing joins less wire than the views' pin capacitances and
+# the top's SPEF hold together.
 set optimism_limit 10.0
 set pessimism_limit 20.0
 
@@ -45,7 +44,6 @@ if {$side ni {flat views} || $corner ni {SS FF}} {
   fail "no session for side '$side' at corner '$corner'"
   finish
 }
-set role [dict get {SS slow FF fast} $corner]
 set check [dict get {SS setup FF hold} $corner]
 set path_side [dict get {SS max FF min} $corner]
 set names {TOP_NETLIST TOP_SPEF}

@@ -33,27 +33,31 @@ The view reads this path 45.2 ps better. Its constraint, -71.00 ps in
 with ``set_input_transition 80`` on the data pins its ``scan_in[1]`` setup
 rose from -71.0 to -41.9 ps. The parts of the 45.2 ps:
 
-================================================ =========
-Cause                                            Part (ps)
-================================================ =========
-input slew at the first cell behind the pin      +29.6
-(HB2 ``hold2808`` takes 84.19 ps at 78.9 ps
-and 54.55 ps at 0.8 ps)
-derates missing from the constraint (5% of the   +15.5
-103.2 ps of data and of the 205.9 ps of clock)
-port budgets counted from the top's own flops,   +8.2
-flat timing from the mean over all flops
-(reference clock arrival 1155.9 against
-1164.1 ps), which is no property of the view
-clock arrival at the bank's first clock cell     +5.1
-(1428.5 ps through the view's clk pin
-capacitance, 1423.4 ps flat)
-clock slew at that cell (the bank's tree takes   -13.5
-206.8 ps from 86.9 ps of slew and 193.3 ps
-from an ideal edge, both derated)
-wire, second buffer and setup time               +0.6
-total                                            +45.5
-================================================ =========
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Part (ps)
+   * - Input slew at the first cell behind the pin (HB2 ``hold2808`` takes
+       84.19 ps at 78.9 ps and 54.55 ps at 0.8 ps)
+     - +29.6
+   * - Derates missing from the constraint (5% of the 103.2 ps of data and
+       of the 205.9 ps of clock)
+     - +15.5
+   * - Port budgets counted from the top's own flops, in flat timing from
+       the mean over all flops (reference clock arrival 1155.9 against
+       1164.1 ps), which is no property of the view
+     - +8.2
+   * - Clock arrival at the bank's first clock cell (1428.5 ps through the
+       view's clk pin capacitance, 1423.4 ps flat)
+     - +5.1
+   * - Clock slew at that cell (the bank's tree takes 206.8 ps from 86.9 ps
+       of slew and 193.3 ps from an ideal edge, both derated)
+     - -13.5
+   * - Wire, second buffer and setup time
+     - +0.6
+   * - Total
+     - +45.5
 
 The view session already had no driving cell, so the ideal edge at every
 pin comes from its absence. Two more faults of the views showed in the
@@ -217,26 +221,75 @@ from the stage) with the release partitions::
     flat: func SS setup 8.9 ps, hold 27.0 ps, tns 0.0 ps setup, 0.0 ps hold
     flat: func FF setup not timed, hold 1.2 ps, tns 0.0 ps hold
 
-================================== ============ =============
-Figure                             Release      Guard 20 ps,
-                                   (55 ps)      new views
-================================== ============ =============
-guarded paths into partition pins,  +60.4 to     +20.5 ps
-top against the views, SS          +65.9 ps
-flat setup at SS, func             +20.3 ps     +8.9 ps
-flat hold at FF, func              +1.2 ps      +1.2 ps
-top cells moved to L by the guard  4            1
-================================== ============ =============
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release (55 ps, release views)
+     - Guard 20 ps, new views
+   * - Guarded paths into partition pins, top against the views, SS
+     - +60.4 to +65.9 ps
+     - +20.5 ps
+   * - Flat setup at SS, func
+     - +20.3 ps
+     - +8.9 ps
+   * - Flat hold at FF, func
+     - +1.2 ps
+     - +1.2 ps
+   * - Top cells moved to L by the guard
+     - 4
+     - 1
 
 The release trial's ECO relink took 2.1 ps off flat setup at SS, so the
 top over the ECO should read about +6.8 ps. That was not run.
 
+The top rebuilt over the new views
+----------------------------------
+
+The top's stages from the scan stage through global routing ran on the
+release top's synthesis netlist, in a scratch folder, with the new views
+(8 threads each)::
+
+    place: 16794 instances, 23.4 ps worst setup slack, 0.0 ps total
+    timing: mdu_top 5_cts, 19942 instances, 830 in the clock tree, setup -8.1 ps (tns -8.1) at SS, hold 10.0 ps (tns 0.0) at FF, clock latency 470.44 to 690.21 ps, skew 219.78 ps at SS
+    timing: mdu_top 5_grt, 20270 instances, 830 in the clock tree, setup 12.1 ps (tns 0.0) at SS, hold 10.1 ps (tns 0.0) at FF, clock latency 481.33 to 711.09 ps, skew 229.76 ps at SS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - Release
+     - New views
+   * - Instances
+     - 19,494
+     - 20,270
+   * - Hold buffers
+     - 1,630
+     - 2,166
+   * - Setup at SS
+     - +15.9 ps
+     - +12.1 ps
+   * - Hold at FF
+     - +10.0 ps
+     - +10.1 ps
+   * - Overflow
+     - 0
+     - 0
+   * - Clock latency at SS
+     - 478.3 to 648.9 ps
+     - 481.3 to 711.1 ps
+
+The fast views' earliest arcs and derated hold constraints cost 536 more
+hold buffers. The worst setup path is now ``scan_in[2]`` into
+``u_bank1/scan_in[0]``, whose pin sees 247 ps of slew. The latest flop,
+``head_flit[58]_reg``, came 62 ps later than the release's latest. Its
+cause was not looked into.
+
 What was not checked
 --------------------
 
-- The top was not rebuilt with the new views. Its placement, tree and
-  repair read them from the scan stage on, so its paths will differ from
-  the trial above.
+- The guard trial ran on the release top. The rebuilt top is in the
+  section above.
 - Flat timing after the ECO with the new guard, and the ECO levels' views
   against flat timing after the ECO.
 - The typical views, hold at SS and setup at FF against the views, and

@@ -124,7 +124,7 @@ nets into ``u_bank3`` too slow. Both come from the same nets, which a
 partition drives (below). A view that is pessimistic costs margin only, so
 the wider bound stands.
 
-``make view-accuracy`` took 71 and 81 s with ``-j 2`` on three cores, each
+``make view-accuracy`` took 71 to 91 s with ``-j 2`` on three cores, each
 flat session about 2.0 GB. ``make view-accuracy-selftest`` reuses its flat
 tables and took 26 to 29 s::
 
@@ -283,7 +283,10 @@ The fast views' earliest arcs and derated hold constraints cost 536 more
 hold buffers. The worst setup path is now ``scan_in[2]`` into
 ``u_bank1/scan_in[0]``, whose pin sees 247 ps of slew. The latest flop,
 ``head_flit[58]_reg``, came 62 ps later than the release's latest. Its
-cause was not looked into.
+cause was not looked into. Detailed routing then ran on three cores beside
+other jobs and was killed (status 137) after 31 minutes, in its second
+iteration with 7,807 violations left from the first. It was not run again,
+so the rebuilt top has no swap stage, sign-off or flat timing.
 
 What was not checked
 --------------------

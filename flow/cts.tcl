@@ -241,41 +241,78 @@ foreach gate [$block getInsts] {
 puts "check: $balanced balance buffers in front of clock gates, mean flop arrival [format %.1f $mean] ps at the slow corner"
 
 # PARTITION CLOCKS
-# A partition clocks its flops a view's insertion delay after its clock pin,
-# taken as the mean of the slow view's shortest and longest clock tree
-# paths. The tree builder left the banks' flops about 80 ps ahead of the
-# top's own and the dispatch's 40 ps behind. A partition that is late moves
-# up the tree like a gate, and one that is early gets buffers in front of
-# its clock pin until it lies within half a step of the top's mean flop
-# arrival.
-proc view_insertion {name} {
-  set channel [open [handoff_view $name slow]]
-  set text [read $channel]
-  close $channel
-  set delays {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "pin\\(\"clk\"\\).*?timing_type : $type;\\s*cell_rise\\(scalar\\) \\S\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> delay]} {
-      error "no $type on the clock pin of the $name view"
+# Each partition is balanced against the top's own flops by the mean of
+# early and late flop arrival at SS, its flops taken as partition_flops_ss
+# (settings_route.tcl) gives them. It is aimed partition_route_lead_ps ahead
+# of the top's flops, by which the top's flops lost more than the
+# partitions' clock pins from these estimates to the routed database. A
+# partition more than half a step late moves up the tree like a gate, and
+# one more than half a step early gets buffers in front of its clock pin.
+# A buffer there moves a partition by about a step, so the one next to the
+# pin then takes whichever of partition_tune_buffers brings the partition
+# nearest the aim. A partition without one that is still more than a
+# quarter step early gets one for this, if that brings it nearer.
+proc add_pin_buffer {pin master name} {
+  set block [ord::get_db_block]
+  lassign [centre [$pin getBBox]] x y
+  set buffer [odb::dbInst_create $block $master clkbuf_balance_$name]
+  set net [odb::dbNet_create $block clknet_balance_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$pin getNet]
+  $pin disconnect
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  return $buffer
+}
+
+proc remove_pin_buffer {pin buffer} {
+  set net [$pin getNet]
+  set upper [[$buffer findITerm A] getNet]
+  $pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $pin connect $upper
+  estimate_parasitics -placement
+}
+
+# The tuning cell that brings the partition nearest the aim, as a list of
+# the distance and the master.
+proc tune_pin_buffer {inst buffer target} {
+  global partition_tune_buffers
+  set best [list [expr {abs([partition_flops_ss $inst] - $target)}] [$buffer getMaster]]
+  foreach cell $partition_tune_buffers {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    set distance [expr {abs([partition_flops_ss $inst] - $target)}]
+    if {$distance < [lindex $best 0]} {
+      set best [list $distance [$buffer getMaster]]
     }
-    lappend delays $delay
   }
-  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2}]
+  $buffer swapMaster [lindex $best 1]
+  estimate_parasitics -placement
+  return $best
 }
 
 if {[llength $partitions]} {
   estimate_parasitics -placement
-  set mean [mean_arrival $all_flops]
+  set top_mean [mean_arrival_ss $all_flops]
+  set target [expr {$top_mean - $partition_route_lead_ps}]
+  set partition_balance_master [[ord::get_db] findMaster $partition_balance_buffer]
+  set weighted 0.0
+  set weight 0
+  set balanced {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $partitions} {
       continue
     }
-    set insertion [view_insertion [[$inst getMaster] getName]]
     set pin [$inst findITerm clk]
-    lassign [centre [$pin getBBox]] x y
     set name [string map {. _} [$inst getName]]
-    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    set flops [partition_flops_ss $inst]
     set raised 0
-    while {$arrival + $insertion - $mean > $clock_balance_step_ps} {
+    while {$flops - $target > $clock_balance_step_ps / 2.0} {
       set upper [driver_input [$pin getNet]]
       if {$upper eq "NULL"} {
         break
@@ -284,34 +321,61 @@ if {[llength $partitions]} {
       $pin connect $upper
       incr raised
       estimate_parasitics -placement
-      set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+      set flops [partition_flops_ss $inst]
     }
-    set added 0
-    while {$mean - $arrival - $insertion > $clock_balance_step_ps / 2.0} {
-      if {$added == 20} {
-        error "[$inst getName] is still early after $added balance buffers"
+    set added {}
+    while {$target - $flops > $clock_balance_step_ps / 2.0} {
+      if {[llength $added] == 20} {
+        error "[$inst getName] is still early after 20 balance buffers"
       }
-      set buffer [odb::dbInst_create $block $balance_master clkbuf_balance_${name}_$added]
-      set net [odb::dbNet_create $block clknet_balance_${name}_$added]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [$pin getNet]
-      $pin disconnect
-      [$buffer findITerm Y] connect $net
-      $pin connect $net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      incr added
-      estimate_parasitics -placement
-      set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+      lappend added [add_pin_buffer $pin $partition_balance_master ${name}_[llength $added]]
+      set flops [partition_flops_ss $inst]
     }
-    puts [format "check: %s flops at %.1f ps against %.1f ps of the top's, %d balance buffers, moved up %d levels" \
-      [$inst getName] [expr {$arrival + $insertion}] $mean $added $raised]
+    if {[llength $added]} {
+      tune_pin_buffer $inst [lindex $added end] $target
+    } elseif {$target - $flops > $clock_balance_step_ps / 4.0} {
+      set buffer [add_pin_buffer $pin $partition_balance_master ${name}_0]
+      if {[lindex [tune_pin_buffer $inst $buffer $target] 0] < $target - $flops} {
+        lappend added $buffer
+      } else {
+        remove_pin_buffer $pin $buffer
+      }
+    }
+    dict set balanced $inst [list $added $raised]
+  }
+
+  # Tuning moves the top's flops a little through the shared nets, so the
+  # cells next to the pins are tuned once more against the new aim.
+  set top_mean [mean_arrival_ss $all_flops]
+  set target [expr {$top_mean - $partition_route_lead_ps}]
+  dict for {inst change} $balanced {
+    lassign $change added raised
+    if {[llength $added]} {
+      tune_pin_buffer $inst [lindex $added end] $target
+    }
   }
 }
 if {$legalize_after_balance} {
   detailed_placement -max_displacement $place_max_displacement
 }
 estimate_parasitics -placement
+
+# The balance as legalized.
+if {[llength $partitions]} {
+  set top_mean [mean_arrival_ss $all_flops]
+  dict for {inst change} $balanced {
+    lassign $change added raised
+    set flops [partition_flops_ss $inst]
+    set count [dict get [read_view_clock [[$inst getMaster] getName] slow] flops]
+    set weighted [expr {$weighted + $count * $flops}]
+    incr weight $count
+    set last [expr {[llength $added] ? [[[lindex $added end] getMaster] getName] : "none"}]
+    puts [format "check: %s flops at %.1f ps against %.1f ps aimed, %d balance buffers (%s next to the pin), moved up %d levels" \
+      [$inst getName] $flops $target [llength $added] $last $raised]
+  }
+  puts [format "check: top flops at %.1f ps against the partitions' %.1f ps at SS, %.1f ps apart for routing" \
+    $top_mean [expr {$weighted / $weight}] [expr {$top_mean - $weighted / $weight}]]
+}
 report_route_stage 5_cts_built
 
 # TIMING REPAIR

@@ -31,7 +31,7 @@ set block [ord::get_db_block]
 
 # SLEW AFTER ROUTING
 # A few long nets come out of detailed routing just over the slew limit,
-# which global routing had met with margin. Their drivers move to the
+# which global routing had met with margin. Their drivers move to the next
 # faster threshold flavour of the same cell, whose layout differs only in
 # its implant, so no wire changes.
 proc worst_load_slew {net} {
@@ -80,9 +80,19 @@ proc data_path_insts {path} {
 }
 
 # The cells' Liberty limit is 320 ps, and swapped nets are brought 5% under it.
+# A driver without a faster twin, such as a partition's output or a cell
+# already in the fastest flavour placed, is left as it is, and its net still
+# counts against the limit.
 set max_slew_ps 320
 set slew_target_ps [expr {$max_slew_ps * 0.95}]
+set faster_flavour {}
+foreach {from to} {R L L SL} {
+  if {$from in $place_flavours && $to in $place_flavours} {
+    dict set faster_flavour $from $to
+  }
+}
 set swapped {}
+set kept {}
 set worst_before 0.0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
@@ -94,7 +104,7 @@ foreach net [$block getNets] {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "" || ![string match *_R [[$driver getMaster] getName]]} {
+  if {$driver eq ""} {
     continue
   }
   set slew [worst_load_slew $net]
@@ -102,64 +112,41 @@ foreach net [$block getNets] {
     continue
   }
   set worst_before [expr {max($worst_before, $slew)}]
-  set faster [flavour_twin $driver R L]
+  set faster NULL
+  if {[regexp {_([A-Z]+)$} [[$driver getMaster] getName] -> flavour] && [dict exists $faster_flavour $flavour]} {
+    set faster [flavour_twin $driver $flavour [dict get $faster_flavour $flavour]]
+  }
   if {$faster eq "NULL"} {
-    error "no faster flavour of [[$driver getMaster] getName] with the same outline for [$driver getName]"
+    lappend kept $net
+    continue
   }
   $driver swapMaster $faster
   lappend swapped $net
 }
 
 set worst_after 0.0
-foreach net $swapped {
+foreach net [concat $swapped $kept] {
   set worst_after [expr {max($worst_after, [worst_load_slew $net])}]
 }
-puts [format "route: %s, %d drivers moved to the L flavour for load slew over %.0f ps, worst %.1f ps before and %.1f ps after" \
-  $level [llength $swapped] $slew_target_ps $worst_before $worst_after]
+puts [format "route: %s, %d drivers moved to a faster flavour for load slew over %.0f ps, %d without one, worst %.1f ps before and %.1f ps after" \
+  $level [llength $swapped] $slew_target_ps [llength $kept] $worst_before $worst_after]
 if {$worst_after > $max_slew_ps} {
   error [format "load slew %.1f ps is still over %.0f ps after the swap" $worst_after $max_slew_ps]
 }
 
 # TOP FLOPS AGAINST THE PARTITIONS
-# See the setting balance_top_flops in settings_route.tcl. The top's flops
-# are grouped by the highest clock cell that clocks none of the partitions
-# or macros, and in each group the buffers from there down, while each
-# drives one clock cell, move from the L to the R flavour, one at a time,
-# while that brings the group's late arrival at SS nearer to the shift the
-# partitions need. Every group gets the same shift at SS, so the top's own
-# skew stays as it was there; hold paths that the small differences at FF
-# leave under the floor are mended after it (below). A threshold swap
-# changes only the implant, so no wire changes.
-#
-# Run on a copy of the routed top of commit c4cfe32 (5_route.odb, with the
-# partitions of that build): 65 balance swaps and 23 hold swaps; the top's
-# flops 557.0 to 596.2 ps late at SS against the partitions' 595.4 ps; the
-# stage's setup at SS 39.5 to 33.6 ps and hold at FF 0.4 to 1.2 ps; then
-# make flat-timing over it passed all four sessions: setup +1.1 ps at SS
-# (was -4.4), port registers up to +28.4 ps (was +32.1), hold +1.2 ps func
-# and +5.6 ps shift at FF (runs/flat_balance.rst).
-proc read_view_clock {name role} {
-  set path [file rootname [handoff_view $name $role]].clock
-  set channel [open $path]
-  set found {}
-  foreach line [split [read $channel] "\n"] {
-    if {$line eq "" || [string index $line 0] eq "#"} {
-      continue
-    }
-    if {![regexp {^(flops|early_mean|late_mean) ([0-9.]+)$} $line -> key value]} {
-      error "unparsed line in $path: $line"
-    }
-    dict set found $key $value
-  }
-  close $channel
-  foreach key {flops early_mean late_mean} {
-    if {![dict exists $found $key]} {
-      error "$path gives no $key"
-    }
-  }
-  return $found
-}
-
+# See balance_top_flops in settings_route.tcl. The tree stage balanced the
+# top's flops against the partitions' on placement estimates, and both are
+# measured again here on the routed database, by the mean of early and late
+# arrival at SS. Where the top's flops are still more than the tolerance
+# early, they are grouped by the highest clock cell that clocks none of the
+# partitions or macros, and in each group the buffers from there down,
+# while each drives one clock cell, move from the L to the R flavour, one at
+# a time, while that brings the group nearer to the shift the partitions
+# need. Every group gets the same shift at SS, so the top's own skew stays
+# as it was there; hold paths that the small differences at FF leave under
+# the floor are mended after it (below). A threshold swap changes only the
+# implant, so no wire changes.
 proc clock_cell_input {inst} {
   foreach name {A CLK} {
     set iterm [$inst findITerm $name]
@@ -206,14 +193,14 @@ proc mean_of {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+# The top's flops: mean of early and late arrival at SS, and early arrival
+# at FF.
 proc top_flop_means {pins} {
-  set late {}
-  set early {}
+  set fast {}
   foreach pin $pins {
-    lappend late [get_property [get_pins $pin] arrival_max_rise]
-    lappend early [get_property [get_pins $pin] arrival_min_rise]
+    lappend fast [get_property [get_pins $pin] arrival_min_rise]
   }
-  list [mean_of $late] [mean_of $early]
+  list [mean_arrival_ss $pins] [mean_of $fast]
 }
 
 # Moves the group's chain toward the shift. Where the chain ends at a cell
@@ -248,8 +235,8 @@ proc shift_group {root pins shift} {
       break
     }
   }
-  set probe [get_pins [lindex $pins 0]]
-  set start [get_property $probe arrival_max_rise]
+  set probe [lindex $pins 0]
+  set start [mean_arrival_ss [list $probe]]
   set moved 0.0
   set count 0
   foreach inst $chain {
@@ -259,7 +246,7 @@ proc shift_group {root pins shift} {
     }
     set master [$inst getMaster]
     $inst swapMaster $slower
-    set trial [expr {[get_property $probe arrival_max_rise] - $start}]
+    set trial [expr {[mean_arrival_ss [list $probe]] - $start}]
     if {abs($trial - $shift) >= abs($moved - $shift)} {
       $inst swapMaster $master
       break
@@ -296,12 +283,12 @@ proc shift_group {root pins shift} {
 }
 
 if {$balance_top_flops} {
-  # The partitions' flops: arrival at the clock pin plus the view's mean.
-  # With SS and FF loaded, the late arrival is the SS one, the early the FF.
+  # The partitions' flops as the tree stage takes them, weighted by their
+  # count. With SS and FF loaded, the early pin arrival is the FF one.
   set shared {}
   set weight 0
-  set target_late 0.0
-  set target_early 0.0
+  set target_ss 0.0
+  set target_ff 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
@@ -317,22 +304,20 @@ if {$balance_top_flops} {
     if {[$master getName] ni $partitions} {
       continue
     }
-    set slow [read_view_clock [$master getName] slow]
     set fast [read_view_clock [$master getName] fast]
-    set flops [dict get $slow flops]
-    set pin [get_pins [$inst getName]/clk]
-    set late [expr {[get_property $pin arrival_max_rise] + [dict get $slow late_mean]}]
-    set early [expr {[get_property $pin arrival_min_rise] + [dict get $fast early_mean]}]
-    puts [format "route: %s flops %.1f ps late at SS, %.1f ps early at FF" [$inst getName] $late $early]
-    set target_late [expr {$target_late + $flops * $late}]
-    set target_early [expr {$target_early + $flops * $early}]
+    set flops [dict get $fast flops]
+    set ss [partition_flops_ss $inst]
+    set ff [expr {[get_property [get_pins [$inst getName]/clk] arrival_min_rise] + [dict get $fast early_mean]}]
+    puts [format "route: %s flops %.1f ps at SS, %.1f ps early at FF" [$inst getName] $ss $ff]
+    set target_ss [expr {$target_ss + $flops * $ss}]
+    set target_ff [expr {$target_ff + $flops * $ff}]
     incr weight $flops
   }
   if {!$weight} {
     error "no partition found to balance the top's flops against"
   }
-  set target_late [expr {$target_late / $weight}]
-  set target_early [expr {$target_early / $weight}]
+  set target_ss [expr {$target_ss / $weight}]
+  set target_ff [expr {$target_ff / $weight}]
 
   # The top's flops, grouped by the highest clock cell that is not shared.
   set top_pins [flop_clock_pins]
@@ -350,10 +335,10 @@ if {$balance_top_flops} {
     }
     dict lappend groups $root $pin
   }
-  lassign [top_flop_means $top_pins] top_late top_early
-  set shift [expr {$target_late - $top_late}]
-  puts [format "route: top flops %.1f ps late at SS against the partitions' %.1f ps, %.1f ps early at FF against %.1f ps, %d groups" \
-    $top_late $target_late $top_early $target_early [dict size $groups]]
+  lassign [top_flop_means $top_pins] top_ss top_ff
+  set shift [expr {$target_ss - $top_ss}]
+  puts [format "route: top flops %.1f ps at SS against the partitions' %.1f ps, %.1f ps early at FF against %.1f ps, %d groups" \
+    $top_ss $target_ss $top_ff $target_ff [dict size $groups]]
 
   set balance_swaps {}
   set setup_before_balance [worst_slack -scene SS -max]
@@ -399,11 +384,11 @@ if {$balance_top_flops} {
   }
   puts "route: $hold_swaps data path cells moved to R for hold after the balance, [llength $tried] tried"
 
-  lassign [top_flop_means $top_pins] top_late_after top_early_after
+  lassign [top_flop_means $top_pins] top_ss_after top_ff_after
   set setup_after_balance [worst_slack -scene SS -max]
   set hold_after_balance [worst_slack -scene FF -min]
-  puts [format "route: top flops %.1f ps late at SS after %d swaps (partitions %.1f ps), %.1f ps early at FF (partitions %.1f ps); setup at SS %.1f to %.1f ps, hold at FF %.1f to %.1f ps" \
-    $top_late_after [expr {[llength $balance_swaps] / 2}] $target_late $top_early_after $target_early \
+  puts [format "route: top flops %.1f ps at SS after %d swaps (partitions %.1f ps), %.1f ps early at FF (partitions %.1f ps); setup at SS %.1f to %.1f ps, hold at FF %.1f to %.1f ps" \
+    $top_ss_after [expr {[llength $balance_swaps] / 2}] $target_ss $top_ff_after $target_ff \
     $setup_before_balance $setup_after_balance $hold_before_balance $hold_after_balance]
   foreach {side scene} {max SS min FF} {
     set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1] 0]

@@ -28,6 +28,15 @@ set sram_clock_buffer BUFx8_ASAP7_75t_L
 # late gates move up the tree. At the top, late leaves move up as well.
 set clock_balance_buffer BUFx2_ASAP7_75t_L
 set clock_balance_step_ps 20
+# A partition's clock pin loads a BUFx2 with 56 to 59 ps at SS against 19 to
+# 23 ps for a BUFx2 in front of it, so the buffers in front of a partition
+# are BUFx8, whose steps are nearer the balance step. The one next to the
+# pin is then tuned among these cells, a few ps apart at SS.
+set partition_balance_buffer BUFx8_ASAP7_75t_L
+set partition_tune_buffers {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+}
 set raise_late_leaves [dict get {mdu_bank 0 mdu_dispatch 0 mdu_top 1} $::env(LEVEL)]
 
 # REPAIR
@@ -101,28 +110,44 @@ proc legalize_repair {} {
 
 # TOP FLOPS AGAINST THE PARTITIONS
 # Flat timing (make flat-timing) counts the port budgets and the port
-# register check from the mean clock arrival over every flop of the design.
-# On the routed top of commit c4cfe32 the top's own 3,157 flops arrived at
-# 515.4 ps at SS and 303.8 ps at FF, the partitions' at about 562 and 331 ps
-# (mean of early and late arrival). So an input path of the top with 40.6 ps
-# of setup at the top's sign-off, which counts from the top's own flops, read
-# -4.4 ps flat, and the top's flops pulled the flat mean 4.7 ps early, which
-# left three u_bank2 port registers +32.1 ps from it against the 30 ps limit.
-# The tree stage balances the top against the partitions with placement
-# estimates, each partition's flops taken a view's insertion delay after its
-# clock pin; after routing the two sides came out that far apart. The swap
-# stage of the top therefore measures both sides on the routed database, each
-# partition from its clock pin and the mean flop latency that its hand-off
-# view session wrote (views/NAME_ROLE.clock), and moves delay buffers that
-# clock only the top's flops to the slower threshold flavour until the top's
-# mean late arrival at SS is within this tolerance of the partitions'.
+# register check from the mean clock arrival over every flop of the design,
+# each flop taken midway between its early and late arrival. On the routed
+# top of commit c4cfe32 the top's own 3,157 flops arrived at 515.4 ps at SS,
+# the partitions' at about 562 ps, so an input path of the top with 40.6 ps
+# of setup at the top's sign-off read -4.4 ps flat, and three u_bank2 port
+# registers lay +32.1 ps from the flat mean against the 30 ps limit.
+#
+# The tree stage (PARTITION CLOCKS in cts.tcl) therefore takes each
+# partition's flops the mean latency that its slow view session measured
+# (views/NAME_slow.clock) after its clock pin, and balances both sides by the
+# same mean at SS. Two offsets, measured on the release top of commit
+# 37e9428 (5_cts.odb with placement estimates against 5_route.odb with its
+# extracted SPEF, and flat timing), are added to that:
+# - Flat timing puts each partition's flops 9.1 to 9.3 ps later behind its
+#   clock pin than the view's mean, in each of the five instances. The view
+#   session times the clock port without input slew. The cause was not
+#   separated further.
+# - The top's flops arrived 49.8 ps earlier routed than estimated, the
+#   partitions' clock pins 36.8 ps earlier (mean over their flops). The
+#   estimates take every clock wire as M5. Of eight trunk nets compared, six
+#   routed with 25 to 48% less wire capacitance than estimated and two with
+#   8 and 14% more. So the partitions are aimed the difference ahead of the
+#   top's flops.
+set partition_view_offset_ps 9.2
+set partition_route_lead_ps 13.0
+
+# The swap stage measures both sides again on the routed database, the same
+# way, and where the top's flops are still more than this tolerance early it
+# moves delay buffers that clock only the top's flops to the slower
+# threshold flavour.
 set balance_top_flops [dict get {mdu_bank 0 mdu_dispatch 0 mdu_top 1} $::env(LEVEL)]
 set balance_top_tolerance_ps 5.0
 # A balance stays only if the top's worst hold at FF after it is at or above
 # the lower of its value before and this floor, and setup at SS likewise
 # against setup_margin_ps.
 set balance_hold_floor_ps 5.0
-# After the balance, on the same trial, the top's sign-off read its paths
+# On the routed top of commit c4cfe32, after the swap stage's balance, the
+# top's sign-off read its paths
 # from the scan_in ports into the banks' scan inputs at +45.8, +53.2 and
 # +53.9 ps against the bank's view, and flat timing read the same paths at
 # +1.1, +10.3 and +11.7 ps. Inside the bank each runs through an HB2 hold
@@ -150,6 +175,62 @@ proc flop_clock_pins {} {
     lappend pins [$inst getName]/CLK
   }
   return $pins
+}
+
+# Early and late rise arrival at SS of a clock pin. With both corners
+# loaded, the pin properties give the late arrival at SS but the early one
+# at FF.
+proc clock_arrival_ss {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene SS -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at SS on $pin: $text"
+  }
+  list $early $late
+}
+
+# Mean of early and late arrival at SS over clock pins.
+proc mean_arrival_ss {pins} {
+  set total 0.0
+  foreach pin $pins {
+    lassign [clock_arrival_ss $pin] early late
+    set total [expr {$total + $early + $late}]
+  }
+  expr {$total / (2.0 * [llength $pins])}
+}
+
+# The flop count and mean flop latency that a partition's view session
+# wrote (write_views.tcl), as a dict.
+proc read_view_clock {name role} {
+  set path [file rootname [handoff_view $name $role]].clock
+  set channel [open $path]
+  set found {}
+  foreach line [split [read $channel] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {![regexp {^(flops|early_mean|late_mean) ([0-9.]+)$} $line -> key value]} {
+      error "unparsed line in $path: $line"
+    }
+    dict set found $key $value
+  }
+  close $channel
+  foreach key {flops early_mean late_mean} {
+    if {![dict exists $found $key]} {
+      error "$path gives no $key"
+    }
+  }
+  return $found
+}
+
+# Mean arrival at SS of a partition instance's flops: the mean at its clock
+# pin, the view's mean latency and the offset to flat timing.
+proc partition_flops_ss {inst} {
+  global partition_view_offset_ps
+  set view [read_view_clock [[$inst getMaster] getName] slow]
+  lassign [clock_arrival_ss [$inst getName]/clk] early late
+  expr {($early + $late + [dict get $view early_mean] + [dict get $view late_mean]) / 2 + $partition_view_offset_ps}
 }
 
 # GLOBAL ROUTING

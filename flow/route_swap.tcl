@@ -352,10 +352,15 @@ if {$balance_top_flops} {
   # not quite at FF. Hold paths that end under the floor then get cells on
   # their data path moved to the R flavour, one swap a round, each kept only
   # if the worst setup at SS stays at or above the lower of its value before
-  # the balance and setup_margin_ps.
+  # the balance and setup_margin_ps. The same is done without a balance
+  # where routing left hold under the floor: the top balanced by the tree
+  # stage came out of routing with -2.1 ps at FF on a path between two of
+  # its own flops (core_launch_ctx[7]_reg to u_read.context_bank[26]_reg),
+  # which global route had repaired to its 10 ps margin.
   set hold_swaps 0
   set tried {}
-  for {set round 1} {[llength $balance_swaps] && $round <= 300} {incr round} {
+  set mend [expr {[llength $balance_swaps] || $hold_before_balance < $balance_hold_floor_ps}]
+  for {set round 1} {$mend && $round <= 300} {incr round} {
     set changed 0
     foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $balance_hold_floor_ps -group_path_count 300 -endpoint_path_count 1] {
       foreach inst [lreverse [data_path_insts $path]] {

@@ -125,8 +125,11 @@ proc legalize_repair {} {
 # extracted SPEF, and flat timing), are added to that:
 # - Flat timing puts each partition's flops 9.1 to 9.3 ps later behind its
 #   clock pin than the view's mean, in each of the five instances. The view
-#   session times the clock port without input slew. The cause was not
-#   separated further.
+#   session times the clock port without input slew. There, a BUFx2 drove
+#   each bank's pin. With the BUFx8 and BUFx12f that this stage now puts
+#   there, the offset came out at 1.7 to 3.1 ps instead, so the first top
+#   built with this stage landed 7.8 ps after the partitions in flat timing.
+#   The setting was left as that run had it.
 # - The top's flops arrived 49.8 ps earlier routed than estimated, the
 #   partitions' clock pins 36.8 ps earlier (mean over their flops). The
 #   estimates take every clock wire as M5. Of eight trunk nets compared, six

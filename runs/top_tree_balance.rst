@@ -259,6 +259,46 @@ the mean of early and late arrival at SS unless named otherwise.
      - 172 s
      - 321 s, about 60 more parasitic estimates
 
+Sign-off
+--------
+
+``signoff run signoff/mdu_top.toml --release -j 6`` over this top, from
+01:20 to 02:13, gave SIGNOFF FAIL: 27 passed, and ``levels`` and ``record``
+failed. Both fails come from the build folder, not from the top. The
+partitions' own sign-off runs were not in this build folder, so ``levels``
+found no run that had judged their GDS. The top's power then held no
+partition power (``macro_power_mw`` 0, against 113.4 mW in the release),
+and ``record`` failed power at 8.97 mW against the recorded 122.32 mW. The
+top's own share was 8.97 mW against 8.91 mW in the release. The release's
+``build/signoff/mdu_bank`` and ``mdu_dispatch``, which judged the same GDS,
+were copied in, and the run was started again. Figures of the first run,
+next to the release's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``signoff run``, top)
+     - Release 1.0
+     - This build, first run
+   * - Setup at SS
+     - +35.7 ps
+     - +30.8 ps
+   * - Hold at FF / TT
+     - +1.2 / +13.3 ps
+     - +3.6 / +15.0 ps
+   * - Port skew
+     - 36.7 ps
+     - 31.9 ps
+   * - Clock slew at TT
+     - 48.6 ps
+     - 49.0 ps
+   * - Clock skew, mean latency
+     - 97.6 ps, 551.7 ps
+     - 95.2 ps, 515.2 ps
+   * - DRC beyond stock, LVS
+     - 0, pass
+     - 0, pass (160 of 800 windows, as in every run)
+
 The bank and the dispatch
 -------------------------
 
@@ -279,8 +319,7 @@ stage on. The top's stages were therefore run by hand, each with the command
 and environment that ``make`` gives it (``LEVEL``, ``RESULTS``,
 ``FLOW_DIR``, ``CONSTRAINTS_DIR``, ``THREADS=8``), in a folder beside the
 release's partitions. ``make flat-timing`` ran with each ``FLAT_*`` file
-named by its absolute path, so that no stage was remade. Sign-off ran as
-``signoff run signoff/mdu_top.toml --release -j 6`` over this top.
+named by its absolute path, so that no stage was remade.
 
 Open and unchecked
 ------------------

@@ -149,8 +149,7 @@ set balance_top_tolerance_ps 5.0
 # the lower of its value before and this floor, and setup at SS likewise
 # against setup_margin_ps.
 set balance_hold_floor_ps 5.0
-# On the routed top of commit c4cfe32, after the swap stage's balance, the
-# top's sign-off read its paths
+# After the balance, on the same trial, the top's sign-off read its paths
 # from the scan_in ports into the banks' scan inputs at +45.8, +53.2 and
 # +53.9 ps against the bank's view, and flat timing read the same paths at
 # +1.1, +10.3 and +11.7 ps. Inside the bank each runs through an HB2 hold

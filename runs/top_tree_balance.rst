@@ -297,15 +297,15 @@ next to the release's:
      - 95.2 ps, 515.2 ps
    * - DRC beyond stock, LVS
      - 0, pass
-     - 0, pass (160 of 800 windows, as in every run)
+     - 0, pass (160 of 800 windows, as in the release run)
 
 The bank and the dispatch
 -------------------------
 
 Their stages were run again with the new flow in a scratch folder, from the
 release's databases. ``5_cts.odb``, ``5_grt.odb`` and ``5_swap.odb`` of both
-are byte-identical (md5) to the release's, and their ``5_swap.spef`` differs
-only in the date line. The swap stage's slew line now reads, for the bank,
+are byte-identical (md5) to the release's, and each ``5_swap.spef`` differs
+from the release's only in its date line. The swap stage's slew line now reads, for the bank,
 ``1 drivers moved to a faster flavour for load slew over 304 ps, 0 without
 one, worst 321.8 ps before and 306.1 ps after``, the same swap as before.
 Their detailed route, finish and views were not run again.
@@ -329,15 +329,16 @@ Open and unchecked
   1.7 to 3.1 ps behind the drivers this stage now puts there, so the top
   landed 7.8 ps late in flat timing. A next run should measure it again or
   set it near 2.5 ps. That was not run.
-- The partitions' own branches drifted by -10 to +9 ps from the estimate,
-  so the flat port registers lie at +27.6 ps (``u_bank0``) and -27.6 ps
-  (``u_dispatch``) against 30 ps, closer on the early side than in the
-  release. The swap stage balances only the top's flops. Moving a
-  partition after routing (its own balance buffers to R) was not tried.
+- The partitions' own branches drifted by +2.1 to -13.9 ps against the
+  root buffer from the estimate to the routed database, so the flat port
+  registers lie at +27.6 ps (``u_bank0``) and -27.6 ps (``u_dispatch``)
+  against the 30 ps limit, near it on both sides. The swap stage balances
+  only the top's flops. Moving a partition after routing (its own balance
+  buffers to R) was not tried.
 - The first detailed route of the candidate was killed for memory. Its
   second run is the one above. The route of trial 5 was stopped by hand.
 - The top's views were written again (``write_views.tcl``, all three
-  corners). Nothing reads them downstream of the top.
+  corners) and not checked further.
 - The handler-base ECO (``make eco-layout-mdu_top``) and ``make
   flat-timing-eco`` were not run over this top.
 - The tree stage takes 321 s against 172 s, for the parasitic estimates of

@@ -262,12 +262,16 @@ while {[llength $pending]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets $net
+        lappend nets [$net getName]
       }
     }
     lappend swept [list $name [[$inst getMaster] getName]]
     odb::dbInst_destroy $inst
-    foreach net [lsort -unique $nets] {
+    # Nets are taken in name order. Sorted as object handles, whose text
+    # holds a memory address, they were destroyed in an order that followed
+    # the session's heap layout, and with it the free list that the written
+    # database keeps.
+    foreach net [lmap name [lsort -unique $nets] {$block findNet $name}] {
       lappend next {*}[net_drivers $net]
       if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
         odb::dbNet_destroy $net

@@ -38,20 +38,13 @@ $(call backend_stage,$(1),5_route,detail_route.tcl,5_grt.odb,)
 $(call backend_stage,$(1),5_swap,route_swap.tcl,5_route.odb,constraints/$(1).func.sdc $(2))
 $(call backend_stage,$(1),6_final,finish.tcl,5_swap.odb,constraints/$(1).func.sdc $(2) $(3))
 
-# POST-ROUTE ECO
-# Not in the chain: on the rebuilt dispatch its held-net routing left
-# 115 corner-spacing violations on M2 to M4 that the router did not report
-# and sign-off found.
-$(call backend_stage,$(1),5_eco,post_route_eco.tcl,5_route.odb,flow/eco_route.tcl constraints/$(1).func.sdc $(2))
-
 $(FLOW_BUILD)/$(1)/6_final.gds $(FLOW_BUILD)/$(1)/6_final.spef $(FLOW_BUILD)/$(1)/6_final.v: $(FLOW_BUILD)/$(1)/6_final.odb
 	@test -s $$@
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
 cts-$(1): $(FLOW_BUILD)/$(1)/5_cts.odb
 grt-$(1): $(FLOW_BUILD)/$(1)/5_grt.odb
 route-$(1): $(FLOW_BUILD)/$(1)/5_route.odb
-eco-$(1): $(FLOW_BUILD)/$(1)/5_eco.odb
 final-$(1): $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.gds
 
 endef

@@ -1,24 +1,4 @@
-# ROUTER PASSES
-# A violation against a held net can't be mended, and the bank's round went
-# on for 40 passes between 9 and 19 of them. The router stops after 20
-# passes, and the stage sends the nets of what is left to the release file.
-set eco_route_end_iteration 20
-
 # NET STATE
-# Names of the signal nets with a load and no wire.
-proc eco_unrouted_nets {} {
-  set unrouted {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
-    }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-      lappend unrouted [$net getName]
-    }
-  }
-  return $unrouted
-}
-
 proc eco_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -44,6 +24,7 @@ proc eco_net_wire {net} {
   return $data
 }
 
+# Signal nets in database order.
 proc eco_signal_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -56,11 +37,12 @@ proc eco_signal_nets {} {
 }
 
 # ROUND START
-# Fill goes first, so that the legalizer may use its sites. The fillers are
-# not put back here: the caller does that once routing is done, as the finish
-# stage does.
+# The fillers go first, so that the legalizer may use their sites, and the
+# caller puts them back once routing is done. Global routing then loads the
+# closed block's guides and starts its incremental mode, in which it marks
+# every net that an edit or a move touches.
 proc eco_begin {} {
-  global eco_cells eco_pins eco_wires eco_fillers
+  global eco_cells eco_pins eco_wires eco_fillers top_routing_layer clock_bottom_layer routing_adjustment
   set block [ord::get_db_block]
   set cells [llength [$block getInsts]]
   remove_fillers
@@ -77,6 +59,14 @@ proc eco_begin {} {
     dict set eco_wires [$net getName] [eco_net_wire $net]
   }
 
+  set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
+  foreach {layer adjustment} $routing_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  if {![grt::have_routes]} {
+    error "the database holds no global routes"
+  }
+  global_route -start_incremental
   puts "eco: recorded [dict size $eco_cells] cells and [dict size $eco_wires] nets, $eco_fillers fillers removed"
 }
 
@@ -102,160 +92,7 @@ proc eco_legalize {} {
   }
 }
 
-# HELD NETS
-# The detailed router rips up every net in its first pass, wired or not, and
-# routes it again from its guide: on a routed block that is a full route, with
-# the old wires in the way. Nets that keep their wires are therefore turned
-# into special nets for the run, their wire detached and its shapes copied
-# into special wires, which the router only avoids. Their guides are kept
-# aside too, since the router stops on the guides of a special net (DRT-0218).
-proc eco_hold_nets {nets} {
-  global eco_held
-  set path_iterator [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  set decoder [odb::dbWireDecoder]
-  foreach net $nets {
-    set wire [$net getWire]
-    set special [odb::dbSWire_create $net ROUTED]
-    $path_iterator begin $wire
-    while {[$path_iterator getNextPath $path]} {
-      while {[$path_iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
-        } else {
-          set box [$shape getBox]
-          odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-        }
-      }
-    }
-
-    # The router's patches are rectangles in the wire, which the path
-    # iterator skips, and the decoder gives their point but not their
-    # offsets. The offsets are read from the wire's data (opcode 14, three
-    # operands after it), in the decoder's order.
-    set patches {}
-    set length [$wire length]
-    for {set i 0} {$i < $length} {incr i} {
-      if {([$wire getOpcode $i] & 0x1f) == 14} {
-        lappend patches [lmap offset {0 1 2 3} {$wire getData [expr {$i + $offset}]}]
-      }
-    }
-    if {[llength $patches]} {
-      $decoder begin $wire
-      set patch 0
-      for {set i 0} {$i < $length} {incr i} {
-        set opcode [$decoder next]
-        if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-          break
-        }
-        if {$opcode == $odb::dbWireDecoder_RECT} {
-          lassign [$decoder getPoint] x y
-          lassign [lindex $patches $patch] x1 y1 x2 y2
-          incr patch
-          odb::dbSBox_create $special [$decoder getLayer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
-        }
-      }
-      if {$patch != [llength $patches]} {
-        error "[$net getName]: [llength $patches] patches in the wire, $patch decoded"
-      }
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    $net clearGuides
-    $wire detach
-    $net setSpecial
-    dict set eco_held $net [list $wire $special $guides]
-  }
-  odb::delete_dbWirePathShape $path_shape
-  odb::delete_dbWirePath $path
-  odb::delete_dbWirePathItr $path_iterator
-}
-
-# Released nets get back their guides, and their wires unless dropped.
-proc eco_release_nets {nets drop} {
-  global eco_held
-  foreach net $nets {
-    lassign [dict get $eco_held $net] wire special guides
-    dict unset eco_held $net
-    odb::dbSWire_destroy $special
-    $net clearSpecial
-    if {$drop} {
-      odb::dbWire_destroy $wire
-    } else {
-      $wire attach $net
-    }
-    foreach guide $guides {
-      lassign $guide layer via_layer box congested jumper connected
-      set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
-      $copy setIsJumper $jumper
-      $copy setIsConnectedToTerm $connected
-    }
-  }
-}
-
-# ROUTE OF THE CHANGED NETS
-# Global routing from the database's guides with -start_incremental took
-# over ten minutes of maze routing on the dispatch, and rerouted clock nets
-# without their rule. Here global routing sees only the changed nets, all
-# others being held; it can't see the held wires, though. Kept nets, whose
-# pins are where they were, are released after it without their wires and
-# go to the detailed router on their old guides.
-proc eco_route_nets {changed kept report} {
-  global eco_held eco_route_log eco_route_end_iteration top_routing_layer clock_bottom_layer routing_adjustment
-  set eco_route_log {}
-  set routed [dict create]
-  foreach net $changed {
-    dict set routed $net 1
-  }
-  set held {}
-  foreach net [eco_signal_nets] {
-    if {![dict exists $routed $net] && [$net getWire] ne "NULL"} {
-      lappend held $net
-    }
-  }
-  set eco_held [dict create]
-  eco_hold_nets $held
-  puts "eco: [llength $changed] nets to route, [llength $kept] on their old guides, [expr {[llength $held] - [llength $kept]}] held"
-
-  set_routing_layers -signal M2-$top_routing_layer -clock $clock_bottom_layer-$top_routing_layer
-  foreach {layer adjustment} $routing_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-
-  # The access points in the database go first. Loaded, they are left to
-  # the held nets' pins, and the router then crashes on writing them back
-  # (dbITerm::setAccessPoint). Its own pin access covers the routed nets.
-  foreach point [[ord::get_db_block] getAccessPoints] {
-    odb::dbAccessPoint_destroy $point
-  }
-  file delete $report
-  utl::teeStringBegin
-  set failed [catch {
-    if {[llength $changed]} {
-      global_route -allow_congestion -verbose
-    }
-    eco_release_nets $kept 1
-    detailed_route \
-      -output_drc $report \
-      -droute_end_iter $eco_route_end_iteration \
-      -verbose 1
-  } message]
-  set eco_route_log [utl::teeStringEnd]
-  eco_release_nets [dict keys $eco_held] 0
-  if {$failed} {
-    error $message
-  }
-}
-
-# Nets named in the router's messages about pins without access.
+# Nets named in the router's messages about pins without an access point.
 proc eco_access_nets {log} {
   set block [ord::get_db_block]
   set names {}
@@ -279,151 +116,120 @@ proc eco_access_nets {log} {
   return [lsort -unique $names]
 }
 
-# NEIGHBOURS
-# A held wire over a new or changed cell may take the only way into its pins,
-# and the router can't move it: one such M2 short on the dispatch outlived all
-# 64 passes. Nets with M1 to M3 shapes within two sites of such a cell are
-# therefore routed again as well.
-proc eco_neighbour_nets {exclude} {
-  global eco_cells site_width
-  set block [ord::get_db_block]
-  set margin [expr {round(2 * $site_width * [$block getDbUnitsPerMicron])}]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-
-  set boxes [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $eco_cells $name] && [dict get $eco_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set area [list [expr {[$box xMin] - $margin}] [$box yMin] [expr {[$box xMax] + $margin}] [$box yMax]]
-    for {set row [expr {[$box yMin] / $row_height}]} {$row <= ([$box yMax] - 1) / $row_height} {incr row} {
-      dict lappend boxes $row $area
-    }
-  }
-
-  set skip [dict create]
-  foreach net $exclude {
-    dict set skip $net 1
-  }
-  set path_iterator [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  set neighbours {}
-  foreach net [eco_signal_nets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [dict exists $skip $net]} {
-      continue
-    }
-    set near 0
-    $path_iterator begin $wire
-    while {!$near && [$path_iterator getNextPath $path]} {
-      while {!$near && [$path_iterator getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          set layer [expr {$via eq "NULL" ? [[$shape getVia] getBottomLayer] : [$via getBottomLayer]}]
-        } else {
-          set layer [$shape getTechLayer]
-        }
-        if {[$layer getName] ni {M1 M2 M3}} {
-          continue
-        }
-        set box [$shape getBox]
-        for {set row [expr {[$box yMin] / $row_height}]} {!$near && $row <= [$box yMax] / $row_height} {incr row} {
-          if {![dict exists $boxes $row]} {
-            continue
-          }
-          foreach area [dict get $boxes $row] {
-            lassign $area x1 y1 x2 y2
-            if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
-              set near 1
-              break
-            }
-          }
-        }
-      }
-    }
-    if {$near} {
-      lappend neighbours $net
-    }
-  }
-  odb::delete_dbWirePathShape $path_shape
-  odb::delete_dbWirePath $path
-  odb::delete_dbWirePathItr $path_iterator
-  return $neighbours
-}
-
 # ROUND END
-# Wires go from every net whose pins changed or moved, from new nets, from
-# the neighbours above and from the nets named in the release file. Returns
-# the counts of the round: cells added, removed and moved, nets routed, nets
-# rerouted (any net whose wire now differs from the recorded one) and the
-# router's violations.
-proc eco_finish_routing {report release} {
-  global eco_cells eco_pins eco_wires eco_route_log
+# Wires go from every net whose pins changed or moved and from every new net.
+# Incremental global routing gives those nets new guides. The others keep
+# their wires and guides as ordinary routed nets, which the detailed router
+# may move where a violation needs it. Blockages (layer and box each) bound the new wires and are removed
+# after routing. The database before detailed routing is written to before,
+# and the routed one to after, with its antenna report beside it. Returns
+# the counts of the round.
+proc eco_finish_routing {before after blockages} {
+  global eco_cells eco_pins eco_wires droute_end_iteration top_routing_layer clock_bottom_layer
   set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set report [file rootname $after].drc.rpt
 
+  set new {}
   set changed {}
   foreach net [eco_signal_nets] {
     set name [$net getName]
-    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {![dict exists $eco_pins $name] || [dict get $eco_pins $name] ne [eco_net_pins $net]} {
-      lappend changed $net
-    } elseif {[$net getWire] eq "NULL" && $terms > 1} {
+    if {![dict exists $eco_pins $name]} {
+      lappend new $net
+    } elseif {[dict get $eco_pins $name] ne [eco_net_pins $net] || [$net getWire] eq "NULL"} {
       lappend changed $net
     }
   }
-  set neighbours {}
-  if {[llength $changed]} {
-    set neighbours [eco_neighbour_nets $changed]
-  }
-  set released {}
-  if {[file exists $release]} {
-    set channel [open $release]
-    foreach name [read $channel] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && $net ni $changed && $net ni $neighbours} {
-        lappend released $net
-      }
-    }
-    close $channel
-  }
-  puts "eco: [llength $changed] nets changed, [llength $neighbours] neighbours and [llength $released] nets from [file tail $release] routed again"
-
-  set routed {}
-  foreach net $changed {
+  foreach net [concat $new $changed] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend routed $net
-    }
   }
-  set kept [concat $neighbours $released]
+  foreach blockage $blockages {
+    odb::dbObstruction_create $block [$tech findLayer [lindex $blockage 0]] {*}[lrange $blockage 1 end]
+  }
+  global_route -end_incremental -congestion_report_file [file rootname $after].congestion.rpt
+  set unguided [lmap net [concat $new $changed] {
+    expr {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 ? [continue] : [$net getName]}
+  }]
+  if {[llength $unguided]} {
+    error "[llength $unguided] nets to route have no guides: [lrange $unguided 0 9]"
+  }
 
-  # DRT-1231
-  # Pins of untouched nets may lose their access points to a new neighbour.
-  # A second detailed_route in the same session reuses the first one's nets
-  # and stops on their guides (DRT-0218), so the nets go to the release file
-  # and the run fails; the next run of the stage routes them again.
-  if {[llength $routed] + [llength $kept] && [catch {eco_route_nets $routed $kept $report} message]} {
-    set access [eco_access_nets $eco_route_log]
-    if {[llength $access]} {
-      set channel [open $release a]
-      puts $channel $access
-      close $channel
-      error "pins without access on [llength $access] nets, written to $release for the next run: [lrange $access 0 9]"
+  set kept [expr {[llength [eco_signal_nets]] - [llength $new] - [llength $changed]}]
+  puts "eco: [llength $new] new nets and [llength $changed] with changed pins to route, $kept nets kept, [llength $blockages] routing blockages"
+
+  # DETAILED ROUTE
+  # The router runs in a session of its own, since DRT-1231 (a pin without
+  # an access point) ends the process. A new cell may take the only access
+  # to a pin of an untouched net: the wires of the nets named go too, and
+  # the router runs again.
+  # A session fed on its input goes on after an error, so the script runs
+  # as one command and leaves with a failure on any error.
+  set routing [format {
+    if {[catch {
+      set_thread_count %s
+      read_db %s
+      set block [ord::get_db_block]
+      set_routing_layers -signal M2-%s -clock %s-%s
+      detailed_route -output_drc %s -droute_end_iter %s -verbose 1
+      set blockages {%s}
+      foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set index [lsearch -exact $blockages [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        if {$index >= 0} {
+          odb::dbObstruction_destroy $obstruction
+          set blockages [lreplace $blockages $index $index]
+        }
+      }
+      if {[llength $blockages]} {
+        error "routing blockages not found: $blockages"
+      }
+      puts "antenna: [check_antennas -report_file %s]"
+      write_db %s
+    } message]} {
+      puts "routing session failed: $message"
+      exit 1
     }
-    error $message $::errorInfo
+  } $::env(THREADS) $before $top_routing_layer $clock_bottom_layer $top_routing_layer $report $droute_end_iteration \
+    $blockages [file rootname $after].antenna.rpt $after]
+  set log [file rootname $after].log
+  set access {}
+  for {set round 1} {1} {incr round} {
+    write_db $before
+    file delete $after $report
+    if {![catch {exec [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) << $routing >& $log}] && [file exists $after]} {
+      break
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set more [lmap name [eco_access_nets $text] {
+      set net [$block findNet $name]
+      expr {$net eq "NULL" || [$net getWire] eq "NULL" ? [continue] : $net}
+    }]
+    if {![llength $more] || $round == 5} {
+      error "detailed routing failed in round $round, see $log"
+    }
+    puts "eco: round $round, pins without access on [llength $more] untouched nets, their wires removed: [lmap net $more {$net getName}]"
+    foreach net $more {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend access {*}$more
   }
+  set channel [open $log]
+  regexp -line {^antenna: (\d+)$} [read $channel] -> antenna_nets
+  close $channel
 
   # COUNTS
+  # Read on the routed database, beside the session's own.
+  set routed_db [odb::dbDatabase_create]
+  odb::read_db $routed_db $after
+  set routed_block [[$routed_db getChip] getBlock]
   set added 0
   set moved 0
   set present [dict create]
-  foreach inst [$block getInsts] {
+  foreach inst [$routed_block getInsts] {
     set name [$inst getName]
     dict set present $name 1
     if {![dict exists $eco_cells $name]} {
@@ -438,20 +244,26 @@ proc eco_finish_routing {report release} {
       incr removed
     }
   }
-  set rerouted 0
-  foreach net [eco_signal_nets] {
+  set routed [dict create]
+  foreach net [concat $new $changed $access] {
+    dict set routed [$net getName] 1
+  }
+  set moved_nets {}
+  foreach net [$routed_block getNets] {
     set name [$net getName]
-    if {![dict exists $eco_wires $name] || [dict get $eco_wires $name] ne [eco_net_wire $net]} {
-      incr rerouted
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![dict exists $routed $name] && [dict get $eco_wires $name] ne [eco_net_wire $net]} {
+      lappend moved_nets $name
     }
   }
+  odb::dbDatabase_destroy $routed_db
   set violations 0
   if {[file exists $report]} {
     set channel [open $report]
     set violations [regexp -all -line {^violation type:} [read $channel]]
     close $channel
   }
-  puts "eco: $added cells added, $removed removed, $moved moved, [expr {[llength $routed] + [llength $kept]}] nets routed, $rerouted rerouted, $violations router violations"
+  puts "eco: $added cells added, $removed removed, $moved moved; [llength $new] new nets, [llength $changed] with changed pins, [llength $access] without pin access and [llength $moved_nets] moved by the router rerouted; $violations router violations, $antenna_nets antenna nets"
   return [dict create cells_added $added cells_removed $removed cells_moved $moved \
-    nets_routed [expr {[llength $routed] + [llength $kept]}] nets_rerouted $rerouted router_violations $violations]
+    nets_new [llength $new] nets_changed [llength $changed] nets_access [llength $access] \
+    nets_moved [llength $moved_nets] moved_nets $moved_nets router_violations $violations antenna_nets $antenna_nets]
 }

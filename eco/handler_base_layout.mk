@@ -28,12 +28,11 @@ $(ECO_LAYOUT_DIR)/synth/1_synth.v: $(ECO_SRC)/.patched flow/synth.tcl flow/setti
 	@test -s $@
 
 # FUNCTIONAL ECO
-# The patch is applied to the closed database and routed in the same
-# session, which keeps every wire that the patch does not touch
-# (flow/eco_route.tcl). The flow's swap and finish stages then run in the
-# ECO's folder. Timing of the adder's endpoints is read on the closed
-# database and after the finish.
-$(ECO_LAYOUT_DIR)/5_route.odb: $(ECO_LAYOUT_INPUT) $(ECO_CLOSED_LEF) $(ECO_LAYOUT_DIR)/synth/1_synth.v eco/handler_base_layout.tcl eco/handler_base_edit.tcl eco/handler_base_netlist.py flow/eco_route.tcl $(BACKEND_OPEN) constraints/mdu_dispatch.func.sdc
+# The patch is applied to the closed database, whose wires it removes; the
+# flow's own stages from global route on then run in the ECO's folder.
+# Timing of the adder's endpoints is read on the closed database and after
+# the finish.
+$(ECO_LAYOUT_DIR)/5_cts.odb: $(ECO_LAYOUT_INPUT) $(ECO_CLOSED_LEF) $(ECO_LAYOUT_DIR)/synth/1_synth.v eco/handler_base_layout.tcl eco/handler_base_edit.tcl eco/handler_base_netlist.py flow/eco_route.tcl
 	@mkdir -p $(ECO_LAYOUT_DIR)/logs
 	@rm -f $@
 	$(call eco_layout_run,5_eco,$(ECO_LAYOUT_OPENROAD) eco/handler_base_layout.tcl)
@@ -47,9 +46,12 @@ $(ECO_LAYOUT_DIR)/$(1).odb: $(ECO_LAYOUT_DIR)/$(3).odb flow/$(2) $(BACKEND_OPEN)
 	$$(call eco_layout_run,$(1),$(ECO_LAYOUT_OPENROAD) flow/$(2))
 	@test -s $$@
 endef
+$(eval $(call eco_layout_stage,5_grt,global_route.tcl,5_cts))
+$(eval $(call eco_layout_stage,5_route,detail_route.tcl,5_grt))
 
-# The flow's slew swap, then the ECO's hold swap on the same database. The
-# database is removed if the hold swap fails, so make runs both again.
+# The flow's slew swap, then the ECO's hold swap on the same database, which
+# also clears the do-not-touch marks of the input port paths. The database
+# is removed if the hold swap fails, so make runs both again.
 $(ECO_LAYOUT_DIR)/5_swap.odb: $(ECO_LAYOUT_DIR)/5_route.odb flow/route_swap.tcl eco/hold_swap.tcl $(BACKEND_OPEN) constraints/mdu_dispatch.func.sdc
 	@rm -f $@
 	$(call eco_layout_run,5_swap,$(ECO_LAYOUT_OPENROAD) flow/route_swap.tcl)

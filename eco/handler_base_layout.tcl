@@ -305,62 +305,33 @@ if {[llength $undriven]} {
   error "[llength $undriven] nets have loads and no driver: [lrange $undriven 0 9]"
 }
 
-# HOLD ON THE ECO'S PATHS
-# Hold is repaired only on the endpoints behind a new cell or a changed pin.
-# Every other endpoint within the margin gets a false hold path for the
-# repair, so that the closed paths keep their cells and wires. On the first
-# incremental trial the new handler_access_reg missed the table's 50 ps hold
-# at its ce_in pins by 5.5 ps with the closed block's SPEF under the
-# placement estimate, and met it by 5.1 ps on the estimate alone, which is
-# what the repair reads. The ECO's endpoints are therefore repaired to 15 ps.
-set eco_hold_margin_ps 15
-read_route_constraints
-estimate_parasitics -placement
-set eco_sources {}
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend eco_sources [$inst getName]/[[$iterm getMTerm] getName]
-    }
-  }
-}
-foreach entry $eco_reconnect {
-  lappend eco_sources [join [lrange $entry 0 1] /]
-}
-set eco_endpoints [dict create]
-set source_pins [lmap name $eco_sources {
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    error "pin $name of the ECO not found in the timing graph"
-  }
-  set pin
-}]
-foreach pin [get_fanout -from $source_pins -endpoints_only -flat] {
-  dict set eco_endpoints [get_full_name $pin] 1
-}
-set closed_endpoints {}
-foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $eco_hold_margin_ps -group_path_count 100000 -endpoint_path_count 1] {
-  set endpoint [get_property $path endpoint]
-  if {![dict exists $eco_endpoints [get_full_name $endpoint]]} {
-    lappend closed_endpoints $endpoint
-  }
-}
-if {[llength $closed_endpoints]} {
-  set_false_path -hold -to $closed_endpoints
-}
-set hold_before [worst_slack -scene FF -min]
-set cells_before [llength [$block getInsts]]
-set_placement_padding -global -left $place_padding -right $place_padding
-repair_timing -hold -setup_margin $setup_margin_ps -hold_margin $eco_hold_margin_ps
-set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
-puts [format "eco: %d endpoints behind the ECO, %d closed endpoints left out, hold at FF %.1f ps before and %.1f ps after %d hold cells" \
-  [dict size $eco_endpoints] [llength $closed_endpoints] $hold_before [worst_slack -scene FF -min] $hold_cells]
-
 # LEGALIZATION
 # New cells take the flow's padding, which the repair stage checks.
+set_placement_padding -global -left $place_padding -right $place_padding
 eco_legalize
 check_placement -verbose
 global_connect
+
+# ROUTING STARTS AGAIN
+# A post-route ECO that kept the other nets' wires as held special wires
+# routed clean by the router's count, but sign-off found 115 corner-spacing
+# violations between rerouted and held nets on the dispatch (run record,
+# post-route ECO). Three rounds that kept them as ordinary routed nets, with
+# incremental global routing, left 849 to 913 router violations after two
+# or three passes, 87 of them M1 spacing that no pass mended (run record,
+# the handler-base ECO on kept wires). The patched block therefore leaves
+# here as a placed database, every signal wire and guide removed, and goes
+# through the flow's own global route (with its setup and hold repair),
+# detailed route, swap and finish stages. Every net is routed again, and
+# sign-off's [frozen] check reports how many differ.
+set cleared 0
+foreach net [eco_signal_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  $net clearGuides
+}
 
 # ROUTED EXTENT KEPT
 # The top routes over the dispatch's edges up to the obstructions of its
@@ -371,8 +342,9 @@ global_connect
 # and M6 spacing violations between that abstract and a top net 0.151 um
 # inside the dispatch. Each routing layer of the closed abstract's
 # obstructions therefore gets routing blockages over the strips between its
-# rectangle and the die edge while the ECO routes, so that its new wires
-# stay inside it. They are removed again before the database is written.
+# rectangle and the die edge, so that the ECO's routing stays inside it. The
+# hold swap stage removes them after detailed routing, as listed in
+# eco/blockages.txt.
 set closed_lef $::env(ECO_CLOSED_LEF)
 set channel [open $closed_lef]
 set lef_text [read $channel]
@@ -380,9 +352,10 @@ close $channel
 if {![regexp {\n  OBS\n(.*?)\n  END\n} $lef_text -> obs_text]} {
   error "no obstructions found in $closed_lef"
 }
-set die [$block getDieArea]
-set edge_blockages {}
 set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set edge_blockages 0
+set blockage_list {}
 set layer ""
 foreach line [split $obs_text \n] {
   if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
@@ -406,20 +379,76 @@ foreach line [split $obs_text \n] {
     [list [$die xMin] $y2 [$die xMax] [$die yMax]]] {
     lassign $strip sx1 sy1 sx2 sy2
     if {$sx2 > $sx1 && $sy2 > $sy1} {
-      lappend edge_blockages [list $layer $sx1 $sy1 $sx2 $sy2]
+      odb::dbObstruction_create $block $tech_layer $sx1 $sy1 $sx2 $sy2
+      lappend blockage_list [list $layer $sx1 $sy1 $sx2 $sy2]
+      incr edge_blockages
     }
   }
 }
-if {![llength $edge_blockages]} {
+if {!$edge_blockages} {
   error "no routing blockage made from $closed_lef"
 }
-puts "eco: [llength $edge_blockages] routing blockages keep the ECO's routing inside the closed abstract's obstructions"
-
-# ROUTING
-set eco [eco_finish_routing $results/5_eco.odb $results/5_route.odb $edge_blockages]
-set channel [open $results/eco/moved_nets.txt w]
-puts $channel [join [dict get $eco moved_nets] \n]
+set channel [open $work/blockages.txt w]
+puts $channel [join $blockage_list \n]
 close $channel
+puts "eco: $edge_blockages routing blockages keep the ECO's routing inside the closed abstract's obstructions"
+
+# INPUT PORT PATHS KEPT
+# The closed block's input port paths sit in a narrow window: hold at FF
+# wants about 45 ps from the port to the register, setup at SS allows about
+# 220 ps, and a hold cell takes about four times as long at SS as at FF. The
+# flow's global route stage repairs setup against port budgets widened by its
+# port guard, so there these paths fail setup, and its unbuffer and threshold
+# moves take hold cells off them or make them faster; its hold repair then
+# puts back only the flow's 5 ps margin, which detailed routing used up. On
+# the first ECO run hold2562 left the path from desc_slot[26] and hold was
+# -3.0 ps at sign-off; on the second, 15 ps of port margin inserted here
+# before the flow's stages failed setup at 164 endpoints, the repair removed
+# 70 buffers and made 99 cells faster, and hold was -5.6 ps (6_final.timing
+# and logs/5_grt.log of both runs). The buffers and delay cells between each
+# input port and its first other cell are therefore kept: every net that one
+# of them drives is marked do-not-touch, so that none of them can be removed,
+# and each of them that a port does not drive directly is marked
+# do-not-touch too, so that it keeps its size and flavour. A port's own loads
+# stay free: with them marked, the stage's hold repair stopped on the port's
+# net (RSZ-3009, insertBufferBeforeLoads with no loads, on desc_handler[0]).
+# The swap stage after detailed routing clears every mark.
+set kept_port_cells 0
+set kept_port_nets 0
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni {clk scan_en}} {
+    lappend port_nets [$bterm getNet]
+  }
+}
+set depth 1
+set seen [dict create]
+while {[llength $port_nets]} {
+  set next {}
+  foreach net $port_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {$depth > 1} {
+        $inst setDoNotTouch 1
+        incr kept_port_cells
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          [$output getNet] setDoNotTouch 1
+          incr kept_port_nets
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set port_nets $next
+  incr depth
+}
+puts "eco: [dict size $seen] buffers and delay cells on input port paths kept, $kept_port_nets nets and $kept_port_cells cells marked do-not-touch"
 
 # CHECKS
 set chains_after [lmap entry $chains_before {
@@ -432,33 +461,24 @@ set outline_kept [expr {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] e
 if {!$pins_kept || !$outline_kept} {
   error "the partition's pins or outline changed"
 }
-# A round with router violations is kept under another name, so that make
-# never takes it for the stage's result.
-if {[dict get $eco router_violations]} {
-  file rename -force $results/5_route.odb $results/5_route.failed.odb
-  error "[dict get $eco router_violations] router violations left, see 5_route.drc.rpt"
-}
+write_db $results/5_cts.odb
 set runtime [expr {[clock seconds] - $start}]
 
 # REPORT
 set channel [open $results/5_eco.report w]
-puts $channel "HANDLER BASE ECO"
+puts $channel "HANDLER BASE ECO, NETLIST AND PLACEMENT"
 puts $channel [format "%-26s %s" level $level]
 puts $channel [format "%-26s %s" input $closed]
-puts $channel [format "%-26s %d" cells_added [dict get $eco cells_added]]
-puts $channel [format "%-26s %d" cells_removed [dict get $eco cells_removed]]
-puts $channel [format "%-26s %d" cells_moved [dict get $eco cells_moved]]
+puts $channel [format "%-26s %d" cells_added [llength $new_cells]]
+puts $channel [format "%-26s %d" cells_removed [expr {[llength $eco_removed_flops] + [llength $swept]}]]
 puts $channel [format "%-26s %d" new_flops [llength $new_flops]]
 puts $channel [format "%-26s %d" removed_flops [llength $eco_removed_flops]]
 puts $channel [format "%-26s %d" copied_gates [llength $eco_gates]]
 puts $channel [format "%-26s %d" swept_cells [llength $swept]]
-puts $channel [format "%-26s %d" nets_new [dict get $eco nets_new]]
-puts $channel [format "%-26s %d" nets_changed [dict get $eco nets_changed]]
-puts $channel [format "%-26s %d" nets_without_access [dict get $eco nets_access]]
-puts $channel [format "%-26s %d" nets_moved_by_router [dict get $eco nets_moved]]
-puts $channel [format "%-26s %d" router_violations [dict get $eco router_violations]]
-puts $channel [format "%-26s %d" antenna_nets [dict get $eco antenna_nets]]
-puts $channel [format "%-26s %d" edge_blockages [llength $edge_blockages]]
+puts $channel [format "%-26s %d" wires_removed $cleared]
+puts $channel [format "%-26s %d" kept_port_cells [dict size $seen]]
+puts $channel [format "%-26s %d" kept_port_nets $kept_port_nets]
+puts $channel [format "%-26s %d" edge_blockages $edge_blockages]
 puts $channel [format "%-26s %s" scan_chain $splice]
 puts $channel [format "%-26s %s" scan_chains_before $chains_before]
 puts $channel [format "%-26s %s" scan_chains_after $chains_after]
@@ -467,7 +487,5 @@ puts $channel [format "%-26s %s" outline_kept [expr {$outline_kept ? "yes" : "no
 puts $channel [format "%-26s %d s" runtime $runtime]
 close $channel
 
-puts [format "route: %s handler base, %d cells added, %d removed, %d moved, %d nets rerouted, %d router violations, %d antenna nets, %d s" \
-  $level [dict get $eco cells_added] [dict get $eco cells_removed] [dict get $eco cells_moved] \
-  [expr {[dict get $eco nets_new] + [dict get $eco nets_changed] + [dict get $eco nets_access] + [dict get $eco nets_moved]}] \
-  [dict get $eco router_violations] [dict get $eco antenna_nets] $runtime]
+puts [format "eco: %s handler base, %d cells added, %d removed, %d wires removed for the flow's routing, %d s" \
+  $level [llength $new_cells] [expr {[llength $eco_removed_flops] + [llength $swept]}] $cleared $runtime]

@@ -6,15 +6,16 @@ set results $::env(RESULTS)
 set_thread_count $::env(THREADS)
 
 # HOLD BY THRESHOLD SWAP
-# The last stage of the ECO's routing, after the flow's slew swap.
-# Endpoints that miss hold at FF by a few ps get cells on their data path
-# moved to the slower threshold flavour of the same cell (L to R), whose
-# layout differs only in its implant, so no wire changes. A swap stays only
-# if the block's worst setup at SS stays at or above the lower of its value
-# before and 5 ps. On the second ECO run the finish stage's extraction read
-# 2.4 ps less hold than this stage's SPEF, and sign-off 1.9 ps less again,
-# so paths are brought to a margin of 8 ps here, input port paths to 12 ps
-# (below).
+# The last stage of the ECO's routing, after the flow's slew swap. First the
+# do-not-touch marks and edge routing blockages that the ECO's placement
+# stage made are cleared. Then endpoints that miss hold at FF by a
+# few ps get cells on their data path moved to the slower threshold flavour
+# of the same cell (L to R), whose layout differs only in its implant, so no
+# wire changes. A swap stays only if the block's worst setup at SS stays at
+# or above the lower of its value before and 5 ps. On the second ECO run the
+# finish stage's extraction read 2.4 ps less hold than this stage's SPEF, and
+# sign-off 1.9 ps less again, so paths are brought to a margin of 8 ps here,
+# input port paths to 12 ps (below).
 #
 # Run by hand once before it joined the chain, on a copy of the second ECO
 # run's 5_swap.odb and SPEF: it moved one cell (hold3683) and took hold at
@@ -35,6 +36,38 @@ read_route_constraints
 foreach corner $route_corners {
   read_spef -corner $corner $results/5_swap.spef
 }
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    incr released
+  }
+}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    incr released
+  }
+}
+# Only the blockages that the ECO's placement stage listed go, each of
+# them exactly once.
+set channel [open $results/eco/blockages.txt]
+set blockages [split [string trim [read $channel]] \n]
+close $channel
+set removed 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  set box [$obstruction getBBox]
+  set index [lsearch -exact $blockages [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  if {$index >= 0} {
+    odb::dbObstruction_destroy $obstruction
+    set blockages [lreplace $blockages $index $index]
+    incr removed
+  }
+}
+if {[llength $blockages]} {
+  error "[llength $blockages] of the ECO's routing blockages not found: [lrange $blockages 0 3]"
+}
+puts "route: $level, $released do-not-touch marks cleared, $removed routing blockages removed"
 set setup_before [worst_slack -scene SS -max]
 set hold_before [worst_slack -scene FF -min]
 

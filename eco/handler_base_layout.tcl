@@ -317,8 +317,8 @@ global_connect
 # routed clean by the router's count, but sign-off found 115 corner-spacing
 # violations between rerouted and held nets on the dispatch (run record,
 # post-route ECO). Three rounds that kept them as ordinary routed nets, with
-# incremental global routing, left 849 to 913 router violations after two
-# or three passes, 87 of them M1 spacing that no pass mended (run record,
+# incremental global routing, still had 849 to 7,373 router violations when
+# stopped after one to three passes of 10 to 15 minutes each (run record,
 # the handler-base ECO on kept wires). The patched block therefore leaves
 # here as a placed database, every signal wire and guide removed, and goes
 # through the flow's own global route (with its setup and hold repair),

@@ -176,13 +176,20 @@ name. Three runs of the fixed stage with 1, 100 and 3,000 characters of
 padding gave one md5 (6d5ad282...), and so did two more of the final
 version (scratch folders, 1 and 3,000 characters).
 
-The global route stage, run on each of those two ``5_cts.odb`` side by
-side, did not repeat byte for byte: the two ``5_grt.odb`` differ in 346
-bytes (32 near offset 285,000, 311 near 14.4 MB), while their logs apart
-from times, their DEF, every net's guides and every cell's and net's id
-are the same. Both read setup +10.2 ps and hold +3.4 ps at global route,
-where the release run read +9.1 ps from its own ``5_cts.odb``. The cause
-was not found. The detailed route and later stages were not run twice: the
+The global route stage did not repeat byte for byte at first. Run on
+each of those two ``5_cts.odb`` side by side, it wrote two ``5_grt.odb``
+that differ in 346 bytes, while their logs apart from times, their DEF,
+every net's guides and every cell's and net's id are the same. Run alone,
+on either input and on a third copy, it wrote the second md5 (2dc37785...)
+three times. A dump of the access points in table order shows the cause:
+the same 10,859 points, of which 24 (ids 10,681 to 10,704) come in another
+order. The stage's ``pin_access`` runs on 8 threads and stores those
+points in the order its threads finish, which CPU load changes. Both runs
+read setup +10.2 ps and hold +3.4 ps at global route, where the release
+run read +9.1 ps from its own ``5_cts.odb``. This is not fixed: a
+``pin_access`` on one thread changes ``flow/global_route.tcl``, and with
+it the global route stage of every level, which could not be run again
+here. The detailed route and later stages were not run twice, since the
 full reroute's detailed route takes 65 minutes.
 
 Other changes
@@ -218,8 +225,10 @@ What failed or was not checked
 - The ECO still reroutes every net. Rounds 1 to 3 left 799 to 7,373
   router violations when stopped. The markers' nets were not read, so the
   cause given for the M1 and M2 group is not shown.
-- The ECO layout does not yet repeat byte for byte: its first stage does,
-  its global route stage differs in 346 bytes between two runs (above).
+- The ECO layout does not yet repeat byte for byte under any load: its
+  first stage does, its global route stage did in three runs alone and
+  not in one of two run side by side, from the order of 24 access points
+  (above).
 - ``make eco-layout-mdu_dispatch``, ``make eco-layout-mdu_top``, ``make
   flat-timing-eco`` and both ECO sign-off runs were not run on the final
   commit. Its ECO stage and global route stage ran by hand as above, and

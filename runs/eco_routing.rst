@@ -8,8 +8,8 @@ swap and finish stages, and sign-off's ``frozen`` check counted 15,276 nets
 rerouted. We tried to keep the closed wires outside the change instead.
 Three rounds did not converge in the time there was, so the full reroute
 stays. This record gives what we read of the router, the attempts, the
-cause of the ECO layout's run-to-run differences and its fix, and the
-smaller changes to the ECO flow.
+causes of the ECO layout's run-to-run differences, one of them fixed, and
+the smaller changes to the ECO flow.
 
 Every trial ran on CPUs 0 to 5 with 8 threads, on the closed dispatch of
 the release run (commit 37e9428, ``6_final.odb`` md5 0b4a20de...), from
@@ -53,8 +53,8 @@ the binary and its ``help``. What we read and saw:
   anything.
 - ``drt::step_dr`` runs one pass with a chosen rip-up mode. A pass with
   mode 3 on the input of the third round gave the router's own first-pass
-  count (2,307 violations at 50%), so the first pass already works that
-  way.
+  count (2,307 violations at 50%), so the router's first pass already
+  rips up what that mode does.
 
 The rounds
 ----------
@@ -110,10 +110,11 @@ vias onto pins, which the full route moved and the rounds did not. A
 likely cause is that the closed block was routed before fill, so vias of
 kept nets may reach into sites that were empty then and now hold new
 cells. We did not read the markers' nets to show it: the router writes
-its report only at the end, and each pass took 10 to 15 minutes. With about 850 violations left and every pass
-visiting the whole block, none of the rounds could finish, and be built
-and signed off twice, before the deadline. The full reroute therefore
-stays (``eco/handler_base_layout.tcl``, section ROUTING STARTS AGAIN).
+its report only at the end, and each pass took 10 to 15 minutes. With
+about 850 violations left and every pass visiting the whole block, none
+of the rounds could have finished, and been built and signed off, in the
+time this work had. The full reroute therefore stays
+(``eco/handler_base_layout.tcl``, section ROUTING STARTS AGAIN).
 
 Before and after
 ----------------
@@ -126,7 +127,7 @@ Before and after
      - Best incremental round (round 1, 13162ae, not finished)
    * - cells added, removed, resized, moved
      - 275, 29, 39, 288 (sign-off ``frozen``)
-     - 248, 29, none yet, 0 (stage's own count before routing)
+     - 248, 29, not counted, 0 (stage's own count before routing)
    * - nets to route
      - every net; 15,276 rerouted (sign-off ``frozen``)
      - 248 new, 96 with changed pins, 2 for DRT-1231; 20,443 kept
@@ -183,10 +184,11 @@ every net's guides and every cell's and net's id are the same. Run alone,
 on either input and on a third copy, it wrote the second md5 (2dc37785...)
 three times. A dump of the access points in table order shows the cause:
 the same 10,859 points, of which 24 (ids 10,681 to 10,704) come in another
-order. The stage's ``pin_access`` runs on 8 threads and stores those
-points in the order its threads finish, which CPU load changes. Both runs
-read setup +10.2 ps and hold +3.4 ps at global route, where the release
-run read +9.1 ps from its own ``5_cts.odb``. This is not fixed: a
+order. The stage's ``pin_access`` runs on 8 threads, and the order changed
+only when two runs shared the CPUs, so we take it to follow the order in
+which its threads finish. Both runs read setup +10.2 ps and hold +3.4 ps
+at global route, where the release run read +9.1 ps from its own
+``5_cts.odb``. This is not fixed: a
 ``pin_access`` on one thread changes ``flow/global_route.tcl``, and with
 it the global route stage of every level, which could not be run again
 here. The detailed route and later stages were not run twice, since the

@@ -13,9 +13,16 @@ foreach {layer adjustment} $routing_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# PIN ACCESS
+# One thread only. On eight, some access points were stored in the order
+# the threads finished, which changed under load, and so did the written
+# database (24 of 10,859 points on the ECO's dispatch).
+set_thread_count 1
+pin_access
+set_thread_count $::env(THREADS)
+
 # GLOBAL ROUTE
 # Overflow stops the stage, with the congestion map left for the viewer.
-pin_access
 global_route -congestion_report_file $results/5_grt.congestion.rpt -verbose
 
 # REPAIR ON ROUTED WIRES

@@ -8,7 +8,7 @@ swap and finish stages, and sign-off's ``frozen`` check counted 15,276 nets
 rerouted. We tried to keep the closed wires outside the change instead.
 Three rounds did not converge in the time there was, so the full reroute
 stays. This record gives what we read of the router, the attempts, the
-causes of the ECO layout's run-to-run differences, one of them fixed, and
+causes of the ECO layout's run-to-run differences and their fixes, and
 the smaller changes to the ECO flow.
 
 Every trial ran on CPUs 0 to 5 with 8 threads, on the closed dispatch of
@@ -188,11 +188,17 @@ order. The stage's ``pin_access`` runs on 8 threads, and the order changed
 only when two runs shared the CPUs, so we take it to follow the order in
 which its threads finish. Both runs read setup +10.2 ps and hold +3.4 ps
 at global route, where the release run read +9.1 ps from its own
-``5_cts.odb``. This is not fixed: a
-``pin_access`` on one thread changes ``flow/global_route.tcl``, and with
-it the global route stage of every level, which could not be run again
-here. The detailed route and later stages were not run twice, since the
-full reroute's detailed route takes 65 minutes.
+``5_cts.odb``.
+
+The stage now runs ``pin_access`` on one thread (commit 1a083c2). Three
+runs of it side by side on the ECO's ``5_cts.odb`` gave one md5, the same
+as the runs alone (2dc37785...). On copies of the closed levels'
+``5_cts.odb``, run side by side, it wrote each level's ``5_grt.odb`` of
+the release run byte for byte: bank 335be70f..., dispatch 917a6a2f...,
+top 635acde0.... Pin access takes 28 to 41 s instead of 6 to 8 s.
+
+The detailed route and later stages were not run twice, since the full
+reroute's detailed route takes 65 minutes.
 
 Other changes
 -------------
@@ -206,6 +212,10 @@ Other changes
   ECO stage uses: the signal nets, the start of the round and the locked
   legalization. Neither ``flow/finish.tcl`` nor the extraction block of
   ``flow/route_swap.tcl`` changed.
+- ``flow/global_route.tcl`` (pin access on one thread, above) is an input
+  of every level's global route stage, so make runs that stage once more
+  at each level. It writes the same databases, so the later stages do not
+  run again.
 - ``eco/hold_swap.tcl`` removed every obstruction in the block. The ECO
   stage now lists its 18 edge blockages in ``eco/blockages.txt``, and the
   hold swap removes exactly those and fails if one is missing. On a copy
@@ -227,10 +237,9 @@ What failed or was not checked
 - The ECO still reroutes every net. Rounds 1 to 3 left 799 to 7,373
   router violations when stopped. The markers' nets were not read, so the
   cause given for the M1 and M2 group is not shown.
-- The ECO layout does not yet repeat byte for byte under any load: its
-  first stage does, its global route stage did in three runs alone and
-  not in one of two run side by side, from the order of 24 access points
-  (above).
+- Byte-for-byte repeats are shown for the ECO's first stage and its
+  global route stage only. The detailed route, swap, hold swap and finish
+  were not run twice from one input.
 - ``make eco-layout-mdu_dispatch``, ``make eco-layout-mdu_top``, ``make
   flat-timing-eco`` and both ECO sign-off runs were not run on the final
   commit. Its ECO stage and global route stage ran by hand as above, and

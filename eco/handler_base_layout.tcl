@@ -262,12 +262,16 @@ while {[llength $pending]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        lappend nets $net
+        lappend nets [$net getName]
       }
     }
     lappend swept [list $name [[$inst getMaster] getName]]
     odb::dbInst_destroy $inst
-    foreach net [lsort -unique $nets] {
+    # Nets are taken in name order. Sorted as object handles, whose text
+    # holds a memory address, they were destroyed in an order that followed
+    # the session's heap layout, and with it the free list that the written
+    # database keeps.
+    foreach net [lmap name [lsort -unique $nets] {$block findNet $name}] {
       lappend next {*}[net_drivers $net]
       if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
         odb::dbNet_destroy $net
@@ -312,11 +316,14 @@ global_connect
 # A post-route ECO that kept the other nets' wires as held special wires
 # routed clean by the router's count, but sign-off found 115 corner-spacing
 # violations between rerouted and held nets on the dispatch (run record,
-# post-route ECO). The patched block therefore leaves here as a placed
-# database, every signal wire and guide removed, and goes through the
-# flow's own global route (with its setup and hold repair), detailed route,
-# swap and finish stages. Every net is routed again, and sign-off's
-# [frozen] check reports how many differ.
+# post-route ECO). Three rounds that kept them as ordinary routed nets, with
+# incremental global routing, still had 849 to 7,373 router violations when
+# stopped after one to three passes of 10 to 15 minutes each (run record,
+# the handler-base ECO on kept wires). The patched block therefore leaves
+# here as a placed database, every signal wire and guide removed, and goes
+# through the flow's own global route (with its setup and hold repair),
+# detailed route, swap and finish stages. Every net is routed again, and
+# sign-off's [frozen] check reports how many differ.
 set cleared 0
 foreach net [eco_signal_nets] {
   if {[$net getWire] ne "NULL"} {
@@ -336,7 +343,8 @@ foreach net [eco_signal_nets] {
 # inside the dispatch. Each routing layer of the closed abstract's
 # obstructions therefore gets routing blockages over the strips between its
 # rectangle and the die edge, so that the ECO's routing stays inside it. The
-# hold swap stage removes them after detailed routing.
+# hold swap stage removes them after detailed routing, as listed in
+# eco/blockages.txt.
 set closed_lef $::env(ECO_CLOSED_LEF)
 set channel [open $closed_lef]
 set lef_text [read $channel]
@@ -347,6 +355,7 @@ if {![regexp {\n  OBS\n(.*?)\n  END\n} $lef_text -> obs_text]} {
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set edge_blockages 0
+set blockage_list {}
 set layer ""
 foreach line [split $obs_text \n] {
   if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
@@ -371,6 +380,7 @@ foreach line [split $obs_text \n] {
     lassign $strip sx1 sy1 sx2 sy2
     if {$sx2 > $sx1 && $sy2 > $sy1} {
       odb::dbObstruction_create $block $tech_layer $sx1 $sy1 $sx2 $sy2
+      lappend blockage_list [list $layer $sx1 $sy1 $sx2 $sy2]
       incr edge_blockages
     }
   }
@@ -378,6 +388,9 @@ foreach line [split $obs_text \n] {
 if {!$edge_blockages} {
   error "no routing blockage made from $closed_lef"
 }
+set channel [open $work/blockages.txt w]
+puts $channel [join $blockage_list \n]
+close $channel
 puts "eco: $edge_blockages routing blockages keep the ECO's routing inside the closed abstract's obstructions"
 
 # INPUT PORT PATHS KEPT

@@ -49,12 +49,25 @@ foreach net [[ord::get_db_block] getNets] {
     incr released
   }
 }
-set blockages 0
+# Only the blockages that the ECO's placement stage listed go, each of
+# them exactly once.
+set channel [open $results/eco/blockages.txt]
+set blockages [split [string trim [read $channel]] \n]
+close $channel
+set removed 0
 foreach obstruction [[ord::get_db_block] getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-  incr blockages
+  set box [$obstruction getBBox]
+  set index [lsearch -exact $blockages [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  if {$index >= 0} {
+    odb::dbObstruction_destroy $obstruction
+    set blockages [lreplace $blockages $index $index]
+    incr removed
+  }
 }
-puts "route: $level, $released do-not-touch marks cleared, $blockages routing blockages removed"
+if {[llength $blockages]} {
+  error "[llength $blockages] of the ECO's routing blockages not found: [lrange $blockages 0 3]"
+}
+puts "route: $level, $released do-not-touch marks cleared, $removed routing blockages removed"
 set setup_before [worst_slack -scene SS -max]
 set hold_before [worst_slack -scene FF -min]
 

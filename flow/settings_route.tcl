@@ -128,15 +128,15 @@ proc legalize_repair {} {
 #   session times the clock port without input slew. There, a BUFx2 drove
 #   each bank's pin. With the BUFx8 and BUFx12f that this stage now puts
 #   there, the offset came out at 1.7 to 3.1 ps instead, so the first top
-#   built with this stage landed 7.8 ps after the partitions in flat timing.
-#   The setting was left as that run had it.
+#   built with this stage, at 9.2 ps, landed 7.8 ps after the partitions in
+#   flat timing. The setting is the middle of the new range.
 # - The top's flops arrived 49.8 ps earlier routed than estimated, the
 #   partitions' clock pins 36.8 ps earlier (mean over their flops). The
 #   estimates take every clock wire as M5. Of eight trunk nets compared, six
 #   routed with 25 to 48% less wire capacitance than estimated and two with
 #   8 and 14% more. So the partitions are aimed the difference ahead of the
 #   top's flops.
-set partition_view_offset_ps 9.2
+set partition_view_offset_ps 2.4
 set partition_route_lead_ps 13.0
 
 # The swap stage measures both sides again on the routed database, the same

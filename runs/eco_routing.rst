@@ -104,17 +104,21 @@ and 2 in its fourth::
     Metal Spacing       87    431      0     20      0      4      2      0      1
     Short                0    174      2      5      0     11      2      0      0
 
-(round 1, second pass). M1 carries no signal wire here (signal layers M2
-to M6), so the 87 M1 markers lie between pins and the M1 enclosures of
-vias onto pins, which the full route moved and the rounds did not. A
-likely cause is that the closed block was routed before fill, so vias of
-kept nets may reach into sites that were empty then and now hold new
-cells. We did not read the markers' nets to show it: the router writes
-its report only at the end, and each pass took 10 to 15 minutes. With
-about 850 violations left and every pass visiting the whole block, none
-of the rounds could have finished, and been built and signed off, in the
-time this work had. The full reroute therefore stays
-(``eco/handler_base_layout.tcl``, section ROUTING STARTS AGAIN).
+(round 1, second pass). A last run of round 1 wrote the router's report
+after that pass (commit 13162ae with ``-drc_report_iter_step 1``, ended
+after two passes, 864 violations). 424 of its markers name an untouched
+clock-gate output net (``...entry_clk``): 346 M2 and 76 M1 metal spacing
+and 2 M2 shorts. The M1 ones that we read lie against the VSS rail or the
+clock gate itself. The ECO
+keeps all 624 of those nets, and 240 carry the tree's non-default rule
+(double spacing). So about half of what stays lies between kept clock
+wires under that rule and fixed shapes, which the full reroute routes
+again and the rounds did not move. Why the router reads the closed
+clock wires as too close was not found. With about 850 violations left
+and every pass visiting the whole block, none of the rounds could have
+finished, and been built and signed off, in the time this work had. The
+full reroute therefore stays (``eco/handler_base_layout.tcl``, section
+ROUTING STARTS AGAIN).
 
 Before and after
 ----------------
@@ -235,8 +239,10 @@ What failed or was not checked
 ------------------------------
 
 - The ECO still reroutes every net. Rounds 1 to 3 left 799 to 7,373
-  router violations when stopped. The markers' nets were not read, so the
-  cause given for the M1 and M2 group is not shown.
+  router violations when stopped. About half of round 1's remaining
+  markers lie on kept clock-gate output nets with the non-default rule;
+  the other 440 were not sorted, and no round was run with those clock
+  nets routed again.
 - Byte-for-byte repeats are shown for the ECO's first stage and its
   global route stage only. The detailed route, swap, hold swap and finish
   were not run twice from one input.

@@ -587,3 +587,12 @@ Records
   FF), and the worst func paths at SS and FF after the ECO, excerpts of the
   reports of ``make flat-timing`` and ``make flat-timing-eco`` in the
   release run.
+- ``view_accuracy.rst``: why the release's partition views read up to
+  91 ps more setup than flat timing, the slew-table views, ``make
+  view-accuracy`` and the top's 20 ps partition input guard.
+- ``top_tree_balance.rst``: the top's tree stage aimed at the partitions'
+  measured flop latency, its trials and one routed top built with it.
+- ``eco_routing.rst``: three ECO rounds on the closed wires, why the full
+  reroute stays, and the causes of the ECO layout's run-to-run
+  differences.
+- ``ci_time.rst``: the CI steps' times and their arrangement.

@@ -35,13 +35,15 @@ repository:
 | Release | Commit | Figures from |
 |---|---|---|
 | 1.0 | b71d658 | the release run on 37e9428 |
+| 1.1 | not yet made | its release run has not been made |
 
 The commits from 37e9428 to b71d658 change only the run records, the
 documentation, `scripts/path_excerpts.py`, `signoff/pending` and a comment
-in `flow/route_swap.tcl`. Commit 23d7b6b, after release 1.0, shares one
-flavour lookup and one path-cell helper in `flow/route_swap.tcl`, with
-which the swap stage wrote the same databases (md5) and log lines as in the
-release run, for the top and the bank.
+in `flow/route_swap.tcl`. The flow on main has changed since release 1.0
+(see "Since release 1.0" below). Its figures come from runs on parts of
+the design, each named with its commit, and no `make signoff` has been run
+over the changed flow as a whole. The targets table and the ECO table
+below are still those of release 1.0.
 
 ## Targets and results
 
@@ -125,11 +127,39 @@ commit 37e9428:
 The first three ECO runs missed hold by 3.0 ps and 5.6 ps, then passed with
 setup +1.2 ps and hold +3.2 ps but grew the dispatch's routed extent, which
 the top's wires then violated. `runs/release_run.rst` has the causes and the
-fourth run, and `runs/signoff_run.rst` the first two runs. The ECO's layout is
-not byte-identical from run to run: from the same closed database, its
-first stage wrote a different database at 37e9428 than at d7d557e (the same
-report, apart from the runtime). Sign-off passed on both. The cause was not
-looked into.
+fourth run, and `runs/signoff_run.rst` the first two runs.
+
+After release 1.0 the ECO was tried on the closed wires: three rounds kept
+every untouched net as an ordinary routed net and routed the 248 new and
+96 changed nets (248 cells added, 29 removed, none moved). None converged
+in the time there was. The best round left 864 router violations after two
+passes of 15 minutes each, where the full reroute had 3,498 and went on to
+0 in eight passes (65 minutes). 424 of the 864 lie on kept clock-gate
+output nets, whose closed wires the router read as too close to their
+neighbours; why was not found. So the ECO still routes every net again
+(`runs/eco_routing.rst`). The same work found why the ECO's layout was not
+byte-identical from run to run. The first stage destroyed dead nets in the
+order of their object handles, which follows the session's memory layout,
+and the global route stage stored 24 pin access points in thread order.
+Both are fixed (commits e312cf2 and 1a083c2). The stage databases up to
+global route now repeat byte for byte, and the later stages were not run
+twice.
+
+## Since release 1.0
+
+These changes are on main and were each run on copies of the release
+run's databases. Each has its own record.
+
+| Change | Commit | Result, and the run that gave it |
+|---|---|---|
+| The partitions' Liberty views carry setup and hold tables over data and clock slew, measured on the derated session, and clock-to-output tables over clock slew and load, the earliest in the fast view | e073214 | against flat timing on the release layout, every partition pin within -18.4 to +6.4 ps for setup at SS and -6.0 to +8.1 ps for hold at FF, against up to +91.2 ps and -27.9 ps with the release's views (`runs/view_accuracy.rst`) |
+| `make view-accuracy` compares the top over the views with flat timing at every partition pin, setup at SS and hold at FF, and fails a pin whose view reads more than 10 ps better or 20 ps worse than flat; `make view-accuracy-selftest` shows it failing on two shifted constraints and a missing view. Both run in `make signoff` | 988c3af | 0 of 3,931 timed pins fail on the release layout with the new views; with the release's views 3,804 fail setup and 82 fail hold |
+| The top's partition input guard comes down from 55 to 20 ps | 7e1d6f5 | on a copy of the release top's routed database, one cell moved and the worst flat path into a partition pin read +8.9 ps (`runs/view_accuracy.rst`) |
+| The top's tree stage aims the partitions by the flops' mean arrival that their views measure, both sides taken as the mean of early and late arrival at SS, with an allowance for the routed drift; the swap stage mends hold under 5 ps after routing with or without a balance, and its slew swap takes any flavour | d326f62, ed578ad, 9f160fd | one top built from the release's placement with the flow of ed578ad: the top's flops 0.8 ps from the partitions' after routing against 46.8 ps in the release, 4 hold swaps and 3 slew swaps against 88 balance swaps, the top's own hold +3.6 ps, flat hold +2.3 ps (func) and +5.6 ps (shift), flat setup +15.9 ps, port registers +27.6 and -27.6 ps of 30 (`runs/top_tree_balance.rst`). Commit 9f160fd then sets the view offset to 2.4 ps, as that build measured |
+| The ECO's first stage destroys dead nets in name order, and the global route stage runs pin access on one thread | e312cf2, 1a083c2 | the ECO's first stage and its global route repeat byte for byte; the closed levels' `5_grt.odb` are the release run's (`runs/eco_routing.rst`) |
+| The hold swap of the ECO removes only the 18 blockages that the ECO stage made, which it lists | 09365bb | same `5_swap.odb` as the release run from its `5_route.odb` |
+| The post-route ECO stage (`make eco-LEVEL`) is removed with its second copy of the child-session extraction and its own unrouted-net loop | 09365bb | |
+| CI runs the flow, early and floorplan checks and the ECO's hand mutants beside the top's function run | 2266af2 | see the CI line below |
 
 ## Closed and open
 
@@ -146,16 +176,14 @@ Closed:
     partitions delayed;
   - the scan-enable tree at every level, kept clear of the top's M7 strap
     columns;
-  - since 477c2fc and 37e9428, the swap stage of the top. After routing, it
-    balances the top's flops against the partitions' flops, measured from
-    each partition's clock pin and the flop mean that its view session
-    writes. It also keeps 55 ps of setup on every path into a partition pin
-    (`runs/flat_balance.rst`).
-- Release 1.0: `SIGNOFF_RELEASE=1 make signoff` on a clean checkout of
-  37e9428, from an empty `build/` (13:10 to 16:49, 3 h 38 min, 23 of 23 steps passed). It gives SIGNOFF
-  PASS with the release bars for `mdu_bank`, `mdu_dispatch`, `mdu_top`,
-  `mdu_dispatch_eco` and `mdu_top_eco`. Each level and both ECO levels were
-  built in that run. `signoff/pending` is empty.
+  - the top's tree stage aimed at the partitions' measured flop latency,
+    and the swap stage that checks the balance after routing.
+- Release 1.0 (commit b71d658): `SIGNOFF_RELEASE=1 make signoff` on a clean
+  checkout of 37e9428, from an empty `build/` (13:10 to 16:49, 3 h 38 min,
+  23 of 23 steps passed). It gives SIGNOFF PASS with the release bars for
+  `mdu_bank`, `mdu_dispatch`, `mdu_top`, `mdu_dispatch_eco` and
+  `mdu_top_eco`. Each level and both ECO levels were built in that run.
+  `signoff/pending` is empty.
 - The project's own checks all pass in that run:
   - scan flush of every chain at every level;
   - floorplan targets, with the bad-input case failing as it should;
@@ -163,10 +191,7 @@ Closed:
     and the scan-enable check;
   - the flat self-test and the IR split.
 
-  Each was seen to fail on a bad input. Flat timing and its port register
-  check had stayed open through two attempts. The third attempt, the
-  balance, closed them: setup -4.4 to +20.3 ps, port registers +32.1 to
-  +28.4 ps.
+  Each was seen to fail on a bad input.
 - The handler-base ECO:
   - its function: model, bench and hand mutants;
   - the dispatch layout stage, with its port-path, routed-extent and
@@ -175,40 +200,36 @@ Closed:
   - both ECO sign-off configurations, with their `[frozen]` tables and
     goals;
   - `make views` for both ECO levels.
-- CI: `.ci/run` on a clean clone with an empty HOME passed 14 of 14 steps:
-  - at 23d7b6b, on an otherwise idle machine, in 1,248 s. That is 48 s over
-    the 20-minute goal, and the spread was not looked into;
-  - at 4f2b688, in the same conditions, in 1,107 s;
-  - at 37e9428, at the lowest priority beside the release run's partition
-    routing, in 1,174 s.
+- The hand-off views agree with flat timing at every partition pin within
+  the stated tolerance, on the release layout, and `make view-accuracy`
+  checks it (`runs/view_accuracy.rst`).
+- CI: `.ci/run` on a clean clone with an empty HOME passed 14 of 14 steps
+  (`runs/ci_time.rst`).
 
 Open:
-- Margins are thin in places, all passing:
-  - flat hold at FF, +1.2 ps in func mode (`head_flit[103]_reg` to
-    `u_steer.bank[0].bus_flit[103]_reg`, a top path at +1.2 ps at the
-    top's own sign-off too);
-  - the port registers, +28.4 ps of 30;
-  - the top's hold, +1.2 ps.
-- The top's tree stage still balances the partitions with the views'
-  insertion mid-points and placement estimates. The swap stage mends the
-  gap after routing, 88 threshold swaps at the top. Measuring the flops'
-  mean in the tree stage would change the top's tree and hold repair, and
-  was left for a later run.
-- The partitions' Liberty views give the banks' `scan_in` pins 43 to 45 ps
-  more setup than flat timing does (`doc/integration.rst`). The top's flow
-  guards it; the cause inside the views was not separated.
-- The ECO's layout is not byte-identical from run to run (see above).
-- `eco/hold_swap.tcl` removes every routing obstruction in the block, not
-  only the 18 that the ECO made. The closed dispatch has none today.
-- `runs/signoff.csv` holds the figures of earlier `--record` runs. The
-  release run's figures lie within the record check's bounds (the top's
-  setup +35.7 ps against +40.6 ps recorded).
-- Left in the flow:
-  - the child-session extraction is written twice (`flow/route_swap.tcl`,
-    `flow/post_route_eco.tcl`);
-  - `flow/finish.tcl` has its own unrouted-net loop;
-  - the slew swap looks only at nets driven by R cells;
-  - the post-route ECO stage (`make eco-LEVEL`) stays out of the chain.
+- Release 1.1: its `SIGNOFF_RELEASE=1 make signoff` on a clean checkout
+  has not been made. Until it is, the new views, the new tree stage and the
+  20 ps guard have not been signed off together, and `runs/signoff.csv`
+  still holds the figures of earlier `--record` runs (the release 1.0
+  figures lie within the record check's bounds).
+- The ECO still routes every net again. Three rounds on the kept wires did
+  not converge, and the cause of the 424 markers on kept clock-gate nets
+  was not found (`runs/eco_routing.rst`). The detailed route and later
+  stages of the ECO were not run twice for byte-for-byte repeats.
+- The new tree stage left the flat port registers at +27.6 ps (`u_bank0`)
+  and -27.6 ps (`u_dispatch`) of 30 ps, from the partitions' own branches
+  drifting by up to 13.9 ps between the estimate and the routed database.
+  Nothing balances the partitions against each other after routing.
+- A few flat paths on partition-driven nets read up to 18.4 ps worse
+  against the views than flat, because flat timing joins 1.2 to 3.9 fF less
+  capacitance on those nets than the two SPEF files hold together. Why was
+  not found.
+- The top's own Liberty views are written the same way as the partitions'
+  but were not compared with flat timing.
+- Margins in release 1.0, all passing: flat hold at FF +1.2 ps, port
+  registers +28.4 ps of 30, the top's hold +1.2 ps.
+- `eco/hold_swap.tcl` keeps its own slower-flavour lookup and hold loop
+  beside the swap stage's.
 
 ## Tools
 
@@ -236,9 +257,9 @@ The project needs these installed tools:
 | `make scan-flush-LEVEL` | flushes every scan chain of a placed level (`SCAN_STAGE=6_final` for the routed one) |
 | `make final-LEVEL`, `make handoff-LEVEL` | a level through routing to GDS, and its hand-off views (`make views` for every level) |
 | `make flat-timing`, `make flat-timing-selftest` | flat timing of the routed levels in OpenSTA, and its bad-input cases |
+| `make view-accuracy`, `make view-accuracy-selftest` | the top over the partitions' views against flat timing at every partition pin, and its bad-input cases |
 | `make signoff` | every level to GDS, `signoff run` at each level and the project's own checks (`SIGNOFF_RECORD=1` records the figures, `SIGNOFF_RELEASE=1` runs every level with `--release`) |
 | `make gpl-mdu_bank` | the bank through global placement, with the constraint checks |
-| `make eco-LEVEL` | the post-route ECO round on a routed level, beside the chain (`5_eco.odb` and `5_eco.report`) |
 | `make eco-src`, `make eco-bench`, `make eco-model`, `make eco-mutants` | the handler-base ECO patch applied to a copy of the RTL, model and bench, and their runs |
 | `make eco-layout-mdu_dispatch`, `make eco-layout-mdu_top` | the handler-base ECO on the closed dispatch database, and the top over it (`make views` builds both ECO levels' views too) |
 | `make flat-timing-eco` | flat timing of the routed levels after the ECO |

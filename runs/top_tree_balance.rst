@@ -299,11 +299,11 @@ next to the release's:
      - 0, pass
      - 0, pass (160 of 800 windows, as in the release run)
 
-The second run, from 02:13 to 03:05, ended with ``SIGNOFF PASS mdu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults``.
-Power was 122.4 mW with 113.4 mW of it in the partitions (release
-122.3 mW), and IR drop 1.89% (release 1.89%). Setup +30.8 ps,
-hold +3.6 ps, port skew 31.9 ps and clock slew
-49.0 ps read as in the first run.
+The second run, from 02:13 to 03:05, ended with ``SIGNOFF PASS mdu_top:
+29 passed; not applicable: lock, frozen, antenna, rebuilt, faults``. Power
+was 122.4 mW, 113.4 mW of it in the partitions (release 122.3 mW), and IR
+drop 1.89% (release 1.89%). Setup +30.8 ps, hold +3.6 ps, port skew
+31.9 ps and clock slew 49.0 ps read as in the first run.
 
 The bank and the dispatch
 -------------------------

@@ -549,6 +549,39 @@ not produced the figure.
      - \-
      - \-
      - \-
+   * - the top's stages from the tree stage on, by hand, on the release's
+       placed top and partitions (``top_tree_balance.rst``)
+     - ed578ad
+     - mdu_top
+     - GDS, hand-off views
+     - 0 (worst +32.8, finish stage)
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 394.200 x 197.100
+   * - the same top, ``signoff run signoff/mdu_top.toml --release``, after
+       a first run without the partitions' sign-off folders had failed
+       ``levels`` and ``record``
+     - ed578ad
+     - mdu_top
+     - sign-off, release bars (SIGNOFF PASS)
+     - 0 (worst +30.8)
+     - 0
+     - +3.6
+     - 0
+     - 0 beyond stock
+     - 394.200 x 197.100
+   * - the same top, ``make flat-timing``
+     - ed578ad
+     - flat
+     - flat timing (pass)
+     - 0 (worst +15.9)
+     - 0
+     - +2.3 (func), +5.6 (shift)
+     - \-
+     - \-
+     - \-
 
 Records
 -------

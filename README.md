@@ -155,7 +155,7 @@ run's databases. Each has its own record.
 | The partitions' Liberty views carry setup and hold tables over data and clock slew, measured on the derated session, and clock-to-output tables over clock slew and load, the earliest in the fast view | e073214 | against flat timing on the release layout, every partition pin within -18.4 to +6.4 ps for setup at SS and -6.0 to +8.1 ps for hold at FF, against up to +91.2 ps and -27.9 ps with the release's views (`runs/view_accuracy.rst`) |
 | `make view-accuracy` compares the top over the views with flat timing at every partition pin, setup at SS and hold at FF, and fails a pin whose view reads more than 10 ps better or 20 ps worse than flat; `make view-accuracy-selftest` shows it failing on two shifted constraints and a missing view. Both run in `make signoff` | 988c3af | 0 of 3,931 timed pins fail on the release layout with the new views; with the release's views 3,804 fail setup and 82 fail hold |
 | The top's partition input guard comes down from 55 to 20 ps | 7e1d6f5 | on a copy of the release top's routed database, one cell moved and the worst flat path into a partition pin read +8.9 ps (`runs/view_accuracy.rst`) |
-| The top's tree stage aims the partitions by the flops' mean arrival that their views measure, both sides taken as the mean of early and late arrival at SS, with an allowance for the routed drift; the swap stage mends hold under 5 ps after routing with or without a balance, and its slew swap takes any flavour | d326f62, ed578ad, 9f160fd | one top built from the release's placement with the flow of ed578ad: the top's flops 0.8 ps from the partitions' after routing against 46.8 ps in the release, 4 hold swaps and 3 slew swaps against 88 balance swaps, the top's own hold +3.6 ps, flat hold +2.3 ps (func) and +5.6 ps (shift), flat setup +15.9 ps, port registers +27.6 and -27.6 ps of 30 (`runs/top_tree_balance.rst`). Commit 9f160fd then sets the view offset to 2.4 ps, as that build measured |
+| The top's tree stage aims the partitions by the flops' mean arrival that their views measure, both sides taken as the mean of early and late arrival at SS, with an allowance for the routed drift; the swap stage mends hold under 5 ps after routing with or without a balance, and its slew swap takes any flavour | d326f62, ed578ad, 9f160fd | one top built from the release's placement with the flow of ed578ad: the top's flops 0.8 ps from the partitions' after routing against 46.8 ps in the release, 4 hold swaps and 3 slew swaps against 88 balance swaps, the top's own hold +3.6 ps, flat hold +2.3 ps (func) and +5.6 ps (shift), flat setup +15.9 ps, port registers +27.6 and -27.6 ps of 30; `signoff run signoff/mdu_top.toml --release` on that top gave SIGNOFF PASS with setup +30.8 ps and hold +3.6 ps (`runs/top_tree_balance.rst`). Commit 9f160fd then sets the view offset to 2.4 ps, as that build measured |
 | The ECO's first stage destroys dead nets in name order, and the global route stage runs pin access on one thread | e312cf2, 1a083c2 | the ECO's first stage and its global route repeat byte for byte; the closed levels' `5_grt.odb` are the release run's (`runs/eco_routing.rst`) |
 | The hold swap of the ECO removes only the 18 blockages that the ECO stage made, which it lists | 09365bb | same `5_swap.odb` as the release run from its `5_route.odb` |
 | The post-route ECO stage (`make eco-LEVEL`) is removed with its second copy of the child-session extraction and its own unrouted-net loop | 09365bb | |

@@ -159,7 +159,7 @@ run's databases. Each has its own record.
 | The ECO's first stage destroys dead nets in name order, and the global route stage runs pin access on one thread | e312cf2, 1a083c2 | the ECO's first stage and its global route repeat byte for byte; the closed levels' `5_grt.odb` are the release run's (`runs/eco_routing.rst`) |
 | The hold swap of the ECO removes only the 18 blockages that the ECO stage made, which it lists | 09365bb | same `5_swap.odb` as the release run from its `5_route.odb` |
 | The post-route ECO stage (`make eco-LEVEL`) is removed with its second copy of the child-session extraction and its own unrouted-net loop | 09365bb | |
-| CI runs the flow, early and floorplan checks and the ECO's hand mutants beside the top's function run | 2266af2 | see the CI line below |
+| CI runs two sign-off function runs at a time, at `-j 4` each, and the flow, early and floorplan checks and the ECO's hand mutants beside them | 2266af2, 0880719 | 990 s against 1,212 s one at a time, both beside a detailed route (`runs/ci_time.rst`) |
 
 ## Closed and open
 
@@ -203,8 +203,10 @@ Closed:
 - The hand-off views agree with flat timing at every partition pin within
   the stated tolerance, on the release layout, and `make view-accuracy`
   checks it (`runs/view_accuracy.rst`).
-- CI: `.ci/run` on a clean clone with an empty HOME passed 14 of 14 steps
-  (`runs/ci_time.rst`).
+- CI: `.ci/run` on a clean clone of 7ecfce7 with an empty HOME passed 14
+  of 14 steps in 990 s beside an 8-thread detailed route, with two
+  sign-off function runs at a time. One at a time, it took 1,212 s in the
+  same conditions (`runs/ci_time.rst`).
 
 Open:
 - Release 1.1: its `SIGNOFF_RELEASE=1 make signoff` on a clean checkout

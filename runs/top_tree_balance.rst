@@ -349,3 +349,43 @@ Open and unchecked
   flat-timing-eco`` were not run over this top.
 - The tree stage takes 321 s against 172 s, for the parasitic estimates of
   the tuning.
+
+The top over the new views and the 2.4 ps offset
+------------------------------------------------
+
+A second top was built from 2_scan with the flow of commit 9f160fd. It used
+the partitions of the release with the slew-table views of
+``view_accuracy.rst``, 8 threads on 8 cores beside other runs. Lines from
+its stages::
+
+    check: top flops at 554.4 ps against the partitions' 538.9 ps at SS, 15.4 ps apart for routing
+    timing: mdu_top 5_cts, 19910 instances, 826 in the clock tree, setup -51.6 ps (tns -51.6) at SS, hold 10.0 ps (tns 0.0) at FF, ...
+    timing: mdu_top 5_grt, 20263 instances, 826 in the clock tree, setup 11.9 ps (tns 0.0) at SS, hold 10.0 ps (tns 0.0) at FF, ...
+    route: mdu_top, 0 router violations, 0 antenna nets
+    route: mdu_top, 4 drivers moved to a faster flavour for load slew over 304 ps, 0 without one, worst 371.7 ps before and 336.2 ps after
+    Error: route_swap.tcl, 135 load slew 336.2 ps is still over 320 ps after the swap
+
+Global route placed 2,164 hold buffers, against 1,592 over the release's
+views. The new fast views no longer hide hold at the partitions' outputs.
+The swap stage stopped on the slew limit. The net is a bus register's
+input in front of ``u_bank2`` (``u_steer.bank[2].bus_flit[34]_reg/D``),
+driven by a placement buffer (BUFx3) across the die. Three more such nets
+read 301 to 339 ps. In the earlier build the worst one had read 358.6 ps
+and 314.2 ps after the swap.
+
+On a scratch copy of the stage, with the slew error left out, the balance
+and the finish read::
+
+    route: top flops 504.7 ps at SS against the partitions' 489.6 ps, 275.0 ps early at FF against 271.6 ps, 6 groups
+    route: top flops 504.7 ps at SS after 0 swaps (partitions 489.6 ps), 275.0 ps early at FF (partitions 271.6 ps); setup at SS 8.3 to 8.3 ps, hold at FF -6.3 to -6.3 ps
+    route: worst min path at FF after the balance, head_slots[1]_reg/QN to u_ingress.entry[0].data[132]_reg/SI, -6.3 ps
+    timing: mdu_top 6_final, 883249 instances, 826 in the clock tree, setup -1.0 ps (tns -1.0) at SS, hold -6.3 ps (tns -7.0) at FF, ...
+
+So this top landed 15.1 ps after the partitions, not on them. The
+estimated 15.4 ps lead did not drift away in routing as it did in the
+earlier build, and the hold mending tried no cell on the -6.3 ps scan
+path. Flat timing of this build was started, but the run was stopped
+unfinished, because its make began to rebuild the partitions. Neither
+the cause of the smaller drift nor the hold mending's empty try list was
+found. The tree stage's aim and the long bus nets must be settled before
+the release run.

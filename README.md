@@ -209,6 +209,14 @@ Closed:
   same conditions (`runs/ci_time.rst`).
 
 Open:
+- The views, the tree stage and the guard have not been run together to
+  a passing top. A top built with all three (commit 9f160fd) stopped in
+  the swap stage: a bus register's input net in front of `u_bank2` read
+  371.7 ps of slew after routing and 336.2 ps after the driver's swap,
+  over the 320 ps limit. On a scratch copy past that check, the top's
+  flops landed 15.1 ps after the partitions' and the top's hold read
+  -6.3 ps (`runs/top_tree_balance.rst`). These must be settled before the
+  release run.
 - Release 1.1: its `SIGNOFF_RELEASE=1 make signoff` on a clean checkout
   has not been made. Until it is, the new views, the new tree stage and the
   20 ps guard have not been signed off together, and `runs/signoff.csv`

@@ -582,6 +582,18 @@ not produced the figure.
      - \-
      - \-
      - \-
+   * - the top from 2_scan with the slew-table views and the tree stage
+       together, by make and then by hand (``top_tree_balance.rst``)
+     - 9f160fd
+     - mdu_top
+     - swap stage stopped on a 336.2 ps load slew; finish run past it on a
+       scratch copy
+     - -1.0 (finish stage, scratch)
+     - -1.0
+     - -6.3
+     - 0
+     - 0 router violations
+     - 394.200 x 197.100
 
 Records
 -------

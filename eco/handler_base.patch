@@ -16,7 +16,7 @@
          self.banks = [Bank(self, number) for number in range(BANKS)]
          self.launches = []
  
-@@ -360,13 +362,15 @@
+@@ -360,7 +362,7 @@
          return True
  
      def _configure(self, address, data):
@@ -25,7 +25,8 @@
          if address < HANDLERS:
              self.handler_table[address] = data
          elif address == CONTROL_ADDRESS:
-             self.core_enable = data & 0xF
+@@ -369,6 +371,8 @@
+                 self.core_enable = data & 0xF
          elif address == AGING_ADDRESS:
              self.age_limit = data & 0xFF
 +        elif BASE_ADDRESS <= address < BASE_ADDRESS + BANKS:
@@ -33,7 +34,7 @@
  
      # ARBITRATION AND LAUNCH
  
-@@ -394,7 +398,8 @@
+@@ -401,7 +405,8 @@
          self.context_bank[number] = winner
          self.last_core = core
  
@@ -54,7 +55,7 @@
      MduModel, ProtocolError, make_config_header, make_config_write, make_header,
  )
  
-@@ -219,10 +219,11 @@
+@@ -282,10 +282,11 @@
          self.assertEqual(entries[1:], [0x2000, None])
          self.assertIn(entries[0], (0x1000, 0x2000))
  
@@ -68,7 +69,7 @@
          self.assertEqual(model.handler_table, [None] * 512)
          self.assertEqual(model.message_credits, [MESSAGE_CREDITS] * 4)
          self.assertEqual(model.slot_credits, [SLOTS] * 4)
-@@ -236,6 +237,80 @@
+@@ -299,6 +300,80 @@
          self.assertEqual(model.step().entry, 0x99)
  
  
@@ -159,14 +160,17 @@
  
    wire table_write = cfg_valid_q & (cfg_addr_q[11:9] == 3'b000);
  
-@@ -119,13 +120,15 @@
+@@ -119,6 +120,7 @@
      if (reset) begin
        core_enable <= 4'b1111;
        age_limit <= 8'd8;
 +      handler_base <= 36'd0;
      end else if (cfg_valid_q) begin
        case (cfg_addr_q)
-         12'h200: core_enable <= cfg_data_q[3:0];
+         // A write that would disable every core is ignored: with no core
+@@ -127,9 +129,10 @@
+         // behind its header in the ingress FIFO.
+         12'h200: if (|cfg_data_q[3:0]) core_enable <= cfg_data_q[3:0];
          12'h201: age_limit <= cfg_data_q[7:0];
 -        // Spare addresses are decoded apart from the rest because the
 -        // per-priority handler base registers will be placed here.
@@ -178,7 +182,7 @@
          default: ;
        endcase
      end
-@@ -231,9 +234,7 @@
+@@ -235,9 +238,7 @@
    wire [8:0] winner_handler = winner_word[17:9];
  
    // HANDLER ADDRESS REGISTER
@@ -189,7 +193,7 @@
    reg         handler_write;
    reg  [1:0]  handler_priority;
    reg  [8:0]  handler_index;
-@@ -241,17 +242,12 @@
+@@ -245,17 +246,12 @@
  
    always @(posedge clk) begin
      if (reset) begin
@@ -210,7 +214,7 @@
        lookup_valid <= |grant;
      end
      handler_index <= table_write ? cfg_addr_q[8:0] : winner_handler;
-@@ -259,6 +255,15 @@
+@@ -263,6 +259,15 @@
      handler_write_data <= cfg_data_q;
    end
  
@@ -226,7 +230,7 @@
    // LOOKUP STAGE
    reg  [7:0]  lookup_slot;
    reg         lookup_q;
-@@ -282,7 +287,7 @@
+@@ -286,7 +291,7 @@
      .clk        (clk),
      .enable     (handler_enable[0]),
      .write      (handler_write),
@@ -235,7 +239,7 @@
      .write_data (handler_write_data),
      .read_data  (table0_data)
    );
-@@ -291,7 +296,7 @@
+@@ -295,7 +300,7 @@
      .clk        (clk),
      .enable     (handler_enable[1]),
      .write      (handler_write),
@@ -244,7 +248,7 @@
      .write_data (handler_write_data),
      .read_data  (table1_data)
    );
-@@ -361,7 +366,7 @@
+@@ -365,7 +370,7 @@
        assigned_valid <= lookup_valid;
      assigned_core <= pick_core;
      assigned_local <= pick_local;

@@ -364,7 +364,9 @@ class MduModel:
         if address < HANDLERS:
             self.handler_table[address] = data
         elif address == CONTROL_ADDRESS:
-            self.core_enable = data & 0xF
+            # A write that would disable every core is ignored.
+            if data & 0xF:
+                self.core_enable = data & 0xF
         elif address == AGING_ADDRESS:
             self.age_limit = data & 0xFF
 
@@ -376,8 +378,13 @@ class MduModel:
         if core is None or not heads:
             return None
 
+        # The oldest aged head wins, the more urgent between equal ages; with
+        # age_limit 0 or no aged head, the most urgent head wins.
         aged = [bank for bank in heads if self.ages[bank] >= self.age_limit]
-        winner = min(aged or heads)
+        if aged and self.age_limit:
+            winner = max(aged, key=lambda bank: (self.ages[bank], -bank))
+        else:
+            winner = min(heads)
         for bank in heads:
             if bank != winner:
                 self.ages[bank] = min(AGE_MAX, self.ages[bank] + 1)

@@ -165,14 +165,57 @@ class Arbitration(unittest.TestCase):
 
     def test_no_aging_without_context(self):
         model = MduModel()
-        configure(model, [(CONTROL_ADDRESS, 0)])
+        configure(model, [(CONTROL_ADDRESS, 1)])
         for number in range(4):
+            send_message(model, 0, 0, number)
+        self.assertEqual([model.step().context for _ in range(4)], [0, 1, 2, 3])
+        for number in range(4, 8):
             send_message(model, 0, 0, number)
         send_message(model, 3, 0, 100)
         for _ in range(20):
             self.assertIsNone(model.step())
-        configure(model, [(CONTROL_ADDRESS, 1)])
-        self.assertEqual([model.step().arguments for _ in range(3)], [0, 1, 2])
+        for local in range(4):
+            model.release(0, local)
+        self.assertEqual([model.step().arguments for _ in range(3)], [4, 5, 6])
+
+    def test_oldest_aged_head_wins(self):
+        # Priorities 0 and 1 stay busy; the priority 3 head ages with them
+        # and is launched after at most age_limit + 3 launches of others.
+        for limit in (1, 2, 3, 4, 8):
+            for busy in ((0, 1), (0, 1, 2)):
+                model = MduModel()
+                configure(model, [(AGING_ADDRESS, limit)])
+                for number in range(12):
+                    for priority in busy:
+                        send_message(model, priority, 0, 1000 * priority + number)
+                send_message(model, 3, 0, 3000)
+                banks = []
+                for _ in range(16):
+                    launch = model.step()
+                    banks.append(launch.bank)
+                    model.release(launch.core, launch.context)
+                with self.subTest(limit=limit, busy=busy):
+                    self.assertIn(3, banks)
+                    self.assertLessEqual(banks.index(3), limit + 3)
+
+    def test_oldest_aged_head_order(self):
+        model = MduModel()
+        configure(model, [(AGING_ADDRESS, 1)])
+        for number in range(4):
+            send_message(model, 0, 0, number)
+            send_message(model, 1, 0, 100 + number)
+        send_message(model, 3, 0, 300)
+        banks = [model.step().bank for _ in range(4)]
+        self.assertEqual(banks, [0, 1, 3, 0])
+
+    def test_plain_priority_at_age_limit_zero(self):
+        model = MduModel()
+        configure(model, [(AGING_ADDRESS, 0)])
+        for number in range(6):
+            send_message(model, 0, 0, number)
+        send_message(model, 3, 0, 300)
+        banks = [model.step().bank for _ in range(7)]
+        self.assertEqual(banks, [0] * 6 + [3])
 
 
 # CONTEXT PICK
@@ -193,6 +236,26 @@ class ContextPick(unittest.TestCase):
         send_message(model, 0, 0, 18)
         picks = [(launch.core, launch.context) for launch in model.run()]
         self.assertEqual(picks, [(0, 0), (3, 1), (0, 2)])
+
+    def test_core_enable_zero_ignored(self):
+        model = MduModel()
+        configure(model, [(CONTROL_ADDRESS, 0x5)])
+        configure(model, [(CONTROL_ADDRESS, 0)])
+        self.assertEqual(model.core_enable, 0x5)
+        configure(model, [(CONTROL_ADDRESS, 0xFF0)])
+        self.assertEqual(model.core_enable, 0x5)
+
+    def test_core_enable_zero_keeps_launching(self):
+        model = MduModel()
+        configure(model, [(CONTROL_ADDRESS, 0)])
+        for number in range(17):
+            send_message(model, 0, 0, number)
+            if len(model.launches) < 16:
+                model.step()
+        configure(model, [(CONTROL_ADDRESS, 0xF)])
+        model.run()
+        self.assertEqual(sorted(launch.arguments for launch in model.launches), list(range(16)))
+        self.assertEqual(model.core_enable, 0xF)
 
     def test_core_enable(self):
         model = MduModel()

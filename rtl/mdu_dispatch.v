@@ -121,7 +121,11 @@ module mdu_dispatch (
       age_limit <= 8'd8;
     end else if (cfg_valid_q) begin
       case (cfg_addr_q)
-        12'h200: core_enable <= cfg_data_q[3:0];
+        // A write that would disable every core is ignored: with no core
+        // enabled nothing is launched, message credits never return, and a
+        // full bank holds the configuration packet that would undo it
+        // behind its header in the ingress FIFO.
+        12'h200: if (|cfg_data_q[3:0]) core_enable <= cfg_data_q[3:0];
         12'h201: age_limit <= cfg_data_q[7:0];
         // Spare addresses are decoded apart from the rest because the
         // per-priority handler base registers will be placed here.

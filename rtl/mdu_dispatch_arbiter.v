@@ -11,7 +11,9 @@ module mdu_dispatch_arbiter (
 
   reg  [7:0] age [0:3];
 
-  // AGED HEADS FIRST
+  // AGED HEADS
+  // With age_limit 0 every head is aged and plain priority order decides.
+  wire       plain = (age_limit == 8'd0);
   wire [3:0] aged;
 
   genvar b;
@@ -21,13 +23,37 @@ module mdu_dispatch_arbiter (
     end
   endgenerate
 
-  wire [3:0] candidate = (|aged) ? aged : head_valid;
+  // OLDEST AGED HEAD
+  // An aged head wins when no other aged head is older; between equal ages
+  // the more urgent priority wins.
+  wire [3:0] oldest;
+
+  generate
+    for (b = 0; b < 4; b = b + 1) begin : oldest_head
+      wire [3:0] beaten;
+      genvar j;
+      for (j = 0; j < 4; j = j + 1) begin : other
+        if (j == b) begin : self
+          assign beaten[j] = 1'b0;
+        end else if (j < b) begin : more_urgent
+          assign beaten[j] = aged[j] & (age[j] >= age[b]);
+        end else begin : less_urgent
+          assign beaten[j] = aged[j] & (age[j] > age[b]);
+        end
+      end
+      assign oldest[b] = aged[b] & ~|beaten;
+    end
+  endgenerate
 
   // MOST URGENT PRIORITY
-  assign choice[0] = candidate[0];
-  assign choice[1] = candidate[1] & ~candidate[0];
-  assign choice[2] = candidate[2] & ~|candidate[1:0];
-  assign choice[3] = candidate[3] & ~|candidate[2:0];
+  wire [3:0] urgent;
+
+  assign urgent[0] = head_valid[0];
+  assign urgent[1] = head_valid[1] & ~head_valid[0];
+  assign urgent[2] = head_valid[2] & ~|head_valid[1:0];
+  assign urgent[3] = head_valid[3] & ~|head_valid[2:0];
+
+  assign choice = (|aged && !plain) ? oldest : urgent;
 
   assign grant = grant_enable ? choice : 4'b0000;
 

@@ -34,7 +34,7 @@ report_route_stage 5_grt_routed
 # setup repair, so the round runs three times.
 foreach round {1 2 3} {
   if {$round in $slew_repair_rounds} {
-    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    repair_design -slew_margin $route_slew_margin -cap_margin $repair_cap_margin
   }
   repair_timing -setup -setup_margin $setup_margin_ps
   repair_hold

@@ -83,6 +83,12 @@ proc repair_hold {} {
 set legalize_after_balance [dict get {mdu_bank 0 mdu_dispatch 0 mdu_top 1} $::env(LEVEL)]
 set lock_clock_drivers [dict get {mdu_bank 0 mdu_dispatch 0 mdu_top 1} $::env(LEVEL)]
 set slew_repair_rounds [dict get {mdu_bank {1} mdu_dispatch {1} mdu_top {1 2 3}} $::env(LEVEL)]
+# The top's data buses from the ingress head to the bus registers in front
+# of each bank cross the die, and the worst of them came out of detailed
+# routing at 358.6 and 371.7 ps in two builds, against the 320 ps limit and
+# 256 ps aimed at in global route. The top therefore repairs slew there to
+# 30% under the limit.
+set route_slew_margin [dict get {mdu_bank 20 mdu_dispatch 20 mdu_top 30} $::env(LEVEL)]
 
 proc legalize_repair {} {
   global place_max_displacement lock_clock_drivers
@@ -134,10 +140,12 @@ proc legalize_repair {} {
 #   partitions' clock pins 36.8 ps earlier (mean over their flops). The
 #   estimates take every clock wire as M5. Of eight trunk nets compared, six
 #   routed with 25 to 48% less wire capacitance than estimated and two with
-#   8 and 14% more. So the partitions are aimed the difference ahead of the
-#   top's flops.
+#   8 and 14% more. That drift did not repeat: a later top aimed 15.4 ps
+#   ahead landed 15.1 ps after the partitions. The swap stage can only
+#   delay the top's flops, so the tree stage aims them at the partitions
+#   with no lead, and routing leaves them on target or early.
 set partition_view_offset_ps 2.4
-set partition_route_lead_ps 13.0
+set partition_route_lead_ps 0.0
 
 # The swap stage measures both sides again on the routed database, the same
 # way, and where the top's flops are still more than this tolerance early it

@@ -7,4 +7,4 @@
 -      handler_base <= 36'd0;
      end else if (cfg_valid_q) begin
        case (cfg_addr_q)
-         12'h200: core_enable <= cfg_data_q[3:0];
+         // A write that would disable every core is ignored: with no core

@@ -90,7 +90,7 @@ Physical
 - Router pins lie on the north edge above the west lane, core pins on the
   south edge between x = 125 and 265 um, ``clk`` and ``rst_n`` at the south
   centre, and ``scan_en``, ``scan_in`` and ``scan_out`` on the north edge above
-  the east lane. Pins are on M5 and M7.
+  the east lane. Pins are on M5.
 - The block routes signals on M1 to M7 and its power grid on M7 to M9. The
   chip must not route over it. Its power pins are the M9 stripes of its grid.
 
@@ -263,8 +263,12 @@ Port              Dir  Width Meaning
 ``cmd_slot``      in   8     first slot
 ``cmd_q``         in   1     ``q`` of the message
 ``cmd_len``       in   4     payload length
-``retire``        out  4     per core: a read of that core ended here (last flit popped,
-                             or cancelled)
+``retire``        out  4     per core, a read of that core ended here (last flit popped,
+                             or cancelled). It pulses in the 2nd cycle after the pop at
+                             the bank's pins that takes the read's last flit, and in the
+                             3rd cycle after the release command that cancels an
+                             unfinished read. Where a finish and a cancel meet, the
+                             second pulse follows a cycle later
 ``rel_ack_valid`` out  1     a release completed, all its slots freed, sent with the slot
                              credit of its last slot
 ``rel_ack_ctx``   out  4     context of the completed release

@@ -188,7 +188,9 @@ Configuration writes take effect in arrival order with messages. A message
 whose header arrives after the last flit of a configuration packet is
 launched with every write of that packet in effect (handler entries,
 ``core_enable``, ``age_limit``). A message whose header arrived before that
-last flit may see the old or the new value of each.
+last flit may see the old or the new value of each. A write to 0x200 or
+0x201 is used for every launch from the 6th cycle after its flit's credit,
+and for no launch before the 9th cycle after the flit arrived.
 
 Payload reads
 -------------
@@ -202,15 +204,16 @@ Read requests
 - A request of core c is taken in a cycle in which ``core_rd_req_valid[c]`` and
   ``core_rd_req_ready[c]`` are both high. Each such cycle is one request. A
   request that is not taken has no effect, and the core may change or drop it.
-- A read is in flight from the cycle it is taken until the cycle in which its
-  last flit appears at the pins, or the cycle in which a release of its context
-  is taken. A read that is dropped, or whose message has L = 0, is never in
-  flight.
+- A read is in flight from the cycle it is taken until the cycle before the
+  one in which its last flit appears at the pins, or until the cycle in which
+  a release of its context is taken. A read that is dropped, or whose message
+  has L = 0, is never in flight.
 - The MDU never takes a request that would put a third read of the core in
   flight.
 - ``core_rd_req_ready[c]`` is high at least once in any four consecutive cycles
   from the 2nd cycle after the core's reads in flight have dropped below two.
-  With no read in flight it is high 2 cycles in every 4.
+  With no read in flight it is high 2 cycles in every 4 from the 2nd cycle
+  after the last one ended.
   For this rule a read ended by a release counts as ended 40 cycles after the
   release is taken, because the MDU counts it until its bank has cancelled
   it.
@@ -263,15 +266,16 @@ any order. A core must pop its reads of one bank in the order it requested
 them, since a pop for a later read returns nothing while an earlier one is
 unfinished.
 
-Progress is bounded when the core pops x in every cycle, the earlier reads of
-the core in x's bank are finished, the whole message has been received, and
-the bank's link SRAM is free in at least one of every four cycles (any traffic
-meets this except back-to-back header-only messages into that bank). Each flit
-of x is then returned within 64 cycles of the later of the read being taken
-and the return of the previous flit. Without contention the first flit is
-returned to a pop made in the 7th cycle after the request was taken, and the
-read buffer then sustains one flit per cycle, except that one pop before the
-last flit of a message of odd length 5 or more can return nothing.
+Progress is bounded when the core pops x in every cycle and the bank's link
+SRAM is free in at least one of every four cycles (any traffic meets this
+except back-to-back header-only messages into that bank). Each flit of x is
+then returned within 64 cycles of the latest of the read being taken, the
+return of the previous flit, the arrival of the message's last flit and the
+end of the core's earlier reads in that bank (for a released one, 40 cycles
+after its release). Without contention the first flit is returned to a pop
+made in the 7th cycle after the request was taken, and the read buffer then
+sustains one flit per cycle, except that one pop before the last flit of a
+message of odd length 5 or more can return nothing.
 
 Release
 ~~~~~~~
@@ -281,14 +285,17 @@ context x. A release is always taken and has no handshake.
 
 - If x has been launched (at the port, in a cycle up to r) and not released
   since, the release applies. A read of x in flight is cancelled, and x is
-  free for a new launch once the MDU has freed the message's slots.
+  free for a new launch once the MDU has freed the message's slots. When that
+  happens is not fixed, because it waits for the message's last flit, for
+  earlier releases in its bank and for link SRAM cycles.
 - Otherwise the release is dropped and has no effect.
 
 Pops of x made after a release of x may still return the next flits of the
-released message, until its bank cancels the read, and return nothing after
-that. They never return a flit of another message. A pop of x made in the
-cycle in which a new launch of x appears returns nothing. From the next cycle,
-pops of x refer to the new message.
+released message until its bank cancels the read, at most 40 cycles after the
+release is taken, and return nothing after that. They never return a flit of
+another message. A pop of x made in the cycle in which a new launch of x
+appears returns nothing. From the next cycle, pops of x refer to the new
+message.
 
 Meeting cases
 -------------

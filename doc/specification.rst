@@ -89,11 +89,13 @@ Bank (``mdu_bank``)
 ~~~~~~~~~~~~~~~~~~~
 
 - **Write stage.** Takes one flit per cycle with no back pressure. A header
-  takes the slot that the allocator holds ready (``alloc_slot``), toggles the
-  bank's ``q`` bit and pushes the descriptor. Payload flit j goes to slot j/2 of
-  the message, in payload macro ``(j + q) mod 2``, so the two flits of a slot
-  share one address in the two macros and single-flit messages alternate
-  between them. A flit of even index above 0 takes a new slot.
+  takes the slot that the allocator holds ready (``alloc_slot``), gives the
+  message the bank's ``q`` bit and then toggles it (the first message after
+  reset has ``q`` = 0), and pushes the descriptor. Payload flit j goes to
+  slot j/2 of the message, in payload macro ``(j + q) mod 2``, so the two
+  flits of a slot share one address in the two macros and single-flit
+  messages alternate between them. A flit of even index above 0 takes a new
+  slot.
 - **Allocator.** A 256-bit free map and one free slot found ahead. Taking that
   slot and finding the next lowest free slot happen in one cycle, which is one
   of the two single-cycle loops of the design. Freed slots are registered and
@@ -770,7 +772,7 @@ Pins
 - Top pins: router link (130) on the north edge above the west lane, core ports
   (1,164) on the south edge of the spine, ``clk`` and ``rst_n`` at the south
   centre, ``scan_en`` and the 24 scan pins on the north edge above the east
-  lane. Top pins on horizontal edges use M5 and M7.
+  lane. Top pins are on M5.
 
 Layers and power
 ~~~~~~~~~~~~~~~~

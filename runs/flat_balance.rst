@@ -333,6 +333,12 @@ The project's own steps in the same run:
   the dispatch after the ECO 2,291 and 2,256;
 - the IR split before and after the ECO, 2.45% of 3.0%.
 
+The shift hold figures (+5.6 and +5.3 ps) cover only the registers outside
+clock gates. The shift sessions hold ``scan_en`` at 1 by case analysis, and
+OpenSTA then passes no clock edge through a clock gate whose SE pin is held
+at 1, so the registers behind clock gates are not timed in those sessions.
+Their scan-input hold is timed in the func session.
+
 ``runs/signoff.csv`` was not renewed. The release run's record check
 compares with its rows: 21 of 21 items for the top after the ECO, with the
 top's setup +35.7 ps against +40.6 ps recorded, within 22.2 ps.

@@ -67,11 +67,11 @@ and IR drop are estimates, because the fakeram views are typical only.
 | Die area goals | bank at most 10,174, dispatch 7,073, top 77,697 um2 | 10,173.1, 7,072.1, 77,696.8 um2 | `signoff run signoff/LEVEL.toml --release` (goals) | 37e9428 |
 | Starting utilization | 56% in every partition | bank 56.1%, dispatch 56.3% | `scripts/check_floorplan.tcl` in `make signoff` | 37e9428 |
 | Top outline | 2:1 rectangle | 394.200 x 197.100 um | `scripts/check_floorplan.tcl` in `make signoff` | 37e9428 |
-| Plain channels between partitions | at most 10 um | 8.856 to 9.072 um beside the lanes, 0 um between north and south banks; lanes 35.964 and 30.942 um | `scripts/check_floorplan.tcl` in `make signoff` | 37e9428 |
+| Plain channels between partitions | at most 10 um | 8.856 to 9.072 um beside the lanes, 0.54 um between north and south banks; lanes 35.964 and 30.942 um | `scripts/check_floorplan.tcl` in `make signoff` | 37e9428 |
 | Top congestion | no overflow | 0 overflow at global route, 0 router violations | stage logs of the top in `make signoff` | 37e9428 |
 | Setup at SS, 1.111 ns, 5% OCV, 33 ps | no negative slack | bank +11.2 ps, dispatch +20.8 ps, top +35.7 ps | `signoff run signoff/LEVEL.toml --release` | 37e9428 |
 | Hold at FF | no negative slack | bank +4.1 ps, dispatch +2.0 ps, top +1.2 ps | `signoff run signoff/LEVEL.toml --release` | 37e9428 |
-| Flat timing across the levels | no negative slack | setup +20.3 ps at SS; hold +1.2 ps in func and +5.6 ps in shift mode at FF; after the ECO setup +17.3 ps, hold +1.2 and +5.3 ps | `make flat-timing`, `make flat-timing-eco` in `make signoff` | 37e9428 |
+| Flat timing across the levels | no negative slack | setup +20.3 ps at SS; hold +1.2 ps in func and +5.6 ps in shift mode at FF; after the ECO setup +17.3 ps, hold +1.2 and +5.3 ps. The shift figures cover only the registers outside clock gates, because the shift sessions hold `scan_en` at 1 by case analysis, so the registers behind clock gates are not timed there. Their scan-input hold is timed in the func session | `make flat-timing`, `make flat-timing-eco` in `make signoff` | 37e9428 |
 | Port registers across the levels | within 30 ps of the flat mean clock arrival | worst u_bank2 +28.4 ps at SS, u_dispatch +23.3 ps at FF; after the ECO +28.3 ps and +24.7 ps | `make flat-timing`, `make flat-timing-eco` | 37e9428 |
 | Port skew within a level | 5% of the period (55.6 ps) | bank 20.4 ps, dispatch 17.9 ps, top 36.7 ps | `signoff run signoff/LEVEL.toml --release` | 37e9428 |
 | Clock slew at registers | at most 60 ps at TT | bank 41.7 ps, dispatch 30.7 ps, top 48.6 ps | `signoff run signoff/LEVEL.toml --release` | 37e9428 |

@@ -106,7 +106,10 @@ Field bits are bits of the 64-bit data field.
 Address         Name           Bits      Reset   Meaning
 =============== ============== ========= ======= ==========================================
 0x000 to 0x1FF  handler entry  [63:0]    none    entry point of handler ``address``
-0x200           control        [3:0]     4'hF    ``core_enable``, one bit per core
+0x200           control        [3:0]     4'hF    ``core_enable``, one bit per core. A write
+                                                 of 0 is ignored and the register keeps its
+                                                 value, so at least one core is always
+                                                 enabled
 0x201           aging          [7:0]     8'd8    ``age_limit``
 0x204 to 0x207  spare          none      none    reserved for the handler base of priority
                                                  0 to 3, writes have no effect
@@ -134,6 +137,8 @@ FIFO.
   waits in the FIFO while its bank has no room (16 unlaunched messages, or too
   few free slots), and the flits behind it wait with it, whatever their
   priority. The router then sees credits stop until the header moves on.
+  Because at least one core is always enabled, launches go on while the cores
+  release their contexts, so the bank regains room and the header moves on.
 
 A flit that arrives in cycle f returns its credit in cycle f+3 when the FIFO
 is empty, so a router that sends within five cycles of a credit keeps the link
@@ -164,9 +169,11 @@ Rules of order and choice:
 - Messages of one priority are launched in the order of their headers.
 - Between priorities, one message is chosen per cycle. A waiting queue head
   counts the launches of other priorities made while it waits (up to 255), and
-  once the count reaches ``age_limit`` it wins over heads that have not.
-  Otherwise, and among aged heads, the most urgent priority wins. With
-  ``age_limit`` = 0 this is plain priority order.
+  once the count reaches ``age_limit`` the head is aged. Among aged heads the
+  one with the highest count wins, and between equal counts the more urgent
+  priority. Without an aged head the most urgent head wins. With
+  ``age_limit`` = 0 every head counts as aged and plain priority order
+  decides.
 - With ``age_limit`` of 1 or more, let c be the cycle in which the credit for a
   message's header flit is returned (after the first 8, credits follow the
   flits in order) and p the launch cycle of the previous message of its
@@ -346,9 +353,9 @@ following, or the order is free as stated.
    * - releases or reads of several cores in one cycle
      - all taken, order between cores free
    * - core disabled in ``core_enable``
-     - no new launches to it, its launched contexts are read and released normally
+     - no new launches to it, its launched contexts are read and released normally. At least one core stays enabled (register 0x200)
    * - header that finds its bank full
-     - it and every flit behind it wait, and credits stop
+     - it and every flit behind it wait, and credits stop until launches and releases make room in the bank
    * - write to any address above 0x201
      - no effect (0x204 to 0x207 are decoded as spare)
 

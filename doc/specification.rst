@@ -141,15 +141,16 @@ Dispatch (``mdu_dispatch``)
 - **Prefetch queues.** One per bank, ``DESC_CREDITS`` (6) deep, bypassed when
   empty. Each dequeue returns one descriptor credit to the bank.
 - **Arbiter.** Grants one queue head per cycle, the second single-cycle loop.
-  A head whose age has reached ``age_limit`` wins over heads that have not, and
-  among equals the most urgent priority wins. Every waiting head that is passed
-  over while another wins counts up its age (saturating at 255), and a winner's
-  age returns to 0. With ``age_limit`` = 0 every head counts as aged, which
-  gives plain priority order. Nothing is granted, and nothing ages, in a cycle
-  with a handler-table write or without a free context for the grant. A grant
-  needs one free context beyond the one that the lookup in flight will take. A
-  context whose release is acknowledged in the current cycle counts as free
-  for this check, and the pick a cycle later finds it free.
+  A head whose age has reached ``age_limit`` is aged. Among aged heads the one
+  with the highest age wins, and between equal ages the more urgent priority.
+  Without an aged head the most urgent head wins. Every waiting head that is
+  passed over while another wins counts up its age (saturating at 255), and a
+  winner's age returns to 0. With ``age_limit`` = 0 every head counts as aged
+  and plain priority order decides. Nothing is granted, and nothing ages, in a
+  cycle with a handler-table write or without a free context for the grant. A
+  grant needs one free context beyond the one that the lookup in flight will
+  take. A context whose release is acknowledged in the current cycle counts as
+  free for this check, and the pick a cycle later finds it free.
 - **Handler table.** 512 x 64 bits in two 256x64 macros (``u_table0`` and
   ``u_table1``), selected by index bit 8. The handler address register (index,
   priority, enables) drives the macro pins with no logic in between, which
@@ -158,6 +159,11 @@ Dispatch (``mdu_dispatch``)
   among free contexts of enabled cores. The core after the last launched core
   is tried first, then the others in order, and within the chosen core the
   lowest free local context is taken. After reset core 0 is tried first.
+- **Core enable.** A configuration write to 0x200 whose ``core_enable`` field
+  is 0 is ignored, so at least one core is always enabled. With no core
+  enabled nothing would be launched and message credits would never return.
+  Once a bank was full, the configuration packet that enables a core again
+  would then wait behind the waiting header for good.
 - **Launch and context records.** The handler entry, arguments and source go
   to the top once, in the launch record. Per context the dispatch keeps only
   what its commands need (bank, first slot, length and ``q``) until the

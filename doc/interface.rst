@@ -106,7 +106,10 @@ Field bits are bits of the 64-bit data field.
 Address         Name           Bits      Reset   Meaning
 =============== ============== ========= ======= ==========================================
 0x000 to 0x1FF  handler entry  [63:0]    none    entry point of handler ``address``
-0x200           control        [3:0]     4'hF    ``core_enable``, one bit per core
+0x200           control        [3:0]     4'hF    ``core_enable``, one bit per core. A write
+                                                 of 0 is ignored and the register keeps its
+                                                 value, so at least one core is always
+                                                 enabled
 0x201           aging          [7:0]     8'd8    ``age_limit``
 0x204 to 0x207  spare          none      none    reserved for the handler base of priority
                                                  0 to 3, writes have no effect
@@ -134,6 +137,8 @@ FIFO.
   waits in the FIFO while its bank has no room (16 unlaunched messages, or too
   few free slots), and the flits behind it wait with it, whatever their
   priority. The router then sees credits stop until the header moves on.
+  Because at least one core is always enabled, launches go on while the cores
+  release their contexts, so the bank regains room and the header moves on.
 
 A flit that arrives in cycle f returns its credit in cycle f+3 when the FIFO
 is empty, so a router that sends within five cycles of a credit keeps the link
@@ -164,9 +169,11 @@ Rules of order and choice:
 - Messages of one priority are launched in the order of their headers.
 - Between priorities, one message is chosen per cycle. A waiting queue head
   counts the launches of other priorities made while it waits (up to 255), and
-  once the count reaches ``age_limit`` it wins over heads that have not.
-  Otherwise, and among aged heads, the most urgent priority wins. With
-  ``age_limit`` = 0 this is plain priority order.
+  once the count reaches ``age_limit`` the head is aged. Among aged heads the
+  one with the highest count wins, and between equal counts the more urgent
+  priority. Without an aged head the most urgent head wins. With
+  ``age_limit`` = 0 every head counts as aged and plain priority order
+  decides.
 - With ``age_limit`` of 1 or more, let c be the cycle in which the credit for a
   message's header flit is returned (after the first 8, credits follow the
   flits in order) and p the launch cycle of the previous message of its
@@ -188,7 +195,9 @@ Configuration writes take effect in arrival order with messages. A message
 whose header arrives after the last flit of a configuration packet is
 launched with every write of that packet in effect (handler entries,
 ``core_enable``, ``age_limit``). A message whose header arrived before that
-last flit may see the old or the new value of each.
+last flit may see the old or the new value of each. A write to 0x200 or
+0x201 is used for every launch from the 6th cycle after its flit's credit,
+and for no launch before the 9th cycle after the flit arrived.
 
 Payload reads
 -------------
@@ -202,15 +211,16 @@ Read requests
 - A request of core c is taken in a cycle in which ``core_rd_req_valid[c]`` and
   ``core_rd_req_ready[c]`` are both high. Each such cycle is one request. A
   request that is not taken has no effect, and the core may change or drop it.
-- A read is in flight from the cycle it is taken until the cycle in which its
-  last flit appears at the pins, or the cycle in which a release of its context
-  is taken. A read that is dropped, or whose message has L = 0, is never in
-  flight.
+- A read is in flight from the cycle it is taken until the cycle before the
+  one in which its last flit appears at the pins, or until the cycle in which
+  a release of its context is taken. A read that is dropped, or whose message
+  has L = 0, is never in flight.
 - The MDU never takes a request that would put a third read of the core in
   flight.
 - ``core_rd_req_ready[c]`` is high at least once in any four consecutive cycles
   from the 2nd cycle after the core's reads in flight have dropped below two.
-  With no read in flight it is high 2 cycles in every 4.
+  With no read in flight it is high 2 cycles in every 4 from the 2nd cycle
+  after the last one ended.
   For this rule a read ended by a release counts as ended 40 cycles after the
   release is taken, because the MDU counts it until its bank has cancelled
   it.
@@ -263,15 +273,16 @@ any order. A core must pop its reads of one bank in the order it requested
 them, since a pop for a later read returns nothing while an earlier one is
 unfinished.
 
-Progress is bounded when the core pops x in every cycle, the earlier reads of
-the core in x's bank are finished, the whole message has been received, and
-the bank's link SRAM is free in at least one of every four cycles (any traffic
-meets this except back-to-back header-only messages into that bank). Each flit
-of x is then returned within 64 cycles of the later of the read being taken
-and the return of the previous flit. Without contention the first flit is
-returned to a pop made in the 7th cycle after the request was taken, and the
-read buffer then sustains one flit per cycle, except that one pop before the
-last flit of a message of odd length 5 or more can return nothing.
+Progress is bounded when the core pops x in every cycle and the bank's link
+SRAM is free in at least one of every four cycles (any traffic meets this
+except back-to-back header-only messages into that bank). Each flit of x is
+then returned within 64 cycles of the latest of the read being taken, the
+return of the previous flit, the arrival of the message's last flit and the
+end of the core's earlier reads in that bank (for a released one, 40 cycles
+after its release). Without contention the first flit is returned to a pop
+made in the 7th cycle after the request was taken, and the read buffer then
+sustains one flit per cycle, except that one pop before the last flit of a
+message of odd length 5 or more can return nothing.
 
 Release
 ~~~~~~~
@@ -281,14 +292,17 @@ context x. A release is always taken and has no handshake.
 
 - If x has been launched (at the port, in a cycle up to r) and not released
   since, the release applies. A read of x in flight is cancelled, and x is
-  free for a new launch once the MDU has freed the message's slots.
+  free for a new launch once the MDU has freed the message's slots. When that
+  happens is not fixed, because it waits for the message's last flit, for
+  earlier releases in its bank and for link SRAM cycles.
 - Otherwise the release is dropped and has no effect.
 
 Pops of x made after a release of x may still return the next flits of the
-released message, until its bank cancels the read, and return nothing after
-that. They never return a flit of another message. A pop of x made in the
-cycle in which a new launch of x appears returns nothing. From the next cycle,
-pops of x refer to the new message.
+released message until its bank cancels the read, at most 40 cycles after the
+release is taken, and return nothing after that. They never return a flit of
+another message. A pop of x made in the cycle in which a new launch of x
+appears returns nothing. From the next cycle, pops of x refer to the new
+message.
 
 Meeting cases
 -------------
@@ -339,9 +353,9 @@ following, or the order is free as stated.
    * - releases or reads of several cores in one cycle
      - all taken, order between cores free
    * - core disabled in ``core_enable``
-     - no new launches to it, its launched contexts are read and released normally
+     - no new launches to it, its launched contexts are read and released normally. At least one core stays enabled (register 0x200)
    * - header that finds its bank full
-     - it and every flit behind it wait, and credits stop
+     - it and every flit behind it wait, and credits stop until launches and releases make room in the bank
    * - write to any address above 0x201
      - no effect (0x204 to 0x207 are decoded as spare)
 

@@ -282,6 +282,74 @@ proc shift_group {root pins shift} {
   }
 }
 
+# Endpoints under a hold floor at FF.
+proc hold_under {floor} {
+  llength [find_timing_paths -path_delay min -scenes FF -slack_max $floor -group_path_count 100000 -endpoint_path_count 1]
+}
+
+# A hold path with no data cell left to swap, such as a scan path from one
+# flop's output straight to the next one's scan input, can instead have the
+# launching flop's own clock buffers moved to the R flavour, from the leaf
+# up while they clock none of the partitions or macros. A swap is kept only
+# if the path's endpoint gains, the worst hold at FF does not drop, no more
+# endpoints lie under the floor, the worst clock pin slew does not rise and
+# setup holds as for the data path swaps.
+proc mend_hold_at_launch_clock {path} {
+  global shared tried balance_swaps setup_before_balance setup_margin_ps balance_hold_floor_ps top_pins
+  set block [ord::get_db_block]
+  set launch [$block findInst [get_full_name [get_cells -of_objects [get_property $path startpoint]]]]
+  if {$launch eq "NULL" || ![[$launch getMaster] isSequential] || [[$launch getMaster] isBlock]} {
+    return 0
+  }
+  set clock_pin [$launch findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    return 0
+  }
+  set candidates {}
+  foreach cell [clock_cells_above $clock_pin] {
+    if {[dict exists $shared [$cell getName]]} {
+      break
+    }
+    if {[is_buffer $cell] && [$cell getName] ni $tried && [flavour_twin $cell L R] ne "NULL"} {
+      lappend candidates $cell
+    }
+  }
+  if {![llength $candidates]} {
+    return 0
+  }
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set path_before [get_property [get_pins $endpoint] slack_min]
+  set hold_before [worst_slack -scene FF -min]
+  set under_before [hold_under $balance_hold_floor_ps]
+  set clock_slew_before [clock_pin_slew $top_pins]
+  foreach cell $candidates {
+    set slower [flavour_twin $cell L R]
+    lappend tried [$cell getName]
+    set master [$cell getMaster]
+    $cell swapMaster $slower
+    if {[get_property [get_pins $endpoint] slack_min] < $path_before + 0.5 || \
+        [worst_slack -scene FF -min] < $hold_before - 0.05 || \
+        [hold_under $balance_hold_floor_ps] > $under_before || \
+        [clock_pin_slew $top_pins] > $clock_slew_before + 0.05 || \
+        [worst_slack -scene SS -max] < min($setup_before_balance, $setup_margin_ps) - 0.05} {
+      $cell swapMaster $master
+      continue
+    }
+    lappend balance_swaps $cell $master
+    return 1
+  }
+  return 0
+}
+
+# Worst slew at SS over clock pins.
+proc clock_pin_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property [get_pins $pin] slew_max_rise])}]
+  }
+  return $worst
+}
+
 if {$balance_top_flops} {
   # The partitions' flops as the tree stage takes them, weighted by their
   # count. With SS and FF loaded, the early pin arrival is the FF one.
@@ -358,6 +426,7 @@ if {$balance_top_flops} {
   # its own flops (core_launch_ctx[7]_reg to u_read.context_bank[26]_reg),
   # which global route had repaired to its 10 ps margin.
   set hold_swaps 0
+  set clock_hold_swaps 0
   set tried {}
   set mend [expr {[llength $balance_swaps] || $hold_before_balance < $balance_hold_floor_ps}]
   for {set round 1} {$mend && $round <= 300} {incr round} {
@@ -382,12 +451,17 @@ if {$balance_top_flops} {
       if {$changed} {
         break
       }
+      if {[mend_hold_at_launch_clock $path]} {
+        incr clock_hold_swaps
+        set changed 1
+        break
+      }
     }
     if {!$changed} {
       break
     }
   }
-  puts "route: $hold_swaps data path cells moved to R for hold after the balance, [llength $tried] tried"
+  puts "route: $hold_swaps data path cells and $clock_hold_swaps launching clock buffers moved to R for hold after the balance, [llength $tried] tried"
 
   lassign [top_flop_means $top_pins] top_ss_after top_ff_after
   set setup_after_balance [worst_slack -scene SS -max]
@@ -411,10 +485,6 @@ if {$balance_top_flops} {
 
 # PARTITION INPUTS
 # See partition_input_guard_ps in settings_route.tcl.
-proc hold_under {floor} {
-  llength [find_timing_paths -path_delay min -scenes FF -slack_max $floor -group_path_count 100000 -endpoint_path_count 1]
-}
-
 if {$partition_input_guard_ps > 0} {
   set floor $balance_hold_floor_ps
   set hold_before_guard [worst_slack -scene FF -min]

@@ -9,7 +9,7 @@ module mdu_tb;
   localparam int MAX_PACKETS  = 1024;
   localparam int HISTORY      = 8;
   localparam int PRIO_QUEUE   = 256;
-  localparam int LAUNCH_LOG   = 256;
+  localparam int LAUNCH_LOG   = 1024;
   localparam int RECORDS      = 16;
   localparam int NEVER        = 32'h3fff_ffff;
   localparam int MAX_ERRORS   = 10;
@@ -734,22 +734,26 @@ module mdu_tb;
     if (latency > latency_max)
       latency_max = latency;
 
-    // aging: count the wins of other priorities since this message surely waited at the arbiter
-    if (msg_left_cycle[m] != NEVER) begin
-      ready_at = msg_left_cycle[m] + 10;
-      if (last_launch_prio_cycle[p] + 1 > ready_at)
-        ready_at = last_launch_prio_cycle[p] + 1;
+    // aging: launches of other priorities after max(c + 7, p + 4), with c the credit of the header
+    // and p the previous launch of its priority. A message may see the age_limit of a write made
+    // while it waits or the one before, so the largest of them (age_bound) sets the bound. A
+    // message that can only see 0 is in plain priority order and is not counted.
+    bound = age_bound(msg_header_cycle[m]);
+    if (bound > 0 && msg_left_cycle[m] != NEVER) begin
+      ready_at = msg_left_cycle[m] + 7;
+      if (last_launch_prio_cycle[p] + 4 > ready_at)
+        ready_at = last_launch_prio_cycle[p] + 4;
       passed = 0;
       total = (launch_log_count < LAUNCH_LOG) ? launch_log_count : LAUNCH_LOG;
       for (int i = 1; i <= total; i++) begin
-        if (launch_log_cycle[(launch_log_count - i) % LAUNCH_LOG] < ready_at)
+        if (launch_log_cycle[(launch_log_count - i) % LAUNCH_LOG] <= ready_at)
           break;
         if (launch_log_prio[(launch_log_count - i) % LAUNCH_LOG] != p)
           passed = passed + 1;
       end
-      bound = age_bound(msg_header_cycle[m]) + 5;
-      if (passed > bound)
-        fail($sformatf("message %0d of priority %0d passed over %0d times while waiting (aging allows about %0d)", m, p, passed, bound));
+      if (passed > bound + 3)
+        fail($sformatf("message %0d of priority %0d: %0d launches of other priorities after cycle %0d (header credit in cycle %0d, previous launch of the priority in cycle %0d), age_limit %0d allows %0d",
+                       m, p, passed, ready_at, msg_left_cycle[m], last_launch_prio_cycle[p], bound, bound + 3));
     end
     launch_log_cycle[launch_log_count % LAUNCH_LOG] = seen;
     launch_log_prio[launch_log_count % LAUNCH_LOG] = p;

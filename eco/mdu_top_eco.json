@@ -41,7 +41,8 @@
       "+test=stale",
       "+test=config",
       "+test=mixed",
-      "+test=contention"
+      "+test=contention",
+      "+test=aging"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1899,6 +1899,44 @@ module mdu_tb;
     capacity_banks = 4'b1111;
   endtask
 
+  // A stream of priorities 0 and 1 with one message of priority 3 among them, at age_limit 1. The
+  // cores hold each context 20 to 40 cycles after its last flit, so contexts limit the launches
+  // and every head waits at the arbiter. Then age_limit 2 with all four priorities to slow cores.
+  task automatic test_aging();
+    int late;
+    int m;
+    for (int h = 0; h < 512; h++)
+      add_write(h, entry_value(h, 0), 52'h0);
+    push_config(0);
+    set_age_limit(1, 56'h0);
+    set_plans(1, 0, 0, 0, 0);
+    release_delay_min = 19;
+    release_delay_max = 39;
+    for (int i = 0; i < 400; i++) begin
+      if (i == 40)
+        late = make_message(3, 0, sequence_random(511), sequence_random(64), -1, 0);
+      m = make_message(i % 2, sequence_random(2), sequence_random(511), sequence_random(64), -1, 0);
+    end
+    wait_launched(late, 6000);
+    $display("aging: message %0d of priority 3, header in cycle %0d, credit in cycle %0d, launched in cycle %0d",
+             late, msg_header_cycle[late], msg_left_cycle[late], msg_launch_cycle[late]);
+    wait_idle(6000, "aging at age_limit 1");
+
+    set_age_limit(2, 56'h0);
+    set_traffic(1, 1, 1, 1, 0, 3, 10);
+    release_delay_min = 20;
+    release_delay_max = 60;
+    pop_percent = 50;
+    request_percent = 50;
+    traffic_on = 1;
+    wait_cycles(8000);
+    traffic_on = 0;
+    release_delay_min = 0;
+    release_delay_max = 0;
+    pop_percent = 100;
+    request_percent = 100;
+  endtask
+
   // SETUP
   task automatic clear_state();
     errors = 0;
@@ -2004,6 +2042,7 @@ module mdu_tb;
       "config":        test_config();
       "mixed":         test_mixed();
       "contention":    test_contention();
+      "aging":         test_aging();
       default:         stop_run($sformatf("unknown test %s", test_name));
     endcase
     drain(test_name);

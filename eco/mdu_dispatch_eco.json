@@ -42,7 +42,8 @@
       "+test=config",
       "+test=mixed",
       "+test=contention",
-      "+test=aging"
+      "+test=aging",
+      "+test=enable_zero"
     ],
     "instance": "dut.u_dispatch"
   },

@@ -386,7 +386,8 @@ module mdu_tb;
         table_value[address][history_slot(table_count[address])] = config_data[i];
         table_packet[address][history_slot(table_count[address])] = packet;
         table_count[address] = table_count[address] + 1;
-      end else if (address == 12'h200) begin
+      end else if (address == 12'h200 && config_data[i][3:0] != 4'b0000) begin
+        // a write of 0 would leave no core for a launch, so the design ignores it
         enable_value[history_slot(enable_count)] = config_data[i][3:0];
         enable_packet[history_slot(enable_count)] = packet;
         enable_count = enable_count + 1;
@@ -1937,6 +1938,49 @@ module mdu_tb;
     request_percent = 100;
   endtask
 
+  // Waits, at most limit cycles, for count messages of bank p from message first on.
+  task automatic wait_bank_launches(int p, int first, int count, int limit, string what);
+    int start;
+    int launched;
+    start = cycle;
+    do begin
+      launched = 0;
+      for (int m = first; m < message_count; m++)
+        if (msg_prio[m] == p && msg_state[m] == 2)
+          launched = launched + 1;
+      if (launched < count && cycle - start > limit)
+        stop_run($sformatf("%s: %0d of %0d messages of priority %0d launched in %0d cycles, %0d flits not credited, the MDU stopped taking flits",
+                           what, launched, count, p, limit, 8 - router_credits));
+      if (launched < count)
+        @(negedge clk);
+    end while (launched < count);
+  endtask
+
+  // A write of 0 to core_enable is ignored. The 17 messages of bank 0 behind it are launched, one
+  // more than its message credits, and the write of 4'hF behind them is taken. A mask of 4'b0100
+  // then stays in force through a write of 0 with junk in the upper bits.
+  task automatic test_enable_zero();
+    int first;
+    set_plans(1, 0, 0, 0, 0);
+    set_core_enable(4'b0000, 60'h0);
+    first = message_count;
+    for (int i = 0; i < 17; i++)
+      void'(make_message(0, 0, handler_set[sequence_random(64)], sequence_random(64), -1, 0));
+    set_core_enable(4'b1111, 60'h0);
+    wait_bank_launches(0, first, 17, 2000, "core_enable written to 0");
+    wait_idle(2000, "core_enable written to 0");
+
+    set_core_enable(4'b0100, 60'h0);
+    set_core_enable(4'b0000, 60'hfff_ffff_ffff_fff0);
+    first = message_count;
+    for (int i = 0; i < 12; i++)
+      void'(make_message(i % 4, i % 3, handler_set[sequence_random(64)], sequence_random(64), -1, 0));
+    for (int p = 0; p < 4; p++)
+      wait_bank_launches(p, first, 3, 2000, "core_enable written to 0 over 4'b0100");
+    wait_idle(2000, "core_enable written to 0 over 4'b0100");
+    set_core_enable(4'b1111, 60'h0);
+  endtask
+
   // SETUP
   task automatic clear_state();
     errors = 0;
@@ -2043,6 +2087,7 @@ module mdu_tb;
       "mixed":         test_mixed();
       "contention":    test_contention();
       "aging":         test_aging();
+      "enable_zero":   test_enable_zero();
       default:         stop_run($sformatf("unknown test %s", test_name));
     endcase
     drain(test_name);

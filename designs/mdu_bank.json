@@ -41,7 +41,9 @@
       "+test=stale",
       "+test=config",
       "+test=mixed",
-      "+test=contention"
+      "+test=contention",
+      "+test=aging",
+      "+test=enable_zero"
     ],
     "instance": "dut.u_bank0"
   },

@@ -9,7 +9,7 @@ module mdu_tb;
   localparam int MAX_PACKETS  = 1024;
   localparam int HISTORY      = 8;
   localparam int PRIO_QUEUE   = 256;
-  localparam int LAUNCH_LOG   = 256;
+  localparam int LAUNCH_LOG   = 1024;
   localparam int RECORDS      = 16;
   localparam int NEVER        = 32'h3fff_ffff;
   localparam int MAX_ERRORS   = 10;
@@ -386,7 +386,8 @@ module mdu_tb;
         table_value[address][history_slot(table_count[address])] = config_data[i];
         table_packet[address][history_slot(table_count[address])] = packet;
         table_count[address] = table_count[address] + 1;
-      end else if (address == 12'h200) begin
+      end else if (address == 12'h200 && config_data[i][3:0] != 4'b0000) begin
+        // a write of 0 would leave no core for a launch, so the design ignores it
         enable_value[history_slot(enable_count)] = config_data[i][3:0];
         enable_packet[history_slot(enable_count)] = packet;
         enable_count = enable_count + 1;
@@ -734,22 +735,26 @@ module mdu_tb;
     if (latency > latency_max)
       latency_max = latency;
 
-    // aging: count the wins of other priorities since this message surely waited at the arbiter
-    if (msg_left_cycle[m] != NEVER) begin
-      ready_at = msg_left_cycle[m] + 10;
-      if (last_launch_prio_cycle[p] + 1 > ready_at)
-        ready_at = last_launch_prio_cycle[p] + 1;
+    // aging: launches of other priorities after max(c + 7, p + 4), with c the credit of the header
+    // and p the previous launch of its priority. A message may see the age_limit of a write made
+    // while it waits or the one before, so the largest of them (age_bound) sets the bound. A
+    // message that can only see 0 is in plain priority order and is not counted.
+    bound = age_bound(msg_header_cycle[m]);
+    if (bound > 0 && msg_left_cycle[m] != NEVER) begin
+      ready_at = msg_left_cycle[m] + 7;
+      if (last_launch_prio_cycle[p] + 4 > ready_at)
+        ready_at = last_launch_prio_cycle[p] + 4;
       passed = 0;
       total = (launch_log_count < LAUNCH_LOG) ? launch_log_count : LAUNCH_LOG;
       for (int i = 1; i <= total; i++) begin
-        if (launch_log_cycle[(launch_log_count - i) % LAUNCH_LOG] < ready_at)
+        if (launch_log_cycle[(launch_log_count - i) % LAUNCH_LOG] <= ready_at)
           break;
         if (launch_log_prio[(launch_log_count - i) % LAUNCH_LOG] != p)
           passed = passed + 1;
       end
-      bound = age_bound(msg_header_cycle[m]) + 5;
-      if (passed > bound)
-        fail($sformatf("message %0d of priority %0d passed over %0d times while waiting (aging allows about %0d)", m, p, passed, bound));
+      if (passed > bound + 3)
+        fail($sformatf("message %0d of priority %0d: %0d launches of other priorities after cycle %0d (header credit in cycle %0d, previous launch of the priority in cycle %0d), age_limit %0d allows %0d",
+                       m, p, passed, ready_at, msg_left_cycle[m], last_launch_prio_cycle[p], bound, bound + 3));
     end
     launch_log_cycle[launch_log_count % LAUNCH_LOG] = seen;
     launch_log_prio[launch_log_count % LAUNCH_LOG] = p;
@@ -1895,6 +1900,87 @@ module mdu_tb;
     capacity_banks = 4'b1111;
   endtask
 
+  // A stream of priorities 0 and 1 with one message of priority 3 among them, at age_limit 1. The
+  // cores hold each context 20 to 40 cycles after its last flit, so contexts limit the launches
+  // and every head waits at the arbiter. Then age_limit 2 with all four priorities to slow cores.
+  task automatic test_aging();
+    int late;
+    int m;
+    for (int h = 0; h < 512; h++)
+      add_write(h, entry_value(h, 0), 52'h0);
+    push_config(0);
+    set_age_limit(1, 56'h0);
+    set_plans(1, 0, 0, 0, 0);
+    release_delay_min = 19;
+    release_delay_max = 39;
+    for (int i = 0; i < 400; i++) begin
+      if (i == 40)
+        late = make_message(3, 0, sequence_random(511), sequence_random(64), -1, 0);
+      m = make_message(i % 2, sequence_random(2), sequence_random(511), sequence_random(64), -1, 0);
+    end
+    wait_launched(late, 6000);
+    $display("aging: message %0d of priority 3, header in cycle %0d, credit in cycle %0d, launched in cycle %0d",
+             late, msg_header_cycle[late], msg_left_cycle[late], msg_launch_cycle[late]);
+    wait_idle(6000, "aging at age_limit 1");
+
+    set_age_limit(2, 56'h0);
+    set_traffic(1, 1, 1, 1, 0, 3, 10);
+    release_delay_min = 20;
+    release_delay_max = 60;
+    pop_percent = 50;
+    request_percent = 50;
+    traffic_on = 1;
+    wait_cycles(8000);
+    traffic_on = 0;
+    release_delay_min = 0;
+    release_delay_max = 0;
+    pop_percent = 100;
+    request_percent = 100;
+  endtask
+
+  // Waits, at most limit cycles, for count messages of bank p from message first on.
+  task automatic wait_bank_launches(int p, int first, int count, int limit, string what);
+    int start;
+    int launched;
+    start = cycle;
+    do begin
+      launched = 0;
+      for (int m = first; m < message_count; m++)
+        if (msg_prio[m] == p && msg_state[m] == 2)
+          launched = launched + 1;
+      if (launched < count && cycle - start > limit)
+        stop_run($sformatf("%s: %0d of %0d messages of priority %0d launched in %0d cycles, %0d flits not credited, the MDU stopped taking flits",
+                           what, launched, count, p, limit, 8 - router_credits));
+      if (launched < count)
+        @(negedge clk);
+    end while (launched < count);
+  endtask
+
+  // A write of 0 to core_enable is ignored. The 17 messages of bank 0 behind it are launched, one
+  // more than its message credits, and the write of 4'hF behind them is taken. A mask of 4'b0100
+  // then stays in force through a write of 0 with junk in the upper bits.
+  task automatic test_enable_zero();
+    int first;
+    set_plans(1, 0, 0, 0, 0);
+    set_core_enable(4'b0000, 60'h0);
+    first = message_count;
+    for (int i = 0; i < 17; i++)
+      void'(make_message(0, 0, handler_set[sequence_random(64)], sequence_random(64), -1, 0));
+    set_core_enable(4'b1111, 60'h0);
+    wait_bank_launches(0, first, 17, 2000, "core_enable written to 0");
+    wait_idle(2000, "core_enable written to 0");
+
+    set_core_enable(4'b0100, 60'h0);
+    set_core_enable(4'b0000, 60'hfff_ffff_ffff_fff0);
+    first = message_count;
+    for (int i = 0; i < 12; i++)
+      void'(make_message(i % 4, i % 3, handler_set[sequence_random(64)], sequence_random(64), -1, 0));
+    for (int p = 0; p < 4; p++)
+      wait_bank_launches(p, first, 3, 2000, "core_enable written to 0 over 4'b0100");
+    wait_idle(2000, "core_enable written to 0 over 4'b0100");
+    set_core_enable(4'b1111, 60'h0);
+  endtask
+
   // SETUP
   task automatic clear_state();
     errors = 0;
@@ -2000,6 +2086,8 @@ module mdu_tb;
       "config":        test_config();
       "mixed":         test_mixed();
       "contention":    test_contention();
+      "aging":         test_aging();
+      "enable_zero":   test_enable_zero();
       default:         stop_run($sformatf("unknown test %s", test_name));
     endcase
     drain(test_name);

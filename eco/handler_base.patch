@@ -278,7 +278,7 @@
    int           handler_set [64];
    logic [63:0]  config_address [16];
    logic [63:0]  config_data [16];
-@@ -394,6 +399,8 @@
+@@ -395,6 +400,8 @@
          age_value[history_slot(age_count)] = int'(config_data[i][7:0]);
          age_packet[history_slot(age_count)] = packet;
          age_count = age_count + 1;
@@ -287,7 +287,7 @@
        end
      end
      config_size = 0;
-@@ -414,6 +421,16 @@
+@@ -415,6 +422,16 @@
        push_config(0);
    endtask
  
@@ -304,7 +304,7 @@
    // Values that a message with its header in cycle header_cycle may see: the last value written
    // by a packet that ended before the header, and any value written later.
    function automatic bit entry_allowed(int handler, int header_cycle, logic [63:0] value);
-@@ -432,6 +449,21 @@
+@@ -433,6 +450,21 @@
      return 0;
    endfunction
  
@@ -326,7 +326,7 @@
    function automatic logic [3:0] enable_mask(int header_cycle, output bit single);
      logic [3:0] mask;
      int slot;
-@@ -474,6 +506,8 @@
+@@ -475,6 +507,8 @@
      age_value[history_slot(age_count)] = 8;
      age_packet[history_slot(age_count)] = packet;
      age_count = age_count + 1;
@@ -335,7 +335,7 @@
    endtask
  
    // MESSAGES
-@@ -495,6 +529,7 @@
+@@ -496,6 +530,7 @@
      msg_state[m] = 0;
      msg_plan[m] = plan;
      msg_cancel_at[m] = cancel_at;
@@ -343,7 +343,7 @@
      push_flit(header_flit(src, handler, prio, len, message_args(m)), m, -1, -1, 0);
      for (int j = 0; j < len; j++)
        push_flit(payload_flit(m, j), m, j, -1, 0);
-@@ -657,6 +692,7 @@
+@@ -658,6 +693,7 @@
      int g;
      int p;
      int slot;
@@ -351,7 +351,7 @@
      int m;
      int latency;
      int ready_at;
-@@ -696,9 +732,14 @@
+@@ -697,9 +733,14 @@
        fail($sformatf("launch of message %0d on core %0d: src %0d, expected %0d", m, c, core_launch_src[6*c +: 6], msg_src[m]));
      if (core_launch_args[64*c +: 64] != message_args(m))
        fail($sformatf("launch of message %0d on core %0d: args %h, expected %h", m, c, core_launch_args[64*c +: 64], message_args(m)));
@@ -369,7 +369,7 @@
  
      // context
      if (ctx_busy[g])
-@@ -1451,20 +1492,42 @@
+@@ -1456,20 +1497,42 @@
      print_rate(name);
    endtask
  
@@ -419,7 +419,7 @@
      if (latency_max > 12)
        fail($sformatf("launch latency reached %0d cycles, beyond 12", latency_max));
      $display("FIGURE launch_latency_max_cycles %0d", latency_max);
-@@ -1549,7 +1612,7 @@
+@@ -1554,7 +1617,7 @@
          wait_cycles(1 + i % 7);
          traffic_on = 1;
        end else if (i % 4 == 3) begin
@@ -428,7 +428,7 @@
          traffic_on = 0;
          add_write(12'h204, 64'h1234, 52'h0);
          add_write(12'h205, 64'h5678, 52'h0);
-@@ -1613,11 +1676,11 @@
+@@ -1618,11 +1681,11 @@
        wait_cycles(250);
      end
  
@@ -443,7 +443,7 @@
      add_write(12'h208, 64'hdead_beef_0000_0005, 52'h0);
      add_write(12'h3ff, 64'hdead_beef_0000_0006, 52'h0);
      add_write(12'h400 | handler_set[1], 64'hdead_beef_0000_0007, 52'h0);
-@@ -1650,6 +1713,225 @@
+@@ -1655,6 +1718,225 @@
      wait_cycles(1000);
      release_delay_min = 0;
      release_delay_max = 0;
@@ -669,7 +669,7 @@
    endtask
  
    // Releases the context that holds message m at the next edge.
-@@ -1932,6 +2214,8 @@
+@@ -2018,6 +2300,8 @@
      config_size = 0;
      enable_count = 0;
      age_count = 0;

@@ -1,0 +1,80 @@
+Aging and core_enable mends
+===========================
+
+Two function bugs in the delivered design (the RTL frozen at 0fee819 with the
+handler-base ECO applied) came from legal input. Both are mended in
+``mdu_dispatch`` (commit ed84859), so the layout was built again from the RTL
+at every level (see "The new layout" below).
+
+Aging at age_limit 1 and 2
+--------------------------
+
+The interface specification bounds the wait of a less urgent head at
+``age_limit`` + 3 launches of other priorities. The arbiter took the aged heads
+as candidates and then the most urgent of them. A winner's queue restarts at
+age 0 and is aged again after ``age_limit`` pass-overs, so with ``age_limit``
+1 and two busy more urgent queues one of them was always aged when the
+priority 3 head was, and won every grant against it. With ``age_limit`` 2 and
+three busy queues the same happened.
+
+Among aged heads the one with the highest age now wins, the more urgent
+between equal ages. With ``age_limit`` 0 the arbiter is still plain priority
+order, because every head is aged there and ages would otherwise decide. The
+six age comparisons run beside the ``age_limit`` compare, so the arbiter
+stays a one-cycle loop. A head is aged after ``age_limit`` launches of
+others, and then at most the three other queues can be older than it, each
+once, because a winner's age returns to 0.
+
+core_enable = 0
+---------------
+
+A write of 0 to ``core_enable`` stopped every launch. Message credits come
+back only at launch, so once a bank held 16 unlaunched messages the next
+header waited at the ingress FIFO's head, credits to the router stopped, and
+the configuration packet that could enable a core again waited behind it for
+good.
+
+Letting configuration flits pass a waiting header does not mend it. The
+router sends a message's flits together, and a header with seven or more
+payload flits fills the 8-entry FIFO before the packet behind it can be
+sent, so that packet would still wait in the router. Launches must go on,
+so a write whose ``core_enable`` field is 0 is now ignored and the register
+keeps its value. At least one core is then always enabled.
+
+Tests
+-----
+
+The reference model follows both rules. Its tests gain the aging cases at
+``age_limit`` 1, 2, 3, 4 and 8 with two and three busy queues, plain order at
+``age_limit`` 0, and the ignored write (26 tests). Six of them fail on the
+previous model, and all pass on the new one (``make model``).
+
+The bench's aging check counted about ``age_limit`` + 5 launches from 10
+cycles after the header left the FIFO, which let the first bug through. It
+now counts launches of other priorities after ``max(c + 7, p + 4)`` against
+``age_limit`` + 3, as the interface specification states, in every run. Two
+runs are new:
+
+- ``aging``: the issue's stream at ``age_limit`` 1 (400 messages alternating
+  priorities 0 and 1, one priority 3 message as the 41st, contexts held 20 to
+  40 cycles after the last flit), then 8,000 cycles of random traffic of all
+  four priorities to slow cores at ``age_limit`` 2.
+- ``enable_zero``: a write of 0, 17 priority 0 messages with L = 0 and a write
+  of 4'hF; then a mask of 4'b0100, a write of 0 with junk in the upper data
+  bits, and 12 messages that must all go to core 2.
+
+Before the mend (RTL of cf9df83, same bench)::
+
+    ERROR cycle 1938: message 40 of priority 3: 375 launches of other priorities after cycle 698 (header credit in cycle 691, ...), age_limit 1 allows 4
+    ERROR cycle 2100: message 425 of priority 3: 10 launches ... after cycle 2057 (header credit in cycle 2050, previous launch of the priority in cycle 2031), age_limit 2 allows 5
+    ERROR cycle 2005: core_enable written to 0: 0 of 17 messages of priority 0 launched in 2000 cycles, 3 flits not credited, the MDU stopped taking flits
+
+The other 12 runs pass there too, so only ``aging`` shows the first bug.
+After the mend all 14 runs pass, with the same figures as before (link 1000
+flits and 500 dispatches per 1000 cycles, launch latency 10 cycles)::
+
+    aging: message 40 of priority 3, header in cycle 684, credit in cycle 691, launched in cycle 703
+
+Not exercised: a message that may see an ``age_limit`` of 0 and a non-zero
+value while it waits is checked against the larger value, and no run writes
+0 to 0x201 during traffic.

@@ -190,7 +190,7 @@ On the same trial::
      - +20.3 ps
      - -1.0 ps
      - +18.2 ps
-   * - Hold at FF, func / shift
+   * - Hold at FF, func / shift (shift: registers outside clock gates only)
      - +0.4 / +5.6 ps
      - +1.2 / +5.6 ps
      - +1.2 / +5.6 ps

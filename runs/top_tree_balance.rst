@@ -243,7 +243,7 @@ the mean of early and late arrival at SS unless named otherwise.
    * - Flat setup at SS, func
      - +20.3 ps (``scan_in`` to a bank scan input)
      - +15.9 ps (``u_bank1/rd_data[198]_reg`` to ``scan_out[3]``)
-   * - Flat hold at FF, func / shift
+   * - Flat hold at FF, func / shift (shift: registers outside clock gates only)
      - +1.2 / +5.6 ps
      - +2.3 / +5.6 ps
    * - Port registers against the flat mean, SS

@@ -43,6 +43,20 @@ foreach round {1 2 3} {
   global_route -end_incremental -congestion_report_file $results/5_grt.congestion_$round.rpt
   estimate_parasitics -global_routing
 }
+# LAST SLEW REPAIR
+# Setup and hold repair in the later rounds, and the legalizer after them,
+# can put a net back over the slew limit. The dispatch's winner select (80
+# loads behind one buffer) ended the rounds at 326 ps and read 366 ps
+# routed. Where a pin is still over the limit, slew is repaired once more.
+set slew_violations [sta::max_slew_violation_count]
+if {$slew_violations > 0} {
+  puts "check: $slew_violations pins over the slew limit after the rounds, repaired again"
+  repair_design -slew_margin $route_slew_margin -cap_margin $repair_cap_margin
+  global_route -start_incremental
+  legalize_repair
+  global_route -end_incremental -congestion_report_file $results/5_grt.congestion_slew.rpt
+  estimate_parasitics -global_routing
+}
 check_placement -verbose
 global_connect
 

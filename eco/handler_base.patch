@@ -669,7 +669,7 @@
    endtask
  
    // Releases the context that holds message m at the next edge.
-@@ -2018,6 +2300,8 @@
+@@ -2020,6 +2302,8 @@
      config_size = 0;
      enable_count = 0;
      age_count = 0;

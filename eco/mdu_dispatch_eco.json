@@ -41,9 +41,7 @@
       "+test=stale",
       "+test=config",
       "+test=mixed",
-      "+test=contention",
-      "+test=aging",
-      "+test=enable_zero"
+      "+test=contention"
     ],
     "instance": "dut.u_dispatch"
   },

@@ -1,7 +1,7 @@
 BENCH_DIR       := $(BUILD)/bench
 BENCH_BIN       := $(BENCH_DIR)/obj/mdu_tb
 BENCH_PERIOD_NS ?= 1.111
-BENCH_TESTS     := workload latency l0 l1 l15 release_burst cancel reset stale config mixed contention aging enable_zero
+BENCH_TESTS     := workload latency l0 l1 l15 release_burst cancel reset stale config mixed contention
 BENCH_RTL       := $(sort $(wildcard rtl/*.v))
 BENCH_RAMS      := fakeram_256x128 fakeram7_256x32 fakeram_256x64
 BENCH_MODELS    := $(BENCH_RAMS:%=$(BENCH_DIR)/models/%.v) tb/models/icg_cell.v

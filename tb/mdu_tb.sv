@@ -1932,10 +1932,12 @@ module mdu_tb;
     traffic_on = 1;
     wait_cycles(8000);
     traffic_on = 0;
+    wait_idle(6000, "aging at age_limit 2");
     release_delay_min = 0;
     release_delay_max = 0;
     pop_percent = 100;
     request_percent = 100;
+    set_age_limit(8, 56'h0);
   endtask
 
   // Waits, at most limit cycles, for count messages of bank p from message first on.
@@ -2083,11 +2085,9 @@ module mdu_tb;
       "cancel":        test_cancel();
       "reset":         test_reset();
       "stale":         test_stale();
-      "config":        test_config();
+      "config":        begin test_enable_zero(); test_config(); end
       "mixed":         test_mixed();
-      "contention":    test_contention();
-      "aging":         test_aging();
-      "enable_zero":   test_enable_zero();
+      "contention":    begin test_aging(); test_contention(); end
       default:         stop_run($sformatf("unknown test %s", test_name));
     endcase
     drain(test_name);

@@ -53,27 +53,33 @@ The bench's aging check counted about ``age_limit`` + 5 launches from 10
 cycles after the header left the FIFO, which let the first bug through. It
 now counts launches of other priorities after ``max(c + 7, p + 4)`` against
 ``age_limit`` + 3, as the interface specification states, in every run. Two
-runs are new:
+cases are new. ``signoff``'s design check allows at most 12 bench runs, so
+they open two existing runs:
 
-- ``aging``: the issue's stream at ``age_limit`` 1 (400 messages alternating
-  priorities 0 and 1, one priority 3 message as the 41st, contexts held 20 to
-  40 cycles after the last flit), then 8,000 cycles of random traffic of all
-  four priorities to slow cores at ``age_limit`` 2.
-- ``enable_zero``: a write of 0, 17 priority 0 messages with L = 0 and a write
-  of 4'hF; then a mask of 4'b0100, a write of 0 with junk in the upper data
-  bits, and 12 messages that must all go to core 2.
+- ``contention`` starts with the aging case: the stream at ``age_limit`` 1
+  (400 messages alternating priorities 0 and 1, one priority 3 message as the
+  41st, contexts held 20 to 40 cycles after the last flit), then 8,000 cycles
+  of random traffic of all four priorities to slow cores at ``age_limit`` 2.
+- ``config`` starts with the core_enable case: a write of 0, 17 priority 0
+  messages with L = 0 and a write of 4'hF; then a mask of 4'b0100, a write of
+  0 with junk in the upper data bits, and 12 messages that must all go to
+  core 2.
 
-Before the mend (RTL of cf9df83, same bench)::
+``make bench`` with the RTL of cf9df83 (before the mend) and the bench of
+49abdf6 fails exactly these two runs; the other ten pass::
 
-    ERROR cycle 1938: message 40 of priority 3: 375 launches of other priorities after cycle 698 (header credit in cycle 691, ...), age_limit 1 allows 4
-    ERROR cycle 2100: message 425 of priority 3: 10 launches ... after cycle 2057 (header credit in cycle 2050, previous launch of the priority in cycle 2031), age_limit 2 allows 5
-    ERROR cycle 2005: core_enable written to 0: 0 of 17 messages of priority 0 launched in 2000 cycles, 3 flits not credited, the MDU stopped taking flits
+    config: ERROR cycle 2005: core_enable written to 0: 0 of 17 messages of priority 0 launched in 2000 cycles, 3 flits not credited, the MDU stopped taking flits
+    contention: ERROR cycle 1938: message 40 of priority 3: 375 launches of other priorities after cycle 698 (header credit in cycle 691, ...), age_limit 1 allows 4
+    contention: ERROR cycle 2100: message 425 of priority 3: 10 launches of other priorities after cycle 2057 (header credit in cycle 2050, previous launch of the priority in cycle 2031), age_limit 2 allows 5
 
-The other 12 runs pass there too, so only ``aging`` shows the first bug.
-After the mend all 14 runs pass, with the same figures as before (link 1000
-flits and 500 dispatches per 1000 cycles, launch latency 10 cycles)::
+With the mended RTL all 12 runs pass, with the same figures as before (link
+1000 flits and 500 dispatches per 1000 cycles, launch latency 10 cycles).
+The aging case, when it still was a run of its own, printed::
 
     aging: message 40 of priority 3, header in cycle 684, credit in cycle 691, launched in cycle 703
+
+The handler-base ECO's bench (``make eco-bench``) passed its runs with both
+cases too, as separate runs at 47401b6.
 
 Not exercised: a message that may see an ``age_limit`` of 0 and a non-zero
 value while it waits is checked against the larger value, and no run writes

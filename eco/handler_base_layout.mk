@@ -46,7 +46,21 @@ $(ECO_LAYOUT_DIR)/$(1).odb: $(ECO_LAYOUT_DIR)/$(3).odb flow/$(2) $(BACKEND_OPEN)
 	$$(call eco_layout_run,$(1),$(ECO_LAYOUT_OPENROAD) flow/$(2))
 	@test -s $$@
 endef
-$(eval $(call eco_layout_stage,5_grt,global_route.tcl,5_cts))
+
+# The flow's global route, then the ECO's move of the delay cells that its
+# hold repair put on input port nets (eco/port_hold.tcl), on the same
+# database. The database is removed if the second step fails.
+$(ECO_LAYOUT_DIR)/5_grt.odb: $(ECO_LAYOUT_DIR)/5_cts.odb flow/global_route.tcl eco/port_hold.tcl $(BACKEND_OPEN) constraints/mdu_dispatch.func.sdc
+	@rm -f $@
+	$(call eco_layout_run,5_grt,$(ECO_LAYOUT_OPENROAD) flow/global_route.tcl)
+	@echo "5_port mdu_dispatch_eco"
+	@start=$$(date +%s); \
+	  $(ECO_LAYOUT_ENV) $(ECO_LAYOUT_OPENROAD) eco/port_hold.tcl > $(ECO_LAYOUT_DIR)/logs/5_port.log 2>&1 \
+	  || { tail -n 30 $(ECO_LAYOUT_DIR)/logs/5_port.log; rm -f $@; exit 1; }; \
+	  echo "5_port mdu_dispatch_eco: $$(( $$(date +%s) - start )) s" > $(ECO_LAYOUT_DIR)/logs/5_port.time
+	@grep -E '^(eco|timing): ' $(ECO_LAYOUT_DIR)/logs/5_port.log || true
+	@cat $(ECO_LAYOUT_DIR)/logs/5_port.time
+	@test -s $@
 $(eval $(call eco_layout_stage,5_route,detail_route.tcl,5_grt))
 
 # The flow's slew swap, then the ECO's hold swap on the same database, which

@@ -84,3 +84,61 @@ cases too, as separate runs at 47401b6.
 Not exercised: a message that may see an ``age_limit`` of 0 and a non-zero
 value while it waits is checked against the larger value, and no run writes
 0 to 0x201 during traffic.
+The new layout
+--------------
+
+Both mends are in ``mdu_dispatch``, whose netlist changes, so every level was
+built again from an empty ``build/`` on this machine, the partitions by
+``make final-LEVEL handoff-LEVEL`` and then the rest by ``SIGNOFF_RELEASE=1
+make signoff``. The flow's stages follow their inputs' content, so each
+stage ran on the inputs of the commit named below. The bank's RTL and flow
+are those of release 1.0, and its databases came out the same:
+``signoff run signoff/mdu_bank.toml --release`` read setup +11.2 ps and
+hold +4.1 ps, as in the release run.
+
+The dispatch first stopped in the swap stage (commit ed84859)::
+
+    route: mdu_dispatch, 1 drivers moved to a faster flavour for load slew over 304 ps, 0 without one, worst 365.7 ps before and 338.1 ps after
+    Error: route_swap.tcl, 135 load slew 338.1 ps is still over 320 ps after the swap
+
+The net is the winner select of the arbiter's 92-bit word mux (80 loads
+behind ``place804``, a BUFx5). Global route had already left it at 326 ps:
+a partition repairs slew in the first of the stage's three rounds only, and
+the setup and hold repair and legalization of the later rounds put the net
+back over the limit. The stage now repairs slew once more where a pin is
+over the limit after the rounds (e7ba6bc)::
+
+    check: 21 pins over the slew limit after the rounds, repaired again
+
+The dispatch's global route and detailed route were run again (3,386 s on
+8 threads), and its swap stage then found no net over 304 ps. The bank had
+no pin over the limit, and its global route, run again with the new step,
+wrote the same database (md5).
+
+The top's tree stage now aims the partitions at the top's flops with no
+routed-drift lead (34b756c), since the last top built before these mends
+landed 15.1 ps after the partitions with a 15.4 ps lead. It repairs slew at
+global route to 30% under the limit, where its bus nets had come out of
+routing at 358.6 and 371.7 ps in the two builds before. The swap stage can
+now mend a hold path without data cells by its launching flop's own clock
+buffers (6d98e6d). The tree stage read::
+
+    check: top flops at 509.9 ps against the partitions' 509.0 ps at SS, 0.9 ps apart for routing
+    timing: mdu_top 5_grt, 19582 instances, 817 in the clock tree, setup 11.8 ps (tns 0.0) at SS, hold 10.0 ps (tns 0.0) at FF, ...
+
+with 1,489 hold buffers at global route (2,164 in the build before).
+
+The handler-base ECO's global route, on the new closed dispatch, read setup
+-138.9 ps at SS against the guarded budgets on ``desc_len[3]``. Four of
+the ECO's new flops load the capture leaf of that port's register
+(``clknet_leaf_0_clk_regs``), the stage's hold repair saw -0.9 ps there and
+put an HB2 (``hold3334``) on the port's own net in front of the kept path,
+which took the path to -108.9 ps against the sign-off budget. A BUFx2 in
+its place still read -11.0 ps, with 50.9 ps of hold at FF. A step after
+the ECO's global route (``eco/port_hold.tcl``, f9f317b) removes such a cell
+where its path misses the setup margin and hold at FF, less the cell's own
+delay, keeps the margin and 5 ps more::
+
+    eco: hold3334 (HB2xp67_ASAP7_75t_R) on desc_len[3] removed, hold at FF 86.8 ps less 45.2 ps of its own delay; setup at SS -108.9 ps
+    eco: hold cells on input port nets: 1 removed, 0 moved to BUFx2_ASAP7_75t_R, 20 kept
+    timing: mdu_dispatch 5_grt, 21324 instances, 942 in the clock tree, setup 16.3 ps (tns 0.0) at SS, hold 5.0 ps (tns 0.0) at FF, ...

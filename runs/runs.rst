@@ -594,6 +594,41 @@ not produced the figure.
      - 0
      - 0 router violations
      - 394.200 x 197.100
+   * - ``make final-mdu_dispatch handoff-mdu_dispatch`` from an empty
+       ``build/``, with the mended arbiter and core_enable decode
+       (``function_mends.rst``)
+     - ed84859
+     - mdu_dispatch
+     - swap stage stopped: the winner select (80 loads) read 365.7 ps,
+       338.1 ps after the driver's flavour swap
+     - \-
+     - \-
+     - +4.1 (global route)
+     - 0
+     - 0 router violations
+     - 78.894 x 89.640
+   * - the same dispatch from global route on, with the last slew repair
+     - e7ba6bc
+     - mdu_dispatch
+     - finish and views
+     - 0 (worst +2.0, finish stage)
+     - 0
+     - +4.6
+     - 0
+     - 0 router violations
+     - 78.894 x 89.640
+   * - ``make final-mdu_bank handoff-mdu_bank`` from an empty ``build/``;
+       its global route was run again at e7ba6bc and wrote the same
+       database (md5)
+     - 34b756c
+     - mdu_bank
+     - finish and views
+     - 0 (worst +6.3, finish stage)
+     - 0
+     - +6.3
+     - 0
+     - 0 router violations
+     - 105.246 x 96.660
 
 Records
 -------

@@ -23,6 +23,14 @@ if {$core_width < $min_width} {
 set keep_out [expr {2 * (($table_width + $macro_halo) * ($table_height + $macro_halo) - $table_width * $table_height)}]
 set core_area [expr {$row_area_needed + 2 * $table_width * $table_height + $keep_out}]
 set core_height [snap [expr {$core_area / $core_width}] $row_height]
+# The outline is held at the 78.894 x 89.640 um that the top's floorplan and
+# the die area goal were set from. The mended arbiter added 124 cells, and
+# the area alone then asked for one more row, 20.4 um2 over the goal. The
+# utilization check below still applies.
+set frozen_core_height [expr {89.640 - 2 * $core_margin}]
+if {$core_height > $frozen_core_height + 1e-6} {
+  set core_height $frozen_core_height
+}
 
 create_outline $core_width $core_height
 

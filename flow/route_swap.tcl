@@ -70,7 +70,7 @@ proc data_path_insts {path} {
     if {$cell eq ""} {
       continue
     }
-    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    set inst [sta::sta_to_db_inst $cell]
     if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
       continue
     }
@@ -294,10 +294,8 @@ proc hold_under {floor} {
 # if the path's endpoint gains, the worst hold at FF does not drop, no more
 # endpoints lie under the floor, the worst clock pin slew does not rise and
 # setup holds as for the data path swaps.
-proc mend_hold_at_launch_clock {path} {
+proc mend_hold_at_launch_clock {launch endpoint} {
   global shared tried balance_swaps setup_before_balance setup_margin_ps balance_hold_floor_ps top_pins
-  set block [ord::get_db_block]
-  set launch [$block findInst [get_full_name [get_cells -of_objects [get_property $path startpoint]]]]
   if {$launch eq "NULL" || ![[$launch getMaster] isSequential] || [[$launch getMaster] isBlock]} {
     return 0
   }
@@ -317,7 +315,6 @@ proc mend_hold_at_launch_clock {path} {
   if {![llength $candidates]} {
     return 0
   }
-  set endpoint [get_full_name [get_property $path endpoint]]
   set path_before [get_property [get_pins $endpoint] slack_min]
   set hold_before [worst_slack -scene FF -min]
   set under_before [hold_under $balance_hold_floor_ps]
@@ -431,8 +428,17 @@ if {$balance_top_flops} {
   set mend [expr {[llength $balance_swaps] || $hold_before_balance < $balance_hold_floor_ps}]
   for {set round 1} {$mend && $round <= 300} {incr round} {
     set changed 0
+    # Each path is read before any swap, since a swap or a new path search
+    # frees the paths found before it.
+    set records {}
     foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $balance_hold_floor_ps -group_path_count 300 -endpoint_path_count 1] {
-      foreach inst [lreverse [data_path_insts $path]] {
+      set start [get_cells -quiet -of_objects [get_property $path startpoint]]
+      lappend records [list [get_full_name [get_property $path endpoint]] \
+        [expr {$start eq "" ? "NULL" : [sta::sta_to_db_inst $start]}] [data_path_insts $path]]
+    }
+    foreach record $records {
+      lassign $record endpoint launch insts
+      foreach inst [lreverse $insts] {
         if {[$inst getName] in $tried || [flavour_twin $inst L R] eq "NULL"} {
           continue
         }
@@ -451,7 +457,7 @@ if {$balance_top_flops} {
       if {$changed} {
         break
       }
-      if {[mend_hold_at_launch_clock $path]} {
+      if {[mend_hold_at_launch_clock $launch $endpoint]} {
         incr clock_hold_swaps
         set changed 1
         break
@@ -496,7 +502,7 @@ if {$partition_input_guard_ps > 0} {
     set changed 0
     foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $partition_input_guard_ps -group_path_count 2000 -endpoint_path_count 1] {
       set endpoint [get_property $path endpoint]
-      set owner [$block findInst [get_full_name [get_cells -of_objects $endpoint]]]
+      set owner [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
       if {$owner eq "NULL" || ![[$owner getMaster] isBlock]} {
         continue
       }

@@ -142,3 +142,113 @@ delay, keeps the margin and 5 ps more::
     eco: hold3334 (HB2xp67_ASAP7_75t_R) on desc_len[3] removed, hold at FF 86.8 ps less 45.2 ps of its own delay; setup at SS -108.9 ps
     eco: hold cells on input port nets: 1 removed, 0 moved to BUFx2_ASAP7_75t_R, 20 kept
     timing: mdu_dispatch 5_grt, 21324 instances, 942 in the clock tree, setup 16.3 ps (tns 0.0) at SS, hold 5.0 ps (tns 0.0) at FF, ...
+
+Sign-off of the mended design
+-----------------------------
+
+``SIGNOFF_RELEASE=1 make signoff`` on f9f317b, from 14:18, over the
+partitions built above. A first start at 13:56 was stopped when the ECO's
+global route showed the -138.9 ps above. The second run was stopped at
+16:35, before the top over the ECO had finished, because release 1.1 could
+not be reached in it: the dispatch misses its die area goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level (``--release``)
+     - Verdict
+     - Setup at SS
+     - Hold at FF
+     - Failed checks
+   * - ``mdu_bank``
+     - SIGNOFF PASS, 29 passed
+     - +11.2 ps
+     - +4.1 ps
+     - none
+   * - ``mdu_dispatch``
+     - SIGNOFF FAIL, 27 passed
+     - +6.8 ps
+     - +4.6 ps
+     - ``goals`` (die 7,093.4 um2, at most 7,073), ``record`` (wire length
+       163,870 um against 168,800 recorded)
+   * - ``mdu_top``
+     - SIGNOFF FAIL, 27 passed
+     - +8.4 ps
+     - -6.6 ps
+     - ``slack`` (hold, one endpoint in func and shift), ``levels`` (the
+       dispatch's verdict), ``record`` (setup 8.4 ps against 40.6 ps
+       recorded)
+   * - ``mdu_dispatch_eco``
+     - SIGNOFF FAIL, 27 passed (``frozen`` and ``equiv`` pass)
+     - -3.8 ps
+     - +3.0 ps
+     - ``slack`` (setup, ``desc_args[139]`` to
+       ``prefetch[2].u_prefetch.input_word[39]_reg/D``, one endpoint),
+       ``goals`` (the same die area), ``record`` (wire length 3.3% off)
+   * - ``mdu_top_eco``
+     - not finished
+     - \-
+     - \-
+     - \-
+
+The dispatch's outline follows its cell area at 56% utilization and grew
+by one row (0.27 um, 21.3 um2) with the arbiter's 124 more cells. Its
+floorplan now holds the outline (1c79e4c). Run through detailed placement
+in a scratch folder, it gave::
+
+    floorplan: die 78.894 x 89.640 um, core 76.734 x 87.480 um, 2 macros
+    floorplan: cells 2904.0 um2 over rows 5134.6 um2, utilization 56.6%
+    timing: mdu_dispatch func, worst slack 74.6 ps, tns 0.0 ps, rd_req_ready[2]_reg/QN to rd_req_ready[2]
+
+Flat timing of this build (``make flat-timing``) read setup +14.4 ps at SS,
+hold -6.6 ps at FF in func (the top's path below) and +4.8 ps in shift
+(registers outside clock gates only). The port registers lie within
++22.6 ps of the flat mean at SS (``u_bank3``) and +17.5 ps at FF, against
++28.4 ps in release 1.0, so the tree stage with no lead put the top on the
+partitions. Flat self-test, floorplan checks and scan flushes of the three
+levels passed.
+
+The top's hold miss
+~~~~~~~~~~~~~~~~~~~
+
+``u_steer.bank[1].bus_flit[116]_reg/QN`` to ``core_launch_entry[31]_reg/SI``
+read +14.6 ps at FF at global route and -6.6 ps routed. The launching bus
+register sits behind ``u_bank1``'s bus gate, the capturing one behind a
+core's record gate. The swap stage's new mend by the launching flop's clock
+buffers found no candidate: ``findInst`` was given the timer's names, which
+for names with brackets do not match the database's
+(``core_rd_data[252]_reg`` against ``core_rd_data\[252\]_reg``), so every
+such flop was skipped, and so were data cells with brackets. With
+``sta::sta_to_db_inst`` instead, and each path read before any swap (a
+swap or a new path search frees the paths found before; the first try
+crashed with signal 11 in ``PathExpanded::expand``), the stage run on a
+scratch copy of this top's ``5_route.odb`` read::
+
+    route: 3 data path cells and 7 launching clock buffers moved to R for hold after the balance, 39 tried
+    route: top flops 463.1 ps at SS after 10 swaps (partitions 460.0 ps), 251.6 ps early at FF (partitions 254.2 ps); setup at SS 20.0 to 20.0 ps, hold at FF -6.6 to -0.2 ps
+    route: worst min path at FF after the balance, core_rel_ctx[4] to rel_ctx[4]_reg/D, -0.2 ps
+
+That leaves -0.2 ps on an input port path, which starts at a port and has
+no cell to swap. This fix is on main (see the README); it was not run
+through the finish stage or sign-off. A blanket hold margin for scan inputs
+at global route would be costly: 1,731 of the top's scan inputs read under
+25 ps at FF there.
+
+``make view-accuracy`` failed on one pin pair: from ``u_dispatch/cmd_slot[27]``
+to ``u_bank3/cmd_slot[3]`` the views read 24.1 ps less setup than flat
+timing (486.6 against 510.7 ps), past the 20 ps allowed on the pessimistic
+side. Every other pin lay within -4.3 to +3.3 ps for setup at SS and -2.7
+to +8.9 ps for hold at FF, and its self-test passed. The IR split passed
+(bank 0.55%, dispatch 0.32%, top 1.89%, 2.45% together).
+
+Flat timing after the ECO (``make flat-timing-eco``) read setup +8.4 ps at
+SS, hold -6.6 ps at FF in func (the same top path) and +8.4 ps in shift,
+port registers within +22.4 ps (SS) and +17.4 ps (FF). The ECO's dispatch
+alone misses setup by 3.8 ps against its port budget, while flat timing
+with the top's real drivers reads that path with slack to spare.
+
+Not checked in this run: the sign-off of the top over the ECO, which was
+still running when the run was stopped. The ECO's setup
+miss is on an input port path whose delay cells the ECO keeps from the
+closed block; ``eco/port_hold.tcl`` looks only at paths under the setup
+margin at global route, and every path read at least +16.3 ps there.

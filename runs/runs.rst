@@ -629,6 +629,102 @@ not produced the figure.
      - 0
      - 0 router violations
      - 105.246 x 96.660
+   * - ``SIGNOFF_RELEASE=1 make signoff`` over the build above:
+       ``signoff run signoff/mdu_bank.toml --release``
+     - f9f317b
+     - mdu_bank
+     - sign-off, release bars (SIGNOFF PASS)
+     - 0 (worst +11.2)
+     - 0
+     - +4.1
+     - 0
+     - 0 beyond stock
+     - 105.246 x 96.660
+   * - the same run, ``signoff/mdu_dispatch.toml --release``
+     - f9f317b
+     - mdu_dispatch
+     - sign-off, release bars (SIGNOFF FAIL: ``goals``, die area 7,093.4
+       um2 over 7,073; ``record``, wire length 2.9% off)
+     - 0 (worst +6.8)
+     - 0
+     - +4.6
+     - 0
+     - 0 beyond stock
+     - 78.894 x 89.910
+   * - the same run, the top's stages
+     - f9f317b
+     - mdu_top
+     - finish and views; hold -6.6 ps at FF after the swap stage
+     - 0 (worst +14.9, finish stage)
+     - 0
+     - -6.6
+     - 0
+     - 0 router violations
+     - 394.200 x 197.100
+   * - the same run, the handler-base ECO's dispatch
+     - f9f317b
+     - mdu_dispatch_eco
+     - finish and views
+     - -4.5 (finish stage)
+     - -4.6
+     - +3.0
+     - 0
+     - 0 router violations
+     - 78.894 x 89.910
+   * - the same run, ``signoff/mdu_top.toml --release``
+     - f9f317b
+     - mdu_top
+     - sign-off, release bars (SIGNOFF FAIL: ``slack``, ``levels``,
+       ``record``)
+     - 0 (worst +8.4)
+     - 0
+     - -6.6
+     - 0
+     - 0 beyond stock
+     - 394.200 x 197.100
+   * - the same run, ``make flat-timing``
+     - f9f317b
+     - flat
+     - flat timing (fails hold in func at FF)
+     - 0 (worst +14.4)
+     - 0
+     - -6.6 (func), +4.8 (shift)
+     - \-
+     - \-
+     - \-
+   * - the same run, ``signoff/mdu_dispatch_eco.toml --release``
+     - f9f317b
+     - mdu_dispatch_eco
+     - sign-off, release bars (SIGNOFF FAIL: ``slack``, ``goals``,
+       ``record``)
+     - -3.8
+     - -3.8
+     - +3.0
+     - 0
+     - 0 beyond stock
+     - 78.894 x 89.910
+   * - the dispatch with the held outline, through detailed placement, in a
+       scratch folder
+     - 1c79e4c
+     - mdu_dispatch
+     - detailed placement, ideal clocks
+     - 0 (worst +74.6)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 78.894 x 89.640
+   * - the swap stage with the name fix, by hand on a scratch copy of the
+       top's ``5_route.odb`` above
+     - 3ba1b71
+     - mdu_top
+     - swap stage only
+     - 0 (worst +20.0)
+     - 0
+     - -0.2
+     - 0
+     - 0 router violations
+     - 394.200 x 197.100
 
 Records
 -------
@@ -676,3 +772,5 @@ Records
   reroute stays, and the causes of the ECO layout's run-to-run
   differences.
 - ``ci_time.rst``: the CI steps' times and their arrangement.
+- ``function_mends.rst``: the aging and ``core_enable`` bugs, their mends
+  and tests, and the layout of the mended design with its sign-off.

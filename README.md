@@ -13,21 +13,27 @@ macros and about 100,000 cells.
 
 ![mdu_top routed](runs/mdu_top_routed.png)
 
+The picture is the mended design's routed top from the run on f9f317b.
+
 The specification is in `doc/` (specification, interface, integration notes,
 design review), the RTL in `rtl/`, the testbench in `tb/`, the reference
 model in `model/`, the flow in `flow/` with its constraints in
 `constraints/`, the sign-off configuration in `signoff/`, the handler-base
 ECO in `eco/` and the run records in `runs/`.
 
-**Status.** Release 1.0. One `SIGNOFF_RELEASE=1 make signoff` on a clean
-checkout of commit 37e9428, from an empty `build/`, built every level and
-both ECO levels and ran `signoff run signoff/NAME.toml --release` on each:
-`mdu_bank`, `mdu_dispatch`, `mdu_top`, the handler-base ECO's dispatch and
-the top over it all give SIGNOFF PASS. The project's own checks in that run
-pass too: flat timing before and after the ECO, the cross-level port
-register check, the scan-enable check, the IR split, the floorplan checks
-and the scan flush of every chain (`runs/flat_balance.rst`).
-`signoff/pending` is empty. The RTL is frozen at commit 0fee819.
+**Status.** Release 1.0 (commit b71d658) is the last signed-off release.
+Two function bugs found in it are mended on main: the arbiter let a less
+urgent head wait without bound at `age_limit` 1 and 2, and a write of 0 to
+`core_enable` locked the ingress for good (`runs/function_mends.rst`). The
+mended RTL is frozen at commit ed84859. The layout of the mended design was
+built once, from an empty `build/`, by `make final-LEVEL handoff-LEVEL` for
+the partitions and then `SIGNOFF_RELEASE=1 make signoff` on commit f9f317b
+(see "The mended design" below). In that run `mdu_bank` gives SIGNOFF PASS.
+`mdu_dispatch` does not, because its outline grew by one row, 20.4 um2 over
+its die area goal, and the top and the ECO's dispatch each miss one path
+(hold -6.6 ps and setup -3.8 ps). The floorplan now holds the outline
+(commit 1c79e4c) and the swap stage's hold mend is fixed (commit 3ba1b71),
+each run only on a scratch copy, so release 1.1 is not made yet.
 
 Releases are named by commit, since tags do not travel with the
 repository:
@@ -35,15 +41,10 @@ repository:
 | Release | Commit | Figures from |
 |---|---|---|
 | 1.0 | b71d658 | the release run on 37e9428 |
-| 1.1 | not yet made | its release run has not been made |
+| 1.1 | not yet made | the mended design's run on f9f317b is below; its dispatch misses the die area goal |
 
-The commits from 37e9428 to b71d658 change only the run records, the
-documentation, `scripts/path_excerpts.py`, `signoff/pending` and a comment
-in `flow/route_swap.tcl`. The flow on main has changed since release 1.0
-(see "Since release 1.0" below). Its figures come from runs on parts of
-the design, each named with its commit, and no `make signoff` has been run
-over the changed flow as a whole. The targets table and the ECO table
-below are still those of release 1.0.
+The targets table and the ECO table below are those of release 1.0, whose
+RTL has the two bugs.
 
 ## Targets and results
 
@@ -145,10 +146,37 @@ Both are fixed (commits e312cf2 and 1a083c2). The stage databases up to
 global route now repeat byte for byte, and the later stages were not run
 twice.
 
+## The mended design
+
+The layout of the mended RTL was built once from an empty `build/` on
+2026-12-27: the partitions by `make final-LEVEL handoff-LEVEL` from 10:55,
+then `SIGNOFF_RELEASE=1 make signoff` on commit f9f317b from 14:18,
+stopped at 16:35 while the top over the ECO was being signed off. The
+flow's stages follow their inputs' content, so every stage ran on the inputs
+of f9f317b. Figures are from that run's `signoff run signoff/LEVEL.toml
+--release` steps (`runs/function_mends.rst`).
+
+| Level | Verdict | Setup at SS | Hold at FF | Failed checks, and why |
+|---|---|---|---|---|
+| `mdu_bank` | SIGNOFF PASS, 29 passed | +11.2 ps | +4.1 ps | none; the same figures as release 1.0 |
+| `mdu_dispatch` | SIGNOFF FAIL, 27 passed | +6.8 ps | +4.6 ps | `goals`: die 7,093.4 um2 against at most 7,073 (one row more); `record`: wire length 163,870 um against 168,800 recorded, 2.9% off |
+| `mdu_top` | SIGNOFF FAIL, 27 passed | +8.4 ps | -6.6 ps | `slack`: hold on one scan path (`u_steer.bank[1].bus_flit[116]_reg` to `core_launch_entry[31]_reg/SI`); `levels`: the dispatch's verdict; `record`: setup 8.4 ps against 40.6 ps recorded |
+| `mdu_dispatch_eco` | SIGNOFF FAIL, 27 passed (`frozen`, `equiv` pass) | -3.8 ps | +3.0 ps | `slack`: setup on one input port path (`desc_args[139]`); `goals`: the same die area; `record`: wire length 3.3% off |
+| `mdu_top_eco` | not run to the end | | | |
+| flat timing | fails | +14.4 ps | -6.6 ps (func), +4.8 ps (shift, registers outside clock gates only) | the top's hold path above; port registers within +22.6 ps of the flat mean at SS and +17.5 ps at FF (release 1.0: +28.4 ps) |
+| flat timing after the ECO | fails | +8.4 ps | -6.6 ps (func), +8.4 ps (shift) | the same top path; port registers within +22.4 ps (SS) and +17.4 ps (FF) |
+| `make view-accuracy` | fails | | | one pin pair, `u_dispatch/cmd_slot[27]` to `u_bank3/cmd_slot[3]`, reads 24.1 ps less setup on the views than flat (486.6 against 510.7 ps), past the 20 ps allowed; every other pin within -4.3 to +3.3 ps (setup) and -2.7 to +8.9 ps (hold) |
+| IR split | passes | | | bank 0.55%, dispatch 0.32%, top 1.89%, 2.45% together |
+Bench, coverage, mutants, equivalence, DRC and LVS pass at both
+partitions. The dispatch's outline is held at its frozen size from commit
+1c79e4c on, which needs the dispatch, the top and both ECO levels built
+again; `runs/signoff.csv` is to be renewed from that build.
+
 ## Since release 1.0
 
-These changes are on main and were each run on copies of the release
-run's databases. Each has its own record.
+The changes down to CI were each run on copies of the release run's
+databases; the rest came with the mended design and were run in its build
+(`runs/function_mends.rst`). Each has its own record.
 
 | Change | Commit | Result, and the run that gave it |
 |---|---|---|
@@ -160,6 +188,13 @@ run's databases. Each has its own record.
 | The hold swap of the ECO removes only the 18 blockages that the ECO stage made, which it lists | 09365bb | same `5_swap.odb` as the release run from its `5_route.odb` |
 | The post-route ECO stage (`make eco-LEVEL`) is removed with its second copy of the child-session extraction and its own unrouted-net loop | 09365bb | |
 | CI runs two sign-off function runs at a time, at `-j 4` each, and the flow, early and floorplan checks and the ECO's hand mutants beside them | 2266af2, 0880719 | 990 s against 1,212 s one at a time, both beside a detailed route (`runs/ci_time.rst`) |
+| The arbiter lets the oldest aged head win, and a `core_enable` write of 0 is ignored; the model follows, the bench checks the aging bound exactly in every run, and the `config` and `contention` runs open with the two new cases | ed84859, 49abdf6 | both runs fail on the RTL before the mend and all 12 runs pass after it; 6 new model tests fail on the previous model (`runs/function_mends.rst`) |
+| The top's tree stage aims the partitions at the top's flops with no routed-drift lead, and the top repairs slew at global route to 30% under the limit | 34b756c | the mended design's top: flops 1.5 ps from the partitions' after routing, no net over 304 ps |
+| Global route repairs slew once more where its later rounds left a pin over the limit | e7ba6bc | the dispatch's 80-load winner select, 365.7 ps routed before, left no net over 304 ps; the bank's stage wrote the same database |
+| The swap stage may mend a hold path with no data cell by its launching flop's own clock buffers | 6d98e6d | found no candidate on the mended design's top, whose worst hold path starts at a bus register behind a clock gate shared with `u_bank1`'s branch |
+| The ECO removes a delay cell that its global route's hold repair put on an input port net where it costs setup | f9f317b | `hold3334` on `desc_len[3]` removed, the stage's setup from -138.9 to +16.3 ps at SS, hold +5.0 ps at FF |
+| The dispatch's floorplan holds its outline at 78.894 x 89.640 um | 1c79e4c | through placement only: utilization 56.6%, worst setup +74.6 ps |
+| The swap stage turns the timer's names into database instances (names with brackets had matched nothing) and reads each hold path before any swap | 3ba1b71 | on a scratch copy of the mended design's routed top: 7 launching clock buffers moved, the top's hold from -6.6 to -0.2 ps, the rest on an input port path with no cell to swap; not run to sign-off |
 
 ## Closed and open
 
@@ -167,8 +202,14 @@ Closed:
 - Specification, interface, integration notes and the review table, the
   die outline, and the locked limits with their outline goals in
   `signoff/`.
-- Full RTL of every level, frozen at 0fee819, the self-checking bench (12
-  runs), the four-state reset simulation and the reference model.
+- Full RTL of every level with the aging and `core_enable` mends, frozen
+  at ed84859, the self-checking bench (12 runs, the aging bound checked as
+  the interface specification states it), the four-state reset simulation
+  and the reference model.
+- The specification and interface state the mended arbiter and
+  `core_enable` rules, the `q` bit order, the read, release and pop bounds,
+  the configuration write timing and the `retire` timing; top pins are on
+  M5 only.
 - Flow from synthesis to GDS and hand-off views at every level, with fixed
   thread counts. It covers:
   - the clock structure of the top: bus registers kept in front of their
@@ -206,22 +247,24 @@ Closed:
 - CI: `.ci/run` on a clean clone of 7ecfce7 with an empty HOME passed 14
   of 14 steps in 990 s beside an 8-thread detailed route, with two
   sign-off function runs at a time. One at a time, it took 1,212 s in the
-  same conditions (`runs/ci_time.rst`).
+  same conditions (`runs/ci_time.rst`). On 8d6ffd7, with the mended RTL and
+  the bench's new cases, it passed 14 of 14 in 1,301 s at a lower priority
+  beside two detailed routes.
 
 Open:
-- The views, the tree stage and the guard have not been run together to
-  a passing top. A top built with all three (commit 9f160fd) stopped in
-  the swap stage: a bus register's input net in front of `u_bank2` read
-  371.7 ps of slew after routing and 336.2 ps after the driver's swap,
-  over the 320 ps limit. On a scratch copy past that check, the top's
-  flops landed 15.1 ps after the partitions' and the top's hold read
-  -6.3 ps (`runs/top_tree_balance.rst`). These must be settled before the
-  release run.
-- Release 1.1: its `SIGNOFF_RELEASE=1 make signoff` on a clean checkout
-  has not been made. Until it is, the new views, the new tree stage and the
-  20 ps guard have not been signed off together, and `runs/signoff.csv`
-  still holds the figures of earlier `--record` runs (the release 1.0
-  figures lie within the record check's bounds).
+- Release 1.1. The mended design's run on f9f317b misses at three
+  levels: the dispatch's die area (one row, fixed in the floorplan at
+  1c79e4c, which was run only through placement), one hold path of the
+  top (-6.6 ps routed, +14.6 ps at global route) and one setup path of the
+  ECO's dispatch (-3.8 ps, an input port path with kept delay cells).
+  The swap stage's fix for the hold path (timer names turned into database
+  instances, paths read before any swap) took the top's hold from -6.6 to
+  -0.2 ps on a scratch copy of that routed top, leaving an input port path
+  with no cell to swap; it was not run to sign-off. `runs/signoff.csv` is
+  to be renewed from the next build (`record` fails on wire length and the
+  top's setup). `make view-accuracy` failed one pin pair by 4.1 ps on the
+  pessimistic side. The top over the ECO was not signed off to the end on
+  the mended design (`runs/function_mends.rst`).
 - The ECO still routes every net again. Three rounds on the kept wires did
   not converge, and the cause of the 424 markers on kept clock-gate nets
   was not found (`runs/eco_routing.rst`). The detailed route and later

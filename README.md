@@ -167,6 +167,7 @@ of f9f317b. Figures are from that run's `signoff run signoff/LEVEL.toml
 | flat timing after the ECO | fails | +8.4 ps | -6.6 ps (func), +8.4 ps (shift) | the same top path; port registers within +22.4 ps (SS) and +17.4 ps (FF) |
 | `make view-accuracy` | fails | | | one pin pair, `u_dispatch/cmd_slot[27]` to `u_bank3/cmd_slot[3]`, reads 24.1 ps less setup on the views than flat (486.6 against 510.7 ps), past the 20 ps allowed; every other pin within -4.3 to +3.3 ps (setup) and -2.7 to +8.9 ps (hold) |
 | IR split | passes | | | bank 0.55%, dispatch 0.32%, top 1.89%, 2.45% together |
+
 Bench, coverage, mutants, equivalence, DRC and LVS pass at both
 partitions. The dispatch's outline is held at its frozen size from commit
 1c79e4c on, which needs the dispatch, the top and both ECO levels built
@@ -191,7 +192,7 @@ databases; the rest came with the mended design and were run in its build
 | The arbiter lets the oldest aged head win, and a `core_enable` write of 0 is ignored; the model follows, the bench checks the aging bound exactly in every run, and the `config` and `contention` runs open with the two new cases | ed84859, 49abdf6 | both runs fail on the RTL before the mend and all 12 runs pass after it; 6 new model tests fail on the previous model (`runs/function_mends.rst`) |
 | The top's tree stage aims the partitions at the top's flops with no routed-drift lead, and the top repairs slew at global route to 30% under the limit | 34b756c | the mended design's top: flops 1.5 ps from the partitions' after routing, no net over 304 ps |
 | Global route repairs slew once more where its later rounds left a pin over the limit | e7ba6bc | the dispatch's 80-load winner select, 365.7 ps routed before, left no net over 304 ps; the bank's stage wrote the same database |
-| The swap stage may mend a hold path with no data cell by its launching flop's own clock buffers | 6d98e6d | found no candidate on the mended design's top, whose worst hold path starts at a bus register behind a clock gate shared with `u_bank1`'s branch |
+| The swap stage may mend a hold path with no data cell by its launching flop's own clock buffers | 6d98e6d | tried no cell on the mended design's top: the timer's names with brackets matched no database instance (fixed in 3ba1b71) |
 | The ECO removes a delay cell that its global route's hold repair put on an input port net where it costs setup | f9f317b | `hold3334` on `desc_len[3]` removed, the stage's setup from -138.9 to +16.3 ps at SS, hold +5.0 ps at FF |
 | The dispatch's floorplan holds its outline at 78.894 x 89.640 um | 1c79e4c | through placement only: utilization 56.6%, worst setup +74.6 ps |
 | The swap stage turns the timer's names into database instances (names with brackets had matched nothing) and reads each hold path before any swap | 3ba1b71 | on a scratch copy of the mended design's routed top: 7 launching clock buffers moved, the top's hold from -6.6 to -0.2 ps, the rest on an input port path with no cell to swap; not run to sign-off |
@@ -269,10 +270,10 @@ Open:
   not converge, and the cause of the 424 markers on kept clock-gate nets
   was not found (`runs/eco_routing.rst`). The detailed route and later
   stages of the ECO were not run twice for byte-for-byte repeats.
-- The new tree stage left the flat port registers at +27.6 ps (`u_bank0`)
-  and -27.6 ps (`u_dispatch`) of 30 ps, from the partitions' own branches
-  drifting by up to 13.9 ps between the estimate and the routed database.
-  Nothing balances the partitions against each other after routing.
+- Nothing balances the partitions against each other after routing. The
+  first top built with the new tree stage left the flat port registers at
+  +27.6 ps (`u_bank0`) and -27.6 ps (`u_dispatch`) of 30 ps; the mended
+  design's build left them within +22.6 ps.
 - A few flat paths on partition-driven nets read up to 18.4 ps worse
   against the views than flat, because flat timing joins 1.2 to 3.9 fF less
   capacitance on those nets than the two SPEF files hold together. Why was

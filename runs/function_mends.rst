@@ -149,7 +149,7 @@ Sign-off of the mended design
 ``SIGNOFF_RELEASE=1 make signoff`` on f9f317b, from 14:18, over the
 partitions built above. A first start at 13:56 was stopped when the ECO's
 global route showed the -138.9 ps above. The second run was stopped at
-16:35, before the top over the ECO had finished, because release 1.1 could
+16:21, before the top over the ECO had finished, because release 1.1 could
 not be reached in it: the dispatch misses its die area goal.
 
 .. list-table::

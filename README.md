@@ -151,7 +151,7 @@ twice.
 The layout of the mended RTL was built once from an empty `build/` on
 2026-12-27: the partitions by `make final-LEVEL handoff-LEVEL` from 10:55,
 then `SIGNOFF_RELEASE=1 make signoff` on commit f9f317b from 14:18,
-stopped at 16:35 while the top over the ECO was being signed off. The
+stopped at 16:21 while the top over the ECO was being signed off. The
 flow's stages follow their inputs' content, so every stage ran on the inputs
 of f9f317b. Figures are from that run's `signoff run signoff/LEVEL.toml
 --release` steps (`runs/function_mends.rst`).

@@ -250,7 +250,7 @@ Closed:
   sign-off function runs at a time. One at a time, it took 1,212 s in the
   same conditions (`runs/ci_time.rst`). On 8d6ffd7, with the mended RTL and
   the bench's new cases, it passed 14 of 14 in 1,301 s at a lower priority
-  beside two detailed routes.
+  beside two detailed routes, and on 43af2c4 in 1,023 s on an idle machine.
 
 Open:
 - Release 1.1. The mended design's run on f9f317b misses at three

@@ -47,36 +47,32 @@ $(ECO_LAYOUT_DIR)/$(1).odb: $(ECO_LAYOUT_DIR)/$(3).odb flow/$(2) $(BACKEND_OPEN)
 	@test -s $$@
 endef
 
+# eco_layout_two_steps: stage, flow script, input stage, ECO script, the
+# ECO step's log name, its summary lines. The ECO script runs on the flow
+# stage's database, which is removed if the second step fails, so make runs
+# both again.
+define eco_layout_two_steps
+$(ECO_LAYOUT_DIR)/$(1).odb: $(ECO_LAYOUT_DIR)/$(3).odb flow/$(2) eco/$(4) $(BACKEND_OPEN) constraints/mdu_dispatch.func.sdc
+	@rm -f $$@
+	$$(call eco_layout_run,$(1),$(ECO_LAYOUT_OPENROAD) flow/$(2))
+	@echo "$(5) mdu_dispatch_eco"
+	@start=$$$$(date +%s); \
+	  $$(ECO_LAYOUT_ENV) $$(ECO_LAYOUT_OPENROAD) eco/$(4) > $$(ECO_LAYOUT_DIR)/logs/$(5).log 2>&1 \
+	  || { tail -n 30 $$(ECO_LAYOUT_DIR)/logs/$(5).log; rm -f $$@; exit 1; }; \
+	  echo "$(5) mdu_dispatch_eco: $$$$(( $$$$(date +%s) - start )) s" > $$(ECO_LAYOUT_DIR)/logs/$(5).time
+	@grep -E '$(6)' $$(ECO_LAYOUT_DIR)/logs/$(5).log || true
+	@cat $$(ECO_LAYOUT_DIR)/logs/$(5).time
+	@test -s $$@
+endef
+
 # The flow's global route, then the ECO's move of the delay cells that its
-# hold repair put on input port nets (eco/port_hold.tcl), on the same
-# database. The database is removed if the second step fails.
-$(ECO_LAYOUT_DIR)/5_grt.odb: $(ECO_LAYOUT_DIR)/5_cts.odb flow/global_route.tcl eco/port_hold.tcl $(BACKEND_OPEN) constraints/mdu_dispatch.func.sdc
-	@rm -f $@
-	$(call eco_layout_run,5_grt,$(ECO_LAYOUT_OPENROAD) flow/global_route.tcl)
-	@echo "5_port mdu_dispatch_eco"
-	@start=$$(date +%s); \
-	  $(ECO_LAYOUT_ENV) $(ECO_LAYOUT_OPENROAD) eco/port_hold.tcl > $(ECO_LAYOUT_DIR)/logs/5_port.log 2>&1 \
-	  || { tail -n 30 $(ECO_LAYOUT_DIR)/logs/5_port.log; rm -f $@; exit 1; }; \
-	  echo "5_port mdu_dispatch_eco: $$(( $$(date +%s) - start )) s" > $(ECO_LAYOUT_DIR)/logs/5_port.time
-	@grep -E '^(eco|timing): ' $(ECO_LAYOUT_DIR)/logs/5_port.log || true
-	@cat $(ECO_LAYOUT_DIR)/logs/5_port.time
-	@test -s $@
+# hold repair put on input port nets.
+$(eval $(call eco_layout_two_steps,5_grt,global_route.tcl,5_cts,port_hold.tcl,5_port,^(eco|timing): ))
 $(eval $(call eco_layout_stage,5_route,detail_route.tcl,5_grt))
 
-# The flow's slew swap, then the ECO's hold swap on the same database, which
-# also clears the do-not-touch marks of the input port paths. The database
-# is removed if the hold swap fails, so make runs both again.
-$(ECO_LAYOUT_DIR)/5_swap.odb: $(ECO_LAYOUT_DIR)/5_route.odb flow/route_swap.tcl eco/hold_swap.tcl $(BACKEND_OPEN) constraints/mdu_dispatch.func.sdc
-	@rm -f $@
-	$(call eco_layout_run,5_swap,$(ECO_LAYOUT_OPENROAD) flow/route_swap.tcl)
-	@echo "5_hold mdu_dispatch_eco"
-	@start=$$(date +%s); \
-	  $(ECO_LAYOUT_ENV) $(ECO_LAYOUT_OPENROAD) eco/hold_swap.tcl > $(ECO_LAYOUT_DIR)/logs/5_hold.log 2>&1 \
-	  || { tail -n 30 $(ECO_LAYOUT_DIR)/logs/5_hold.log; rm -f $@; exit 1; }; \
-	  echo "5_hold mdu_dispatch_eco: $$(( $$(date +%s) - start )) s" > $(ECO_LAYOUT_DIR)/logs/5_hold.time
-	@grep -E '^route: ' $(ECO_LAYOUT_DIR)/logs/5_hold.log || true
-	@cat $(ECO_LAYOUT_DIR)/logs/5_hold.time
-	@test -s $@
+# The flow's slew swap, then the ECO's hold swap, which also clears the
+# do-not-touch marks of the input port paths.
+$(eval $(call eco_layout_two_steps,5_swap,route_swap.tcl,5_route,hold_swap.tcl,5_hold,^route: ))
 $(eval $(call eco_layout_stage,6_final,finish.tcl,5_swap))
 
 $(ECO_LAYOUT_DIR)/6_final.adder.timing: $(ECO_LAYOUT_DIR)/6_final.odb eco/handler_base_timing.tcl

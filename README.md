@@ -225,7 +225,7 @@ Closed:
   23 of 23 steps passed). It gives SIGNOFF PASS with the release bars for
   `mdu_bank`, `mdu_dispatch`, `mdu_top`, `mdu_dispatch_eco` and
   `mdu_top_eco`. Each level and both ECO levels were built in that run.
-  `signoff/pending` is empty.
+  `signoff/pending` was empty then.
 - The project's own checks all pass in that run:
   - scan flush of every chain at every level;
   - floorplan targets, with the bad-input case failing as it should;
@@ -265,7 +265,8 @@ Open:
   to be renewed from the next build (`record` fails on wire length and the
   top's setup). `make view-accuracy` failed one pin pair by 4.1 ps on the
   pessimistic side. The top over the ECO was not signed off to the end on
-  the mended design (`runs/function_mends.rst`).
+  the mended design (`runs/function_mends.rst`). Each of these misses has
+  a row in `signoff/pending` with its figure and run.
 - The ECO still routes every net again. Three rounds on the kept wires did
   not converge, and the cause of the 424 markers on kept clock-gate nets
   was not found (`runs/eco_routing.rst`). The detailed route and later

@@ -15,7 +15,8 @@ set_thread_count $::env(THREADS)
 # or above the lower of its value before and 5 ps. On the second ECO run the
 # finish stage's extraction read 2.4 ps less hold than this stage's SPEF, and
 # sign-off 1.9 ps less again, so paths are brought to a margin of 8 ps here,
-# input port paths to 12 ps (below).
+# input port paths to 12 ps (below). Last, paths short of setup get cells
+# moved the other way (SETUP BY THRESHOLD SWAP).
 #
 # Run by hand once before it joined the chain, on a copy of the second ECO
 # run's 5_swap.odb and SPEF: it moved one cell (hold3683) and took hold at
@@ -143,4 +144,104 @@ puts [format "route: %s, %d cells moved to a slower flavour for hold, hold at FF
 if {[llength $swapped]} {
   puts "route: swapped [join $swapped {, }]"
 }
+
+# SETUP BY THRESHOLD SWAP
+# Then endpoints under setup_target_ps at SS get cells on their data path
+# moved to the faster flavour (R to L), one swap a round. On the mended
+# design's ECO run (commit f9f317b) this stage read +3.2 ps of setup, the
+# finish stage's extraction -4.5 ps and sign-off -3.8 ps, on an input port
+# path from desc_args[139] through delay cells that the ECO keeps from the
+# closed block. A swap stays only if its endpoint gains at least 0.5 ps,
+# the worst hold at FF stays at or above the lower of its value before and
+# hold_target_ps, and no endpoint falls under hold_target_ps that was above
+# it.
+set setup_target_ps 12.0
+
+proc faster_master {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.*)_R$} [$master getName] -> base]} {
+    return NULL
+  }
+  set faster [[ord::get_db] findMaster ${base}_L]
+  if {$faster eq "NULL" || [$faster getWidth] != [$master getWidth] || [$faster getHeight] != [$master getHeight]} {
+    return NULL
+  }
+  return $faster
+}
+
+proc hold_endpoints_under {target} {
+  set names {}
+  foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $target -group_path_count 100000 -endpoint_path_count 1] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  return $names
+}
+
+set setup_swapped {}
+set setup_rejected {}
+set hold_before_setup [worst_slack -scene FF -min]
+set under_before_setup [hold_endpoints_under $hold_target_ps]
+for {set round 1} {$round <= 200} {incr round} {
+  set records {}
+  foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $setup_target_ps -group_path_count 200 -endpoint_path_count 1] {
+    set names {}
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell eq ""} {
+        continue
+      }
+      set name [get_full_name $cell]
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || $name in $names} {
+        continue
+      }
+      lappend names $name
+    }
+    lappend records [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $names]
+  }
+  set changed 0
+  foreach record $records {
+    lassign $record endpoint slack names
+    foreach name $names {
+      if {$name in $swapped || $name in $setup_swapped || $name in $setup_rejected} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      set faster [faster_master $inst]
+      if {$faster eq "NULL"} {
+        continue
+      }
+      set master [$inst getMaster]
+      $inst swapMaster $faster
+      set grown 0
+      foreach under [hold_endpoints_under $hold_target_ps] {
+        if {$under ni $under_before_setup} {
+          set grown 1
+          break
+        }
+      }
+      if {[get_property [get_pins $endpoint] slack_max] < $slack + 0.5 || \
+          [worst_slack -scene FF -min] < min($hold_before_setup, $hold_target_ps) - 0.05 || $grown} {
+        $inst swapMaster $master
+        lappend setup_rejected $name
+        continue
+      }
+      lappend setup_swapped $name
+      set changed 1
+      break
+    }
+    if {$changed} {
+      break
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+puts [format "route: %s, %d cells moved to a faster flavour for setup under %.0f ps, setup at SS %.1f ps after, hold at FF %.1f ps after, %d swaps refused for hold or gain" \
+  $level [llength $setup_swapped] $setup_target_ps [worst_slack -scene SS -max] [worst_slack -scene FF -min] [llength $setup_rejected]]
+if {[llength $setup_swapped]} {
+  puts "route: swapped for setup [join $setup_swapped {, }]"
+}
+
 write_db $results/5_swap.odb

@@ -282,18 +282,36 @@ proc shift_group {root pins shift} {
   }
 }
 
-# Endpoints under a hold floor at FF.
+# The endpoints under a hold floor at FF, by name.
 proc hold_under {floor} {
-  llength [find_timing_paths -path_delay min -scenes FF -slack_max $floor -group_path_count 100000 -endpoint_path_count 1]
+  set names {}
+  foreach path [find_timing_paths -path_delay min -scenes FF -slack_max $floor -group_path_count 100000 -endpoint_path_count 1] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  return $names
+}
+
+# Whether an endpoint lies under the floor now that was not under it before.
+# A count is not enough: the top's first launching-clock mend lifted
+# core_launch_entry[31]_reg/SI over the floor and took rel_ctx[4]_reg/D,
+# which shares its capture clock, from +17.4 to -0.2 ps, one endpoint for
+# another.
+proc hold_under_grew {before floor} {
+  foreach name [hold_under $floor] {
+    if {$name ni $before} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # A hold path with no data cell left to swap, such as a scan path from one
 # flop's output straight to the next one's scan input, can instead have the
 # launching flop's own clock buffers moved to the R flavour, from the leaf
 # up while they clock none of the partitions or macros. A swap is kept only
-# if the path's endpoint gains, the worst hold at FF does not drop, no more
-# endpoints lie under the floor, the worst clock pin slew does not rise and
-# setup holds as for the data path swaps.
+# if the path's endpoint gains, the worst hold at FF does not drop, no
+# endpoint falls under the floor that was above it, the worst clock pin slew
+# does not rise and setup holds as for the data path swaps.
 proc mend_hold_at_launch_clock {launch endpoint} {
   global shared tried balance_swaps setup_before_balance setup_margin_ps balance_hold_floor_ps top_pins
   if {$launch eq "NULL" || ![[$launch getMaster] isSequential] || [[$launch getMaster] isBlock]} {
@@ -326,7 +344,7 @@ proc mend_hold_at_launch_clock {launch endpoint} {
     $cell swapMaster $slower
     if {[get_property [get_pins $endpoint] slack_min] < $path_before + 0.5 || \
         [worst_slack -scene FF -min] < $hold_before - 0.05 || \
-        [hold_under $balance_hold_floor_ps] > $under_before || \
+        [hold_under_grew $under_before $balance_hold_floor_ps] || \
         [clock_pin_slew $top_pins] > $clock_slew_before + 0.05 || \
         [worst_slack -scene SS -max] < min($setup_before_balance, $setup_margin_ps) - 0.05} {
       $cell swapMaster $master
@@ -519,7 +537,7 @@ if {$partition_input_guard_ps > 0} {
         set master [$inst getMaster]
         $inst swapMaster [flavour_twin $inst R L]
         set gained [expr {[get_property [get_pins $name] slack_max] - $slack}]
-        if {$gained < 0.5 || [worst_slack -scene FF -min] < min($hold_before_guard, $floor) - 0.05 || [hold_under $floor] > $under_before_guard} {
+        if {$gained < 0.5 || [worst_slack -scene FF -min] < min($hold_before_guard, $floor) - 0.05 || [hold_under_grew $under_before_guard $floor]} {
           $inst swapMaster $master
           continue
         }

@@ -74,12 +74,12 @@ flat-timing-selftest: $(FLAT_INPUTS)
 	  FLAT_CONSTRAINTS=$(FLAT_SELFTEST_DIR)/period/constraints > $(FLAT_SELFTEST_DIR)/period.out 2>&1
 	@grep -q '^flat: FAIL func SS, setup slack -[0-9.]* ps' $(FLAT_SELFTEST_DIR)/period/func.SS.log \
 	  || { cat $(FLAT_SELFTEST_DIR)/period.out; echo "flat: self-test FAIL, a 100 ps clock was not caught"; exit 1; }
-	@{ cat constraints/mdu_top.shift.sdc; echo 'set_input_delay {*}$$outside -max 9000 [get_ports scan_en]'; } \
+	@{ cat constraints/mdu_top.shift.sdc; echo 'set_input_delay {*}$$outside -max 11000 [get_ports scan_en]'; } \
 	  > $(FLAT_SELFTEST_DIR)/scan_enable/constraints/mdu_top.shift.sdc
 	@! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-shift-SS FLAT_DIR=$(FLAT_SELFTEST_DIR)/scan_enable \
 	  FLAT_CONSTRAINTS=$(FLAT_SELFTEST_DIR)/scan_enable/constraints > $(FLAT_SELFTEST_DIR)/scan_enable.out 2>&1
 	@grep -q '^flat: FAIL shift SS, scan_en setup slack -[0-9.]* ps at .*, [0-9]* of [0-9]* scan enable pins miss$$' $(FLAT_SELFTEST_DIR)/scan_enable/shift.SS.log \
-	  || { cat $(FLAT_SELFTEST_DIR)/scan_enable.out; echo "flat: self-test FAIL, a scan_en 9 ns late was not caught"; exit 1; }
+	  || { cat $(FLAT_SELFTEST_DIR)/scan_enable.out; echo "flat: self-test FAIL, a scan_en 11 ns late, past the 10 ns shift period, was not caught"; exit 1; }
 	@echo "flat: self-test pass, the missing SPEF, the foreign SPEF, the 100 ps clock and the late scan_en all fail"
 
 # VIEWS AGAINST FLAT TIMING

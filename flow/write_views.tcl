@@ -129,24 +129,22 @@ set_timing_derate -early -cell_delay 1.0 $srams
 set_timing_derate -late -cell_delay 1.0 $srams
 set arc_side [dict get {slow max typical max fast min} $role]
 
-# The frame gives each output the capacitance of its own wire, which the top
-# counts into the load of the arc. Each load of the table is therefore set
-# less that capacitance, and the SPEF read again after it.
-set channel [open $frame]
-set own_caps {}
-foreach {-> name cap} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : output;\s*capacitance : ([0-9.]+);} [read $channel]] {
-  dict set own_caps $name $cap
-}
-close $channel
-set output_loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+# Each table is measured over the load outside the partition, with the
+# partition's own wire from its SPEF, and the view gives its outputs no pin
+# capacitance (below), so that the top's load on the arc is that outside
+# load. The frame had given each output the capacitance of its own wire and
+# the tables had been indexed by the total, with every point under that
+# capacitance measured at no outside load: the dispatch's cmd_slot[27]
+# carries 7.42 fF in its SPEF, so its tables were flat up to 5.76 fF and the
+# top interpolated from there. On the top of the mended design's build (run
+# on f9f317b) this took that pin's view setup from 24.1 to 19.6 ps under
+# flat timing's (make view-accuracy's views side with views written this
+# way; the flat side unchanged).
+set output_loads {0.5 1.44 2.88 5.76 11.52 23.04 46.08 92.16}
 set outputs [all_outputs]
 set arcs {}
 foreach load $output_loads {
-  foreach port $outputs {
-    set name [get_full_name $port]
-    set own [expr {[dict exists $own_caps $name] ? [dict get $own_caps $name] : 0.0}]
-    set_load [expr {max(0.0, $load - $own)}] $port
-  }
+  set_load $load $outputs
   read_spef $results/6_final.spef
   foreach clock_slew $clock_slews {
     set_input_transition $clock_slew $clock_port
@@ -184,6 +182,8 @@ set used {}
 set skip 0
 set pin ""
 set type ""
+set direction ""
+set output_caps 0
 set templates 0
 foreach line $lines {
   if {$skip} {
@@ -201,6 +201,12 @@ foreach line $lines {
   }
   if {[regexp {^\s*pin\("(.*)"\) \{$} $line -> pin]} {
     set type ""
+    set direction ""
+  } elseif {[regexp {^\s*direction : (\w+);$} $line -> direction]} {
+  } elseif {$direction eq "output" && [regexp {^(\s*)capacitance : [0-9.]+;$} $line -> indent]} {
+    lappend written "${indent}capacitance : 0;"
+    incr output_caps
+    continue
   } elseif {[regexp {^\s*timing_type : (\w+);$} $line -> type]} {
   } elseif {$type in {setup_rising hold_rising} && [regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent edge]} {
     set key "$pin $type $edge"
@@ -254,7 +260,10 @@ dict for {key values} $arcs {
     }
   }
 }
+if {!$output_caps && [llength $outputs]} {
+  error "the frame gave none of the [llength $outputs] outputs a capacitance to clear"
+}
 set channel [open $views/${level}_$role.lib w]
 puts -nonewline $channel [join $written \n]
 close $channel
-puts "views: $level $role tables over [llength $data_slews] data and [llength $clock_slews] clock slews, [dict size $constraints] input constraints, [dict size $arcs] output arcs"
+puts "views: $level $role tables over [llength $data_slews] data and [llength $clock_slews] clock slews, [dict size $constraints] input constraints, [dict size $arcs] output arcs, $output_caps output capacitances cleared"

@@ -205,8 +205,13 @@ hold -6.6 ps at FF in func (the top's path below) and +4.8 ps in shift
 (registers outside clock gates only). The port registers lie within
 +22.6 ps of the flat mean at SS (``u_bank3``) and +17.5 ps at FF, against
 +28.4 ps in release 1.0, so the tree stage with no lead put the top on the
-partitions. Flat self-test, floorplan checks and scan flushes of the three
-levels passed.
+partitions. The floorplan checks and the scan flushes of the three levels
+passed. The flat self-test failed: its late ``scan_en`` case, 9 ns late,
+passed at SS (+29.5 ps at the scan-enable pins, the capture clock's 460 ps
+latency covering it), so the self-test stopped there; an earlier account
+of this run called it passed. The case now arrives 11 ns late, past the
+10 ns shift period (c143ecf), and on the same build fails at all 31,579
+scan-enable pins (-1,970.5 ps).
 
 The top's hold miss
 ~~~~~~~~~~~~~~~~~~~

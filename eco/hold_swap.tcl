@@ -32,7 +32,12 @@ set hold_target_ps 8.0
 set port_hold_target_ps 12.0
 set setup_floor_ps 5.0
 
+# The SPEF is read before the constraints too, as in the swap stage, so
+# that the port budgets count from the routed clock arrival.
 open_route_stage 5_swap
+foreach corner $route_corners {
+  read_spef -corner $corner $results/5_swap.spef
+}
 read_route_constraints
 foreach corner $route_corners {
   read_spef -corner $corner $results/5_swap.spef

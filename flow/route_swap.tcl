@@ -22,7 +22,15 @@ if {![file exists $results/5_swap.spef]} {
   error "the extraction of 5_route.odb wrote no SPEF, see logs/5_swap.extract.log"
 }
 
+# The SPEF is read before the constraints as well as after them: the port
+# budgets count from the flops' mean clock arrival when the constraints are
+# read, and read before any SPEF that mean came from the placement's wire
+# estimate. The dispatch's input port path from desc_src[8] then read
+# +12.8 ps here and -0.6 ps in the finish stage, which reads the SPEF first.
 open_route_stage 5_route
+foreach corner $route_corners {
+  read_spef -corner $corner $results/5_swap.spef
+}
 read_route_constraints
 foreach corner $route_corners {
   read_spef -corner $corner $results/5_swap.spef
@@ -562,6 +570,63 @@ if {$partition_input_guard_ps > 0} {
   foreach row [lsort -real -index 2 $worst_after] {
     puts [format "route: partition pin %s, setup at SS %.1f to %.1f ps" {*}$row]
   }
+}
+
+# SETUP AFTER ROUTING
+# Endpoints under route_setup_target_ps at SS get cells on their data path
+# moved from R to L, one swap a round, each kept only if its endpoint gains
+# at least 0.5 ps, the worst hold at FF stays at or above the lower of its
+# value before and the hold floor, and no endpoint falls under that floor
+# that was above it. The mended design's dispatch (commit 6d2a4ec) came out
+# of its finish stage at -0.6 ps on an input port path (desc_src[8] to
+# prefetch[1].u_prefetch.input_word[24]_reg), from -2.2 ps against budgets
+# 30 ps wider at global route; the ECO's finish stage read 7.7 ps less
+# setup than its swap stage, so the target is 12 ps. The bank and the top
+# are left as they were.
+set route_setup_target_ps [dict get {mdu_bank 0 mdu_dispatch 12 mdu_top 0} $level]
+if {$route_setup_target_ps > 0} {
+  set floor $balance_hold_floor_ps
+  set setup_before_swaps [worst_slack -scene SS -max]
+  set hold_before_swaps [worst_slack -scene FF -min]
+  set under_before_swaps [hold_under $floor]
+  set setup_swaps {}
+  set setup_tried {}
+  for {set round 1} {$round <= 300} {incr round} {
+    set records {}
+    foreach path [find_timing_paths -path_delay max -scenes SS -slack_max $route_setup_target_ps -group_path_count 300 -endpoint_path_count 1] {
+      lappend records [list [get_full_name [get_property $path endpoint]] [get_property $path slack] [data_path_insts $path]]
+    }
+    set changed 0
+    foreach record $records {
+      lassign $record endpoint slack insts
+      foreach inst $insts {
+        if {[$inst getName] in $setup_tried || [flavour_twin $inst R L] eq "NULL"} {
+          continue
+        }
+        lappend setup_tried [$inst getName]
+        set master [$inst getMaster]
+        $inst swapMaster [flavour_twin $inst R L]
+        if {[get_property [get_pins $endpoint] slack_max] < $slack + 0.5 || \
+            [worst_slack -scene FF -min] < min($hold_before_swaps, $floor) - 0.05 || \
+            [hold_under_grew $under_before_swaps $floor]} {
+          $inst swapMaster $master
+          continue
+        }
+        lappend setup_swaps [$inst getName]
+        set changed 1
+        break
+      }
+      if {$changed} {
+        break
+      }
+    }
+    if {!$changed} {
+      break
+    }
+  }
+  puts [format "route: %s, %d cells moved to L for setup under %.0f ps at SS, %d tried, setup at SS %.1f to %.1f ps, hold at FF %.1f to %.1f ps" \
+    $level [llength $setup_swaps] $route_setup_target_ps [llength $setup_tried] $setup_before_swaps [worst_slack -scene SS -max] \
+    $hold_before_swaps [worst_slack -scene FF -min]]
 }
 
 write_db $results/5_swap.odb

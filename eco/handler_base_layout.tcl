@@ -412,7 +412,12 @@ puts "eco: $edge_blockages routing blockages keep the ECO's routing inside the c
 # do-not-touch too, so that it keeps its size and flavour. A port's own loads
 # stay free: with them marked, the stage's hold repair stopped on the port's
 # net (RSZ-3009, insertBufferBeforeLoads with no loads, on desc_handler[0]).
-# The swap stage after detailed routing clears every mark.
+# Those are locked in place as well: do-not-touch does not stop the
+# legalizer, and on the mended design's ECO (commit 720feb8) the global
+# route stage's legalization carried input1475, on the path from
+# desc_args[30], 27 um away from the port corner where the closed block
+# has it, and that path read -147.3 ps of setup at SS there. The swap stage
+# after detailed routing clears every mark and lock.
 set kept_port_cells 0
 set kept_port_nets 0
 set port_nets {}
@@ -434,6 +439,7 @@ while {[llength $port_nets]} {
       dict set seen [$inst getName] 1
       if {$depth > 1} {
         $inst setDoNotTouch 1
+        $inst setPlacementStatus LOCKED
         incr kept_port_cells
       }
       foreach output [$inst getITerms] {

@@ -7,8 +7,8 @@ set_thread_count $::env(THREADS)
 
 # HOLD BY THRESHOLD SWAP
 # The last stage of the ECO's routing, after the flow's slew swap. First the
-# do-not-touch marks and edge routing blockages that the ECO's placement
-# stage made are cleared. Then endpoints that miss hold at FF by a
+# do-not-touch marks, placement locks and edge routing blockages that the
+# ECO's placement stage made are cleared. Then endpoints that miss hold at FF by a
 # few ps get cells on their data path moved to the slower threshold flavour
 # of the same cell (L to R), whose layout differs only in its implant, so no
 # wire changes. A swap stays only if the block's worst setup at SS stays at
@@ -43,10 +43,15 @@ foreach corner $route_corners {
   read_spef -corner $corner $results/5_swap.spef
 }
 set released 0
+set unlocked 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
     incr released
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+      incr unlocked
+    }
   }
 }
 foreach net [[ord::get_db_block] getNets] {
@@ -73,7 +78,7 @@ foreach obstruction [[ord::get_db_block] getObstructions] {
 if {[llength $blockages]} {
   error "[llength $blockages] of the ECO's routing blockages not found: [lrange $blockages 0 3]"
 }
-puts "route: $level, $released do-not-touch marks cleared, $removed routing blockages removed"
+puts "route: $level, $released do-not-touch marks cleared, $unlocked cells unlocked, $removed routing blockages removed"
 set setup_before [worst_slack -scene SS -max]
 set hold_before [worst_slack -scene FF -min]
 

@@ -23,18 +23,18 @@ mdu_dispatch,bench_l15_flits_per_kcycle,1000
 mdu_dispatch,bench_l1_flits_per_kcycle,1000
 mdu_dispatch,bench_launch_latency_max_cycles,10
 mdu_dispatch,bench_link_flits_per_kcycle,1000
-mdu_dispatch,cell_area_um2,3338.5
+mdu_dispatch,cell_area_um2,3356.51
 mdu_dispatch,core_area_um2,6712.69
 mdu_dispatch,die_area_um2,7072.06
 mdu_dispatch,excepted_endpoints,0
 mdu_dispatch,exceptions,2
-mdu_dispatch,hold_slack_ns,0.002029
+mdu_dispatch,hold_slack_ns,0.00197
 mdu_dispatch,period_ns,1.111
-mdu_dispatch,power_mw,15.9922
-mdu_dispatch,setup_slack_ns,0.020775
-mdu_dispatch,synth_cells,16368
+mdu_dispatch,power_mw,15.921
+mdu_dispatch,setup_slack_ns,0.013965
+mdu_dispatch,synth_cells,16492
 mdu_dispatch,timed_endpoints,19120
-mdu_dispatch,wire_length_um,168795
+mdu_dispatch,wire_length_um,167911
 mdu_dispatch-eco,bench_dispatches_per_kcycle,500
 mdu_dispatch-eco,bench_l0_flits_per_kcycle,1000
 mdu_dispatch-eco,bench_l15_flits_per_kcycle,1000

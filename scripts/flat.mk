@@ -12,6 +12,15 @@ STA                   ?= sta
 
 FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) $(FLAT_DISPATCH_NETLIST) \
               $(FLAT_TOP_SPEF) $(FLAT_BANK_SPEF) $(FLAT_DISPATCH_SPEF)
+# The partitions' SPEF files as the sessions read them, each coupling
+# grounded at its own net's node (scripts/ground_coupling.py says why).
+FLAT_GROUNDED = $(FLAT_DIR)/spef/mdu_bank.spef $(FLAT_DIR)/spef/mdu_dispatch.spef
+
+$(FLAT_DIR)/spef/mdu_bank.spef: $(FLAT_BANK_SPEF) scripts/ground_coupling.py
+	@mkdir -p $(@D) && python3 scripts/ground_coupling.py $< $@
+$(FLAT_DIR)/spef/mdu_dispatch.spef: $(FLAT_DISPATCH_SPEF) scripts/ground_coupling.py
+	@mkdir -p $(@D) && python3 scripts/ground_coupling.py $< $@
+
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
 
 .PHONY: flat-timing flat-timing-selftest $(FLAT_SESSIONS)
@@ -22,7 +31,7 @@ FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),f
 # printed no reason.
 FLAT_ENV = LEVEL=mdu_top FLOW_DIR=flow CONSTRAINTS_DIR=$(FLAT_CONSTRAINTS) TMPDIR=/tmp \
   TOP_NETLIST=$(FLAT_TOP_NETLIST) BANK_NETLIST=$(FLAT_BANK_NETLIST) DISPATCH_NETLIST=$(FLAT_DISPATCH_NETLIST) \
-  TOP_SPEF=$(FLAT_TOP_SPEF) BANK_SPEF=$(FLAT_BANK_SPEF) DISPATCH_SPEF=$(FLAT_DISPATCH_SPEF)
+  TOP_SPEF=$(FLAT_TOP_SPEF) BANK_SPEF=$(FLAT_DIR)/spef/mdu_bank.spef DISPATCH_SPEF=$(FLAT_DIR)/spef/mdu_dispatch.spef
 
 # flat_run: mode, corner, output folder
 define flat_run
@@ -39,7 +48,7 @@ define flat_run
 endef
 
 define flat_session
-flat-timing-$(1)-$(2): $(FLAT_INPUTS)
+flat-timing-$(1)-$(2): $(FLAT_INPUTS) $(FLAT_GROUNDED)
 	$$(call flat_run,$(1),$(2),$(FLAT_DIR))
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
@@ -50,8 +59,9 @@ flat-timing: $(FLAT_INPUTS)
 
 # SELF-TEST
 # A missing top SPEF, a dispatch SPEF whose one net is not in the design, a
-# top clock of 100 ps and a scan_en that arrives 9 ns into the shift cycle
-# must each fail, and for that reason.
+# SPEF coupling on no node of the net that lists it, a top clock of 100 ps
+# and a scan_en that arrives 11 ns into the 10 ns shift cycle must each
+# fail, and for that reason.
 FLAT_SELFTEST_DIR := $(FLAT_DIR)/selftest
 
 flat-timing-selftest: $(FLAT_INPUTS)
@@ -67,6 +77,11 @@ flat-timing-selftest: $(FLAT_INPUTS)
 	  FLAT_DISPATCH_SPEF=$(FLAT_SELFTEST_DIR)/foreign/mdu_dispatch.spef > $(FLAT_SELFTEST_DIR)/foreign.out 2>&1
 	@grep -q '^flat: FAIL func FF, u_dispatch has [0-9]* drivers without parasitics' $(FLAT_SELFTEST_DIR)/foreign/func.FF.log \
 	  || { cat $(FLAT_SELFTEST_DIR)/foreign.out; echo "flat: self-test FAIL, a SPEF that annotates nothing was not caught"; exit 1; }
+	@printf '*SPEF "IEEE 1481-1998"\n*D_NET a 0.1\n*CONN\n*P a I\n*CAP\n1 b:1 c:2 0.1\n*END\n' > $(FLAT_SELFTEST_DIR)/coupling.spef
+	@! python3 scripts/ground_coupling.py $(FLAT_SELFTEST_DIR)/coupling.spef $(FLAT_SELFTEST_DIR)/coupling_grounded.spef 2> $(FLAT_SELFTEST_DIR)/coupling.err
+	@grep -q '^ground_coupling: FAIL .*coupling b:1 to c:2 has no node on net a$$' $(FLAT_SELFTEST_DIR)/coupling.err \
+	  && test ! -e $(FLAT_SELFTEST_DIR)/coupling_grounded.spef \
+	  || { cat $(FLAT_SELFTEST_DIR)/coupling.err; echo "flat: self-test FAIL, a coupling on no node of its net was not caught"; exit 1; }
 	@sed 's/^set period 1111$$/set period 100/' constraints/mdu_top.func.sdc > $(FLAT_SELFTEST_DIR)/period/constraints/mdu_top.func.sdc
 	@grep -q '^set period 100$$' $(FLAT_SELFTEST_DIR)/period/constraints/mdu_top.func.sdc \
 	  || { echo "flat: self-test FAIL, no period to change in constraints/mdu_top.func.sdc"; exit 1; }
@@ -80,7 +95,7 @@ flat-timing-selftest: $(FLAT_INPUTS)
 	  FLAT_CONSTRAINTS=$(FLAT_SELFTEST_DIR)/scan_enable/constraints > $(FLAT_SELFTEST_DIR)/scan_enable.out 2>&1
 	@grep -q '^flat: FAIL shift SS, scan_en setup slack -[0-9.]* ps at .*, [0-9]* of [0-9]* scan enable pins miss$$' $(FLAT_SELFTEST_DIR)/scan_enable/shift.SS.log \
 	  || { cat $(FLAT_SELFTEST_DIR)/scan_enable.out; echo "flat: self-test FAIL, a scan_en 11 ns late, past the 10 ns shift period, was not caught"; exit 1; }
-	@echo "flat: self-test pass, the missing SPEF, the foreign SPEF, the 100 ps clock and the late scan_en all fail"
+	@echo "flat: self-test pass, the missing SPEF, the foreign SPEF, the stray coupling, the 100 ps clock and the late scan_en all fail"
 
 # VIEWS AGAINST FLAT TIMING
 # The top over the partitions' hand-off Liberty views against flat timing,
@@ -112,9 +127,9 @@ endef
 .PHONY: view-accuracy view-accuracy-selftest $(foreach corner,$(VIEW_CORNERS),view-accuracy-$(corner))
 
 define view_corner
-$(VIEW_FLAT_DIR)/flat.$(1).table: $(FLAT_INPUTS) scripts/view_accuracy.tcl $(FLAT_CONSTRAINTS)/mdu_top.func.sdc
+$(VIEW_FLAT_DIR)/flat.$(1).table: $(FLAT_INPUTS) $(FLAT_GROUNDED) scripts/view_accuracy.tcl $(FLAT_CONSTRAINTS)/mdu_top.func.sdc
 	$$(call view_run,flat,$(1),$(VIEW_FLAT_DIR),BANK_NETLIST=$(FLAT_BANK_NETLIST) DISPATCH_NETLIST=$(FLAT_DISPATCH_NETLIST) \
-	  BANK_SPEF=$(FLAT_BANK_SPEF) DISPATCH_SPEF=$(FLAT_DISPATCH_SPEF))
+	  BANK_SPEF=$(FLAT_DIR)/spef/mdu_bank.spef DISPATCH_SPEF=$(FLAT_DIR)/spef/mdu_dispatch.spef)
 
 view-accuracy-$(1): $(VIEW_FLAT_DIR)/flat.$(1).table
 	$$(call view_run,views,$(1),$(VIEW_DIR),BANK_LIB=$$(VIEW_BANK_LIB_$(1)) DISPATCH_LIB=$$(VIEW_DISPATCH_LIB_$(1)) \

@@ -94,7 +94,8 @@ dict for {inst module} $partitions {
 }
 stop_on_failure
 
-# Each partition's SPEF joins its port nets to the top's, as in flat timing.
+# Each partition's SPEF joins its port nets to the top's, as in flat timing,
+# with its couplings grounded as there.
 if {[catch {read_spef [dict get $input_files TOP_SPEF]} result] || !$result} {
   fail "[dict get $input_files TOP_SPEF] could not be read: $result"
 }

@@ -257,3 +257,94 @@ still running when the run was stopped. The ECO's setup
 miss is on an input port path whose delay cells the ECO keeps from the
 closed block; ``eco/port_hold.tcl`` looks only at paths under the setup
 margin at global route, and every path read at least +16.3 ps there.
+
+The second build of the mended design
+-------------------------------------
+
+The stages follow their inputs' content, so the bank's stages were kept
+from the first build (its swap stage ran again on each change of the swap
+script and wrote the same database each time); the dispatch, the top and
+both ECO levels were built again on 2026-12-27 from 17:09. Each fix below
+came from a path read in that build or in the first one, and each was run
+before the next stage used it.
+
+The dispatch's outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the floorplan of 1c79e4c the dispatch came out at 78.894 x 89.640 um
+(7,072.1 um2 against at most 7,073), utilization 56.6% at the floorplan.
+
+Setup in the finish stage, and the port budgets' reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatch's finish stage read setup -0.6 ps at SS, on the input port
+path from ``desc_src[8]`` to ``prefetch[1].u_prefetch.input_word[24]_reg``,
+where its swap stage had read +12.8 ps from the same wires. The port
+budgets count from the flops' mean clock arrival at the moment the
+constraints are read. The swap stage read them before any SPEF, so that
+mean came from the placement's wire estimate; the finish stage reads the
+SPEF first. Both read in one session gave +12.8 ps in the swap stage's
+order on either SPEF. The swap stage and the ECO's hold swap now read the
+SPEF before the constraints as well as after them (720feb8). The same
+order explains the top's -0.2 ps input port path of the first build's
+scratch swap run (``core_rel_ctx[4]``), which sign-off had read at
++17.4 ps.
+
+The swap stage also lifts setup under a per-level target by moving data
+path cells from R to L (on for the dispatch at 12 ps, off for the bank and
+the top), each swap kept only if its endpoint gains, worst hold holds and
+no endpoint falls under the 5 ps hold floor. On the dispatch it moved 17
+cells, and the finish stage then read setup +12.4 ps and hold +2.0 ps at
+FF. The sign-off checks that give the recorded figures (``signoff run
+signoff/mdu_dispatch.toml --only size,placement,routing,power,slack,
+constrained,exceptions --record``) read setup +14.0 ps, hold +2.0 ps and
+167,911 um of wire.
+
+The launching-clock mend's floor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's launching-clock mend and partition input guard refused a swap
+that put more endpoints under the hold floor than before; they now refuse
+one that puts any endpoint under it that was above it (6d2a4ec). On the
+first build's routed top the stage then took the same 10 swaps.
+
+The ECO's kept port paths
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's first run in this build read -147.3 ps of setup at SS after its
+port hold step, on the path from ``desc_args[30]``: the global route
+stage's legalization had carried ``input1475``, a kept do-not-touch buffer
+of that path, 27 um from the port corner where the closed block has it
+(do-not-touch does not stop the legalizer). The run was stopped before
+detailed routing. The ECO now locks the kept cells in place, and its hold
+swap unlocks them (8d23a9f); the next run read +12.6 ps at global route.
+
+The ECO's hold swap also lifts setup under 12 ps by moving data path cells
+from R to L (6d2a4ec). On a scratch copy of the first build's ECO it moved
+``input1347`` and ``hold3210``, and the finish stage read +6.2 ps where it
+had read -4.5 ps (sign-off -3.8 ps, ``desc_args[139]``).
+
+Views and flat timing on the partitions' port nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make view-accuracy`` had failed the first build on
+``u_dispatch/cmd_slot[27]`` to ``u_bank3/cmd_slot[3]``: 486.6 ps of setup
+on the views against 510.7 ps flat. Two causes were found, both read on
+that build.
+
+- The dispatch's SPEF holds 7.42 fF on that net, 4.12 fF of it coupling to
+  other port nets (``desc_args[228]``, ``desc_args[250]``, ``retire[13]``,
+  ``cmd_slot[26]``). Flat timing, which reads each partition's SPEF with
+  ``read_spef -path``, counted 4.30 fF of wire on the joined net, the
+  top's 0.61 fF included; with the couplings of the dispatch's SPEF
+  grounded first it counted 8.03 fF and read 488.7 ps. Flat timing and
+  the flat side of ``make view-accuracy`` now read such copies, written by
+  ``scripts/ground_coupling.py`` (365faa6). Flat func setup at SS on that
+  build stayed +14.4 ps. Why ``read_spef -path`` loses these couplings
+  was not traced.
+- The views' clock-to-output tables were indexed by the total load, the
+  frame's 7.42 fF of the output's own wire included, and every point under
+  it was measured at no outside load, so the top interpolated across a
+  flat stretch. They are now measured over the outside load only, and the
+  outputs carry no pin capacitance (dcb2ad2). With views written so, the
+  same pin read 491.1 ps against the first build's flat 510.7 ps (-19.6 ps).

@@ -581,9 +581,11 @@ if {$partition_input_guard_ps > 0} {
 # of its finish stage at -0.6 ps on an input port path (desc_src[8] to
 # prefetch[1].u_prefetch.input_word[24]_reg), from -2.2 ps against budgets
 # 30 ps wider at global route; the ECO's finish stage read 7.7 ps less
-# setup than its swap stage, so the target is 12 ps. The bank and the top
-# are left as they were.
-set route_setup_target_ps [dict get {mdu_bank 0 mdu_dispatch 12 mdu_top 0} $level]
+# setup than its swap stage, so the target is 12 ps. The top built after
+# it came out of its finish stage at -9.9 ps on an input port path too
+# (core_rd_pop_ctx[6] to pop_valid[7]_reg), so it has the same target. The
+# bank is left as it was.
+set route_setup_target_ps [dict get {mdu_bank 0 mdu_dispatch 12 mdu_top 12} $level]
 if {$route_setup_target_ps > 0} {
   set floor $balance_hold_floor_ps
   set setup_before_swaps [worst_slack -scene SS -max]

@@ -577,8 +577,10 @@ if {$partition_input_guard_ps > 0} {
 # moved from R to L, one swap a round, each kept only if its endpoint gains
 # at least 0.5 ps, the worst hold at FF stays at or above the lower of its
 # value before and the hold floor, and no endpoint falls under that floor
-# that was above it. The mended design's dispatch (commit 6d2a4ec) came out
-# of its finish stage at -0.6 ps on an input port path (desc_src[8] to
+# that was above it. Do-not-touch cells are passed over: the ECO's kept
+# port paths carry the mark until its hold swap stage. The mended design's
+# dispatch (commit 6d2a4ec) came out of its finish stage at -0.6 ps on an
+# input port path (desc_src[8] to
 # prefetch[1].u_prefetch.input_word[24]_reg), from -2.2 ps against budgets
 # 30 ps wider at global route; the ECO's finish stage read 7.7 ps less
 # setup than its swap stage, so the target is 12 ps. The top built after
@@ -602,7 +604,7 @@ if {$route_setup_target_ps > 0} {
     foreach record $records {
       lassign $record endpoint slack insts
       foreach inst $insts {
-        if {[$inst getName] in $setup_tried || [flavour_twin $inst R L] eq "NULL"} {
+        if {[$inst getName] in $setup_tried || [$inst isDoNotTouch] || [flavour_twin $inst R L] eq "NULL"} {
           continue
         }
         lappend setup_tried [$inst getName]

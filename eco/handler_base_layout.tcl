@@ -24,6 +24,68 @@ set db [ord::get_db]
 set outline [$block getDieArea]
 set outline [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]]
 set pins_before [partition_pins]
+
+# PORT REGISTER LEAVES
+# The clock nets of the closed block's port registers: the first registers
+# behind each input but clk and scan_en, and the last in front of each
+# output, as flat timing counts them. New flops stay off these nets (CLOCK
+# AND SCAN ENABLE below). On the mended design's ECO (commit 9f80016)
+# four new flops on clkbuf_leaf_59_clk_regs took its load from 17.0 to
+# 26.6 fF and its flops' clock 13 ps later, and flat timing after the ECO
+# read 41 port registers of u_dispatch up to 37.3 ps from the flat mean,
+# against the 30 ps allowed.
+# The cones are walked in the database, through combinational cells only.
+proc cone_registers {net forward} {
+  set registers {}
+  set seen [dict create]
+  set pending [list $net]
+  while {[llength $pending]} {
+    set next {}
+    foreach net $pending {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential]} {
+          lappend registers $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+  return $registers
+}
+set port_leaves [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in {clk scan_en} || [$bterm getNet] eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach inst [cone_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]] {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+      dict set port_leaves [[$clock getNet] getName] 1
+    }
+  }
+}
+if {![dict size $port_leaves]} {
+  error "no clock net of a port register found"
+}
+puts "eco: [dict size $port_leaves] clock nets clock port registers and take no new flop"
 set chains_before {}
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]]} {
@@ -137,8 +199,9 @@ dict for {name point} $position {
 
 # CLOCK AND SCAN ENABLE
 # A new flop takes the clock leaf and scan enable net of the nearest flop
-# with the same clock source. A leaf takes at most four new flops, so that
-# its load stays near what the tree was balanced for.
+# with the same clock source whose leaf clocks no port register. A leaf
+# takes at most four new flops, so that its load stays near what the tree
+# was balanced for.
 set old_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $is_new [$inst getName]]} {
@@ -156,7 +219,8 @@ foreach inst $new_flops entry $eco_flops {
   foreach candidate $nearest {
     set flop [lindex $candidate 0]
     set net [[$flop findITerm CLK] getNet]
-    if {[dict exists $leaf_flops [$net getName]] && [dict get $leaf_flops [$net getName]] >= 4} {
+    if {[dict exists $port_leaves [$net getName]] || \
+        ([dict exists $leaf_flops [$net getName]] && [dict get $leaf_flops [$net getName]] >= 4)} {
       continue
     }
     if {[clock_source $flop] eq $source} {

@@ -42,18 +42,18 @@ mdu_dispatch-eco,bench_l1_flits_per_kcycle,1000
 mdu_dispatch-eco,bench_launch_latency_base_max_cycles,10
 mdu_dispatch-eco,bench_launch_latency_max_cycles,10
 mdu_dispatch-eco,bench_link_flits_per_kcycle,1000
-mdu_dispatch-eco,cell_area_um2,3379.25
+mdu_dispatch-eco,cell_area_um2,3390.84
 mdu_dispatch-eco,core_area_um2,6712.69
 mdu_dispatch-eco,die_area_um2,7072.06
 mdu_dispatch-eco,excepted_endpoints,0
 mdu_dispatch-eco,exceptions,2
-mdu_dispatch-eco,hold_slack_ns,-0.005558
+mdu_dispatch-eco,hold_slack_ns,0.004218
 mdu_dispatch-eco,period_ns,1.111
-mdu_dispatch-eco,power_mw,16.1346
-mdu_dispatch-eco,setup_slack_ns,0.013181
-mdu_dispatch-eco,synth_cells,16589
+mdu_dispatch-eco,power_mw,16.0516
+mdu_dispatch-eco,setup_slack_ns,0.013617
+mdu_dispatch-eco,synth_cells,16811
 mdu_dispatch-eco,timed_endpoints,19260
-mdu_dispatch-eco,wire_length_um,176281
+mdu_dispatch-eco,wire_length_um,174198
 mdu_top,bench_dispatches_per_kcycle,500
 mdu_top,bench_l0_flits_per_kcycle,1000
 mdu_top,bench_l15_flits_per_kcycle,1000
@@ -79,15 +79,15 @@ mdu_top-eco,bench_l1_flits_per_kcycle,1000
 mdu_top-eco,bench_launch_latency_base_max_cycles,10
 mdu_top-eco,bench_launch_latency_max_cycles,10
 mdu_top-eco,bench_link_flits_per_kcycle,1000
-mdu_top-eco,cell_area_um2,2358.88
+mdu_top-eco,cell_area_um2,2402.59
 mdu_top-eco,core_area_um2,76424.3
 mdu_top-eco,die_area_um2,77696.8
 mdu_top-eco,excepted_endpoints,0
 mdu_top-eco,exceptions,2
-mdu_top-eco,hold_slack_ns,0.000356
+mdu_top-eco,hold_slack_ns,0.005664
 mdu_top-eco,period_ns,1.111
-mdu_top-eco,power_mw,122.438
-mdu_top-eco,setup_slack_ns,0.040588
+mdu_top-eco,power_mw,106.474
+mdu_top-eco,setup_slack_ns,0.017406
 mdu_top-eco,synth_cells,7762
 mdu_top-eco,timed_endpoints,17304
-mdu_top-eco,wire_length_um,567113
+mdu_top-eco,wire_length_um,571684

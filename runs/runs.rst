@@ -726,6 +726,126 @@ not produced the figure.
      - 0 router violations
      - 394.200 x 197.100
 
+   * - second build of the mended design, ``make final-mdu_dispatch
+       handoff-mdu_dispatch`` (finish stage, before the setup swaps)
+     - 6d2a4ec
+     - mdu_dispatch
+     - GDS and views
+     - -0.6
+     - -0.6
+     - +2.0
+     - 0
+     - 0 router violations
+     - 78.894 x 89.640
+   * - the same dispatch, swap stage and finish again with the setup swaps
+     - 720feb8
+     - mdu_dispatch
+     - GDS and views
+     - 0 (worst +12.4)
+     - 0
+     - +2.0
+     - 0
+     - 0 router violations
+     - 78.894 x 89.640
+   * - ``signoff run signoff/mdu_dispatch.toml --only size,placement,
+       routing,power,slack,constrained,exceptions --record`` on it
+     - 720feb8
+     - mdu_dispatch
+     - sign-off checks of the recorded figures (record failed only on
+       its stale pending row)
+     - 0 (worst +14.0)
+     - 0
+     - +2.0
+     - \-
+     - \-
+     - 78.894 x 89.640
+   * - ``make eco-layout-mdu_dispatch`` over that dispatch, stopped in
+       detailed routing
+     - 720feb8
+     - mdu_dispatch_eco
+     - global route and port hold step
+     - -147.3
+     - -170.5
+     - +5.1
+     - 0
+     - \-
+     - 78.894 x 89.640
+   * - ``make place-mdu_top final-mdu_top handoff-mdu_top`` (finish stage,
+       before the top's setup swaps)
+     - 8d23a9f
+     - mdu_top
+     - GDS and views
+     - -9.9
+     - -9.9
+     - +5.7
+     - 0
+     - 0 router violations
+     - 394.200 x 197.100
+   * - the same top, swap stage and finish again with the setup swaps
+     - 9f80016
+     - mdu_top
+     - GDS and views
+     - 0 (worst +16.1)
+     - 0
+     - +5.7
+     - 0
+     - 0 router violations
+     - 394.200 x 197.100
+   * - ``signoff run signoff/mdu_top.toml --only size,placement,routing,
+       power,slack,constrained,exceptions --record`` on it
+     - 9f80016
+     - mdu_top
+     - sign-off checks of the recorded figures (slack and record failed
+       only on their stale pending rows)
+     - 0 (worst +17.4)
+     - 0
+     - +5.7
+     - \-
+     - \-
+     - 394.200 x 197.100
+   * - ``make flat-timing`` on that top and both partitions
+     - 9f80016
+     - flat
+     - flat timing (passes)
+     - 0 (worst +22.8)
+     - 0
+     - +2.9 (func), +5.7 (shift)
+     - \-
+     - \-
+     - \-
+   * - ``make eco-layout-mdu_dispatch`` with the kept cells locked
+     - b501fd0
+     - mdu_dispatch_eco
+     - GDS and views
+     - 0 (worst +12.5)
+     - 0
+     - +4.2
+     - 0
+     - 0 router violations
+     - 78.894 x 89.640
+   * - ``make flat-timing-eco`` over it and ``make eco-layout-mdu_top``
+     - b501fd0
+     - flat after the ECO
+     - flat timing (fails: 41 port registers of ``u_dispatch`` beyond
+       30 ps, worst +37.3 ps at SS)
+     - 0 (worst +19.3)
+     - 0
+     - +4.2 (func), +5.5 (shift)
+     - \-
+     - \-
+     - \-
+   * - the ECO stage with new flops kept off the port registers' clock
+       nets, through global route in a scratch folder
+     - b3f60f1
+     - mdu_dispatch_eco
+     - global route and port hold step
+     - 0 (worst +3.3)
+     - 0
+     - +2.8
+     - 0
+     - \-
+     - 78.894 x 89.640
+
 Records
 -------
 

@@ -67,7 +67,7 @@ mdu_top,excepted_endpoints,0
 mdu_top,exceptions,2
 mdu_top,hold_slack_ns,0.005664
 mdu_top,period_ns,1.111
-mdu_top,power_mw,106.473
+mdu_top,power_mw,122.394
 mdu_top,setup_slack_ns,0.017406
 mdu_top,synth_cells,7762
 mdu_top,timed_endpoints,17304

@@ -348,3 +348,71 @@ that build.
   flat stretch. They are now measured over the outside load only, and the
   outputs carry no pin capacitance (dcb2ad2). With views written so, the
   same pin read 491.1 ps against the first build's flat 510.7 ps (-19.6 ps).
+
+The top's setup after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top, built over the second build's partitions with the fixes above,
+came out of its finish stage at -9.9 ps of setup at SS on an input port
+path (``core_rd_pop_ctx[6]`` through ``hold11393`` to ``pop_valid[7]_reg``),
+which the partition input guard does not look at. Its swap stage's hold
+mends had moved 6 launching clock buffers to R and taken hold at FF from
+-5.1 to +5.7 ps. With the swap stage's setup target on for the top as well
+(9f80016) it moved 5 cells from R to L (-9.0 to +16.9 ps in the stage), and
+the finish stage read +16.1 ps and +5.7 ps. The checks of the recorded
+figures read +17.4 ps and +5.7 ps. ``make flat-timing`` on this build read
+setup +22.8 ps, hold +2.9 ps (func) and +5.7 ps (shift), port registers
+within +26.9 ps of 30, and ``make view-accuracy`` passed with every pin
+within -6.9 to +4.5 ps (setup) and -3.2 to +3.3 ps (hold).
+
+The ECO's new flops and the port registers' clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO with its kept cells locked came out at setup +12.5 ps and hold
++4.2 ps, but ``make flat-timing-eco`` failed: 41 port registers of
+``u_dispatch`` lay beyond 30 ps of the flat mean, the worst
+``prefetch[1].u_prefetch.input_word[40]_reg`` at +37.3 ps at SS. Four new
+flops on ``clkbuf_leaf_59_clk_regs`` had taken its load from 17.0 to
+26.6 fF and its flops' clock from 291.1 to 304.4 ps (dispatch alone, SS).
+The ECO stage now finds the clock nets of the closed block's port
+registers (70 nets) and gives new flops only other leaves (b3f60f1). Run
+through global route in a scratch folder, that leaf's latest flop read
+314.9 ps against 328.2 ps, and the leaves that took the new flops clocked
+internal flops only.
+
+The release run
+~~~~~~~~~~~~~~~
+
+``SIGNOFF_RELEASE=1 make signoff`` ran on b3f60f1 from 20:02, every layout
+up to date but the ECO's dispatch and the top over it, which it built
+(the ECO's dispatch in 3,600 s: setup +12.8 ps, hold +3.3 ps at its finish
+stage). The ``record`` rows of the top and both ECO levels had been written
+beforehand by ``signoff run ... --only size,placement,routing,power,slack,
+constrained,exceptions --record``.
+
+- ``mdu_bank``: SIGNOFF PASS, 29 passed; setup +11.2 ps, hold +4.1 ps.
+- ``mdu_dispatch``: SIGNOFF PASS, 29 passed; setup +14.0 ps, hold +2.0 ps,
+  die 7,072.1 um2.
+- ``mdu_top``: SIGNOFF FAIL, 28 passed; setup +17.4 ps, hold +5.7 ps.
+  ``clocks`` failed: port skew 72.0 ps at SS and 56.9 ps at TT against
+  55.6 ps (7 and 2 of 1,309 port registers over), and 66.4 ps of slew at
+  TT on ``u_steer.wr_valid[1]_reg/CLK`` against 60 ps. The top's flops
+  arrive from 390.3 ps (``pop_ctx[1]_reg`` on ``clkbuf_leaf_32_clk_regs``,
+  which the tree stage's late-leaf step moved up to ``clkbuf_regs_0_clk``)
+  to 533.7 ps (``rd_req_valid[1]_reg`` on ``clkbuf_leaf_1_clk_regs``),
+  about a mean of 462.3 ps. The slow pin is a bus register on the mid-tree
+  buffer ``clkbuf_2_2_0_clk_regs`` (6 loads, 34.2 fF, 73.2 ps at SS).
+  ``record`` failed on power: 122.39 mW against 106.47 mW, which the
+  ``--only`` run had written while the dispatch's own run of this build did
+  not yet exist, so it had counted the dispatch by its Liberty alone.
+  ``--only power --record`` then wrote 122.39 mW.
+- ``mdu_dispatch_eco``: SIGNOFF PASS, 30 passed; setup +13.6 ps, hold
+  +3.3 ps, launch latency 10 cycles.
+- Own checks: all passed. Flat timing setup +22.8 ps, hold +2.9 ps (func)
+  and +5.7 ps (shift), port registers +26.9 ps (SS) and +23.0 ps (FF);
+  after the ECO +20.3 ps, +4.2 ps and +5.7 ps, port registers +27.4 ps and
+  +23.0 ps; ``make view-accuracy`` and both self-tests, the scan flushes,
+  the floorplan checks and the IR split (2.45% together).
+
+The top's two clock misses were not seen before the release run, since
+the ``--only`` runs of the top left ``clocks`` out. They are not mended.

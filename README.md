@@ -13,7 +13,8 @@ macros and about 100,000 cells.
 
 ![mdu_top routed](runs/mdu_top_routed.png)
 
-The picture is the mended design's routed top from the run on f9f317b.
+The picture is the mended design's routed top from its second build, the
+layout of commit b3f60f1 (`make pictures`).
 
 The specification is in `doc/` (specification, interface, integration notes,
 design review), the RTL in `rtl/`, the testbench in `tb/`, the reference
@@ -25,15 +26,14 @@ ECO in `eco/` and the run records in `runs/`.
 Two function bugs found in it are mended on main: the arbiter let a less
 urgent head wait without bound at `age_limit` 1 and 2, and a write of 0 to
 `core_enable` locked the ingress for good (`runs/function_mends.rst`). The
-mended RTL is frozen at commit ed84859. The layout of the mended design was
-built once, from an empty `build/`, by `make final-LEVEL handoff-LEVEL` for
-the partitions and then `SIGNOFF_RELEASE=1 make signoff` on commit f9f317b
-(see "The mended design" below). In that run `mdu_bank` gives SIGNOFF PASS.
-`mdu_dispatch` does not, because its outline grew by one row, 20.4 um2 over
-its die area goal, and the top and the ECO's dispatch each miss one path
-(hold -6.6 ps and setup -3.8 ps). The floorplan now holds the outline
-(commit 1c79e4c) and the swap stage's hold mend is fixed (commit 3ba1b71),
-each run only on a scratch copy, so release 1.1 is not made yet.
+mended RTL is frozen at commit ed84859. Its layout was built a second time
+and `SIGNOFF_RELEASE=1 make signoff` ran on commit b3f60f1 (see "The mended
+design" below). In that run `mdu_bank`, `mdu_dispatch` and
+`mdu_dispatch_eco` give SIGNOFF PASS with the release bars, and every one
+of the project's own checks passes, flat timing before and after the ECO
+included. `mdu_top` fails the sign-off `clocks` check: its port skew is
+72.0 ps at SS against the 55.6 ps allowed, and one clock pin has 66.4 ps of
+slew at TT against 60 ps. TOP_ECO_STATUS So release 1.1 is not made.
 
 Releases are named by commit, since tags do not travel with the
 repository:
@@ -41,7 +41,7 @@ repository:
 | Release | Commit | Figures from |
 |---|---|---|
 | 1.0 | b71d658 | the release run on 37e9428 |
-| 1.1 | not yet made | the mended design's run on f9f317b is below; its dispatch misses the die area goal |
+| 1.1 | not yet made | the mended design's release run on b3f60f1 is below; the top misses its port skew and one clock pin's slew |
 
 The targets table and the ECO table below are those of release 1.0, whose
 RTL has the two bugs.
@@ -148,30 +148,61 @@ twice.
 
 ## The mended design
 
-The layout of the mended RTL was built once from an empty `build/` on
-2026-12-27: the partitions by `make final-LEVEL handoff-LEVEL` from 10:55,
-then `SIGNOFF_RELEASE=1 make signoff` on commit f9f317b from 14:18,
-stopped at 16:21 while the top over the ECO was being signed off. The
-flow's stages follow their inputs' content, so every stage ran on the inputs
-of f9f317b. Figures are from that run's `signoff run signoff/LEVEL.toml
---release` steps (`runs/function_mends.rst`).
+The mended RTL's layout was built twice on 2026-12-27. The flow's stages
+follow their inputs' content, so a stage ran again only where a script or
+an input it reads had changed.
 
-| Level | Verdict | Setup at SS | Hold at FF | Failed checks, and why |
-|---|---|---|---|---|
-| `mdu_bank` | SIGNOFF PASS, 29 passed | +11.2 ps | +4.1 ps | none; the same figures as release 1.0 |
-| `mdu_dispatch` | SIGNOFF FAIL, 27 passed | +6.8 ps | +4.6 ps | `goals`: die 7,093.4 um2 against at most 7,073 (one row more); `record`: wire length 163,870 um against 168,800 recorded, 2.9% off |
-| `mdu_top` | SIGNOFF FAIL, 27 passed | +8.4 ps | -6.6 ps | `slack`: hold on one scan path (`u_steer.bank[1].bus_flit[116]_reg` to `core_launch_entry[31]_reg/SI`); `levels`: the dispatch's verdict; `record`: setup 8.4 ps against 40.6 ps recorded |
-| `mdu_dispatch_eco` | SIGNOFF FAIL, 27 passed (`frozen`, `equiv` pass) | -3.8 ps | +3.0 ps | `slack`: setup on one input port path (`desc_args[139]`); `goals`: the same die area; `record`: wire length 3.3% off |
-| `mdu_top_eco` | not run to the end | | | |
-| flat timing | fails | +14.4 ps | -6.6 ps (func), +4.8 ps (shift, registers outside clock gates only) | the top's hold path above; port registers within +22.6 ps of the flat mean at SS and +17.5 ps at FF (release 1.0: +28.4 ps) |
-| flat timing after the ECO | fails | +8.4 ps | -6.6 ps (func), +8.4 ps (shift) | the same top path; port registers within +22.4 ps (SS) and +17.4 ps (FF) |
-| `make view-accuracy` | fails | | | one pin pair, `u_dispatch/cmd_slot[27]` to `u_bank3/cmd_slot[3]`, reads 24.1 ps less setup on the views than flat (486.6 against 510.7 ps), past the 20 ps allowed; every other pin within -4.3 to +3.3 ps (setup) and -2.7 to +8.9 ps (hold) |
-| IR split | passes | | | bank 0.55%, dispatch 0.32%, top 1.89%, 2.45% together |
+- **First build** (commit f9f317b, from an empty `build/`): `mdu_bank`
+  passed; the dispatch's outline grew one row past its die area goal, and
+  the top and the ECO's dispatch each missed one path. Its figures and
+  causes are in `runs/function_mends.rst`.
+- **Second build** (from 17:09): the bank's stages were kept from the
+  first build, since none of its inputs changed. The dispatch, the top and
+  both ECO levels were built again, with the fixes in the table "Since
+  release 1.0" from 6d2a4ec on, each made after a path read in this build
+  and run before the next stage used it. The databases are those that
+  `make` builds from the files of b3f60f1; detailed routing was not run
+  twice for a byte-for-byte repeat.
 
-Bench, coverage, mutants, equivalence, DRC and LVS pass at both
-partitions. The dispatch's outline is held at its frozen size from commit
-1c79e4c on, which needs the dispatch, the top and both ECO levels built
-again; `runs/signoff.csv` is to be renewed from that build.
+Then `SIGNOFF_RELEASE=1 make signoff` ran on b3f60f1 from 20:02 to
+RUN_END, with every layout up to date except the ECO's dispatch and the
+top over it, which the run built. Figures below come from its `signoff run
+signoff/LEVEL.toml --release` steps and its own-check steps. Figures
+through the SRAMs, power and IR drop are estimates, because the fakeram
+views are typical only.
+
+| Level | Verdict | Setup at SS | Hold at FF | Die (um) | Other figures |
+|---|---|---|---|---|---|
+| `mdu_bank` | SIGNOFF PASS, 29 passed | +11.2 ps | +4.1 ps | 105.246 x 96.660 | port skew 20.4 ps, clock slew 41.7 ps, IR 0.55%, 24.3 mW |
+| `mdu_dispatch` | SIGNOFF PASS, 29 passed | +14.0 ps | +2.0 ps | 78.894 x 89.640 (7,072.1 um2 of at most 7,073) | port skew 17.3 ps, clock slew 28.8 ps, IR 0.32%, 15.9 mW |
+| `mdu_top` | SIGNOFF FAIL, 28 passed | +17.4 ps | +5.7 ps | 394.200 x 197.100 | `clocks` fails: port skew 72.0 ps at SS and 56.9 ps at TT (at most 55.6 ps), clock slew 66.4 ps at TT on `u_steer.wr_valid[1]_reg/CLK` (at most 60 ps); `record` failed on power, since renewed (below); IR 1.89%, 122.4 mW |
+| `mdu_dispatch_eco` | SIGNOFF PASS, 30 passed (`frozen`, `equiv` pass) | +13.6 ps | +3.3 ps | 78.894 x 89.640 | launch latency 10 cycles, port skew 16.7 ps, clock slew 50.4 ps, IR 0.32%, 16.05 mW |
+| `mdu_top_eco` | TOP_ECO_ROW |
+| flat timing | passes | +22.8 ps | +2.9 ps (func), +5.7 ps (shift, registers outside clock gates only) | | port registers within +26.9 ps of the flat mean at SS and +23.0 ps at FF (at most 30); `scan_en` hold +143.3 ps at 31,579 pins |
+| flat timing after the ECO | passes | +20.3 ps | +4.2 ps (func), +5.7 ps (shift) | | port registers within +27.4 ps (SS) and +23.0 ps (FF) |
+| `make view-accuracy` | passes | | | | every partition pin within -6.9 to +4.5 ps (setup at SS) and -3.2 to +3.3 ps (hold at FF) of flat timing |
+| scan flushes, floorplan checks, IR split, both self-tests | pass | | | | IR: bank 0.55%, dispatch 0.32%, top 1.89%, 2.45% together |
+
+Bench, coverage, mutants, gate-level simulation, equivalence, DRC and LVS
+pass at every level. Cell counts: bank 18,834, dispatch 16,492 (16,811
+after the ECO), top's own logic 7,762.
+
+The top's `record` check failed on power: 122.39 mW against the 106.47 mW
+that an `--only` run had written before the partitions' own runs of this
+build existed, so it had counted the dispatch by its Liberty alone.
+`signoff run signoff/mdu_top.toml --only power --record` then wrote
+122.39 mW; TOP_ECO_RECORD
+
+The top's port skew comes from its clock tree. Its own flops arrive from
+390.3 ps (`pop_ctx[1]_reg` on `clkbuf_leaf_32_clk_regs`, which the tree
+stage's late-leaf step moved up to `clkbuf_regs_0_clk`) to 533.7 ps
+(`rd_req_valid[1]_reg`, `rel_ctx[1]_reg`), about a mean of 462.3 ps at SS.
+The slow clock pin is a bus register that the tree stage hangs on the
+mid-tree buffer `clkbuf_2_2_0_clk_regs` (6 loads, 34.2 fF, 73.2 ps at SS).
+Release 1.0's top read 36.7 ps of port skew and 48.6 ps of slew. Neither
+miss is mended; each has a row in `signoff/pending`. The record runs of the
+top used `--only` checks without `clocks`, so the miss was first seen in
+the release run.
 
 ## Since release 1.0
 
@@ -196,6 +227,13 @@ databases; the rest came with the mended design and were run in its build
 | The ECO removes a delay cell that its global route's hold repair put on an input port net where it costs setup | f9f317b | `hold3334` on `desc_len[3]` removed, the stage's setup from -138.9 to +16.3 ps at SS, hold +5.0 ps at FF |
 | The dispatch's floorplan holds its outline at 78.894 x 89.640 um | 1c79e4c | through placement only: utilization 56.6%, worst setup +74.6 ps |
 | The swap stage turns the timer's names into database instances (names with brackets had matched nothing) and reads each hold path before any swap | 3ba1b71 | on a scratch copy of the mended design's routed top: 7 launching clock buffers moved, the top's hold from -6.6 to -0.2 ps, the rest on an input port path with no cell to swap; not run to sign-off |
+| The swap stage's hold mends refuse a swap that puts any endpoint under the hold floor that was above it; the ECO's hold swap also moves data path cells from R to L where setup is under 12 ps | 6d2a4ec | on a scratch copy of the first mended build's ECO: 2 cells moved, the finish stage's setup from -4.5 to +6.2 ps, hold +3.0 ps |
+| The flat self-test's late `scan_en` arrives 11 ns late, past the 10 ns shift period | c143ecf | at 9 ns the case passed on the first mended build (+29.5 ps), so the self-test failed there; at 11 ns it fails at all 31,579 pins (-1,970.5 ps) |
+| The partitions' clock-to-output tables are measured over the outside load only, and their outputs carry no pin capacitance | dcb2ad2 | `u_dispatch/cmd_slot[27]` on the first mended build: views 19.6 ps under flat, against 24.1 ps |
+| The swap stages read the SPEF before the constraints as well as after them, and the swap stage moves data path cells from R to L on endpoints under 12 ps of setup (dispatch, then top in 9f80016; not the bank) | 720feb8, 9f80016, b501fd0 | the dispatch's swap stage read -0.6 ps where it had read +12.8 ps, as the finish stage does; 17 cells moved, finish +12.4 ps. The top: 5 cells moved, finish from -9.9 to +16.1 ps |
+| The ECO locks its kept port-path cells in place until its hold swap | 8d23a9f | the ECO's global route stage from -147.3 ps (a kept buffer carried 27 um by the legalizer) to +12.6 ps |
+| Flat timing and the flat side of `make view-accuracy` read each partition's SPEF with every coupling grounded (`scripts/ground_coupling.py`) | 365faa6 | `cmd_slot[27]` of the first mended build: 8.03 fF flat against 4.30 fF before, the dispatch's SPEF alone holding 7.42 fF; flat setup unchanged at +14.4 ps |
+| The ECO gives its new flops only clock leaves that clock no port register of the closed block | b3f60f1 | on the ECO of b501fd0 four new flops on one leaf put 41 port registers of `u_dispatch` up to +37.3 ps from the flat mean (30 allowed); with the rule, that leaf's latest flop at global route 314.9 ps against 328.2 ps |
 
 ## Closed and open
 
@@ -234,6 +272,11 @@ Closed:
   - the flat self-test and the IR split.
 
   Each was seen to fail on a bad input.
+- The mended design's second build: in the release run on b3f60f1,
+  `mdu_bank`, `mdu_dispatch` and `mdu_dispatch_eco` give SIGNOFF PASS with
+  the release bars, and flat timing before and after the ECO, `make
+  view-accuracy`, the scan flushes, the floorplan checks, the IR split and
+  both self-tests pass (see "The mended design").
 - The handler-base ECO:
   - its function: model, bench and hand mutants;
   - the dispatch layout stage, with its port-path, routed-extent and
@@ -243,30 +286,25 @@ Closed:
     goals;
   - `make views` for both ECO levels.
 - The hand-off views agree with flat timing at every partition pin within
-  the stated tolerance, on the release layout, and `make view-accuracy`
-  checks it (`runs/view_accuracy.rst`).
+  the stated tolerance, on the release layout and on the mended design's
+  second build (-6.9 to +4.5 ps for setup, -3.2 to +3.3 ps for hold), and
+  `make view-accuracy` checks it (`runs/view_accuracy.rst`).
 - CI: `.ci/run` on a clean clone of 7ecfce7 with an empty HOME passed 14
   of 14 steps in 990 s beside an 8-thread detailed route, with two
   sign-off function runs at a time. One at a time, it took 1,212 s in the
   same conditions (`runs/ci_time.rst`). On 8d6ffd7, with the mended RTL and
   the bench's new cases, it passed 14 of 14 in 1,301 s at a lower priority
   beside two detailed routes, and on 43af2c4 in 1,023 s on an idle machine.
+  On a734998 it passed 14 of 14 in 1,018 s at a lower priority beside the
+  ECO's detailed route and a sign-off run.
 
 Open:
-- Release 1.1. The mended design's run on f9f317b misses at three
-  levels: the dispatch's die area (one row, fixed in the floorplan at
-  1c79e4c, which was run only through placement), one hold path of the
-  top (-6.6 ps routed, +14.6 ps at global route) and one setup path of the
-  ECO's dispatch (-3.8 ps, an input port path with kept delay cells).
-  The swap stage's fix for the hold path (timer names turned into database
-  instances, paths read before any swap) took the top's hold from -6.6 to
-  -0.2 ps on a scratch copy of that routed top, leaving an input port path
-  with no cell to swap; it was not run to sign-off. `runs/signoff.csv` is
-  to be renewed from the next build (`record` fails on wire length and the
-  top's setup). `make view-accuracy` failed one pin pair by 4.1 ps on the
-  pessimistic side. The top over the ECO was not signed off to the end on
-  the mended design (`runs/function_mends.rst`). Each of these misses has
-  a row in `signoff/pending` with its figure and run.
+- Release 1.1. In the release run on b3f60f1 the top fails `clocks`:
+  port skew 72.0 ps at SS (56.9 ps at TT) against 55.6 ps, from the tree
+  stage's late-leaf step and its deepest leaves, and 66.4 ps of slew at TT
+  on one bus register's clock pin against 60 ps. TOP_ECO_OPEN Each miss has
+  a row in `signoff/pending`. Mending them needs the top's tree stage and a
+  new top, then both top levels signed off again.
 - The ECO still routes every net again. Three rounds on the kept wires did
   not converge, and the cause of the 424 markers on kept clock-gate nets
   was not found (`runs/eco_routing.rst`). The detailed route and later
@@ -274,11 +312,16 @@ Open:
 - Nothing balances the partitions against each other after routing. The
   first top built with the new tree stage left the flat port registers at
   +27.6 ps (`u_bank0`) and -27.6 ps (`u_dispatch`) of 30 ps; the mended
-  design's build left them within +22.6 ps.
-- A few flat paths on partition-driven nets read up to 18.4 ps worse
-  against the views than flat, because flat timing joins 1.2 to 3.9 fF less
-  capacitance on those nets than the two SPEF files hold together. Why was
-  not found.
+  design's second build left them within +26.9 ps, and +27.4 ps after the
+  ECO.
+- Flat timing read with `read_spef -path` loses a partition's couplings on
+  its port nets; flat timing and `make view-accuracy` now read copies with
+  every coupling grounded (`scripts/ground_coupling.py`, 365faa6). Why the
+  reader loses them was not traced, and the grounded copies count each
+  coupling at full value, as the partitions' own timing does.
+- The ECO's new flops go only to clock leaves that clock no port register
+  (b3f60f1); the leaves that take them clock internal flops up to 10 ps
+  later, which the ECO's own sign-off judges.
 - The top's own Liberty views are written the same way as the partitions'
   but were not compared with flat timing.
 - Margins in release 1.0, all passing: flat hold at FF +1.2 ps, port
@@ -319,5 +362,6 @@ The project needs these installed tools:
 | `make eco-layout-mdu_dispatch`, `make eco-layout-mdu_top` | the handler-base ECO on the closed dispatch database, and the top over it (`make views` builds both ECO levels' views too) |
 | `make flat-timing-eco` | flat timing of the routed levels after the ECO |
 | `scripts/path_excerpts.py` | the worst setup and hold paths of each level from the sign-off reports, for `runs/` |
+| `scripts/flat_excerpts.sh` | the worst flat paths from the reports of `make flat-timing` and `make flat-timing-eco`, for `runs/flat_paths.txt` |
 
 Build results go to `build/`, which a developer can point at a cache folder.

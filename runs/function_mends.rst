@@ -414,5 +414,11 @@ constrained,exceptions --record``.
   +23.0 ps; ``make view-accuracy`` and both self-tests, the scan flushes,
   the floorplan checks and the IR split (2.45% together).
 
-The top's two clock misses were not seen before the release run, since
-the ``--only`` runs of the top left ``clocks`` out. They are not mended.
+- ``mdu_top_eco``: SIGNOFF FAIL, 30 passed; setup +17.4 ps, hold +5.7 ps;
+  ``clocks`` failed on the same four items as the top, whose tree it keeps.
+  Its power record had been renewed to 122.52 mW by ``--only power
+  --record`` before its ``record`` check ran, which then passed.
+
+The run passed 23 of 25 steps, from 20:02 to 21:59. The top's two clock
+misses were not seen before the release run, since the ``--only`` runs of
+the top left ``clocks`` out. They are not mended.

@@ -846,6 +846,79 @@ not produced the figure.
      - \-
      - 78.894 x 89.640
 
+   * - ``SIGNOFF_RELEASE=1 make signoff`` from 20:02, ``signoff run
+       signoff/mdu_bank.toml --release``
+     - b3f60f1
+     - mdu_bank
+     - sign-off, release bars (SIGNOFF PASS)
+     - 0 (worst +11.2)
+     - 0
+     - +4.1
+     - 0
+     - 0 beyond stock
+     - 105.246 x 96.660
+   * - the same run, ``signoff/mdu_dispatch.toml --release``
+     - b3f60f1
+     - mdu_dispatch
+     - sign-off, release bars (SIGNOFF PASS)
+     - 0 (worst +14.0)
+     - 0
+     - +2.0
+     - 0
+     - 0 beyond stock
+     - 78.894 x 89.640
+   * - the same run, ``make eco-layout-mdu_dispatch``
+     - b3f60f1
+     - mdu_dispatch_eco
+     - GDS and views (3,600 s)
+     - 0 (worst +12.8)
+     - 0
+     - +3.3
+     - 0
+     - 0 router violations
+     - 78.894 x 89.640
+   * - the same run, ``signoff/mdu_top.toml --release``
+     - b3f60f1
+     - mdu_top
+     - sign-off, release bars (SIGNOFF FAIL: ``clocks``, port skew 72.0
+       ps, one clock pin 66.4 ps at TT; ``record`` on power)
+     - 0 (worst +17.4)
+     - 0
+     - +5.7
+     - 0
+     - 0 beyond stock
+     - 394.200 x 197.100
+   * - the same run, ``signoff/mdu_dispatch_eco.toml --release``
+     - b3f60f1
+     - mdu_dispatch_eco
+     - sign-off, release bars (SIGNOFF PASS)
+     - 0 (worst +13.6)
+     - 0
+     - +3.3
+     - 0
+     - 0 beyond stock
+     - 78.894 x 89.640
+   * - the same run, ``signoff/mdu_top_eco.toml --release``
+     - b3f60f1
+     - mdu_top_eco
+     - sign-off, release bars (SIGNOFF FAIL: ``clocks``, as the top)
+     - 0 (worst +17.4)
+     - 0
+     - +5.7
+     - 0
+     - 0 beyond stock
+     - 394.200 x 197.100
+   * - the same run, ``make flat-timing`` and ``make flat-timing-eco``
+     - b3f60f1
+     - flat
+     - flat timing (both pass)
+     - 0 (worst +22.8; +20.3 after the ECO)
+     - 0
+     - +2.9 (func), +5.7 (shift); +4.2 and +5.7 after the ECO
+     - \-
+     - \-
+     - \-
+
 Records
 -------
 

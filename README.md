@@ -33,7 +33,9 @@ design" below). In that run `mdu_bank`, `mdu_dispatch` and
 of the project's own checks passes, flat timing before and after the ECO
 included. `mdu_top` fails the sign-off `clocks` check: its port skew is
 72.0 ps at SS against the 55.6 ps allowed, and one clock pin has 66.4 ps of
-slew at TT against 60 ps. TOP_ECO_STATUS So release 1.1 is not made.
+slew at TT against 60 ps. The top over the ECO keeps that tree and fails
+the same way. So release 1.1 is not made: the run passed 23 of 25
+steps.
 
 Releases are named by commit, since tags do not travel with the
 repository:
@@ -165,7 +167,7 @@ an input it reads had changed.
   twice for a byte-for-byte repeat.
 
 Then `SIGNOFF_RELEASE=1 make signoff` ran on b3f60f1 from 20:02 to
-RUN_END, with every layout up to date except the ECO's dispatch and the
+21:59 (23 of 25 steps passed), with every layout up to date except the ECO's dispatch and the
 top over it, which the run built. Figures below come from its `signoff run
 signoff/LEVEL.toml --release` steps and its own-check steps. Figures
 through the SRAMs, power and IR drop are estimates, because the fakeram
@@ -177,21 +179,22 @@ views are typical only.
 | `mdu_dispatch` | SIGNOFF PASS, 29 passed | +14.0 ps | +2.0 ps | 78.894 x 89.640 (7,072.1 um2 of at most 7,073) | port skew 17.3 ps, clock slew 28.8 ps, IR 0.32%, 15.9 mW |
 | `mdu_top` | SIGNOFF FAIL, 28 passed | +17.4 ps | +5.7 ps | 394.200 x 197.100 | `clocks` fails: port skew 72.0 ps at SS and 56.9 ps at TT (at most 55.6 ps), clock slew 66.4 ps at TT on `u_steer.wr_valid[1]_reg/CLK` (at most 60 ps); `record` failed on power, since renewed (below); IR 1.89%, 122.4 mW |
 | `mdu_dispatch_eco` | SIGNOFF PASS, 30 passed (`frozen`, `equiv` pass) | +13.6 ps | +3.3 ps | 78.894 x 89.640 | launch latency 10 cycles, port skew 16.7 ps, clock slew 50.4 ps, IR 0.32%, 16.05 mW |
-| `mdu_top_eco` | TOP_ECO_ROW |
+| `mdu_top_eco` | SIGNOFF FAIL, 30 passed (`frozen`, `equiv` pass) | +17.4 ps | +5.7 ps | 394.200 x 197.100 | `clocks` fails on the same four items as the top; IR 1.89%, 122.5 mW |
 | flat timing | passes | +22.8 ps | +2.9 ps (func), +5.7 ps (shift, registers outside clock gates only) | | port registers within +26.9 ps of the flat mean at SS and +23.0 ps at FF (at most 30); `scan_en` hold +143.3 ps at 31,579 pins |
 | flat timing after the ECO | passes | +20.3 ps | +4.2 ps (func), +5.7 ps (shift) | | port registers within +27.4 ps (SS) and +23.0 ps (FF) |
 | `make view-accuracy` | passes | | | | every partition pin within -6.9 to +4.5 ps (setup at SS) and -3.2 to +3.3 ps (hold at FF) of flat timing |
 | scan flushes, floorplan checks, IR split, both self-tests | pass | | | | IR: bank 0.55%, dispatch 0.32%, top 1.89%, 2.45% together |
 
 Bench, coverage, mutants, gate-level simulation, equivalence, DRC and LVS
-pass at every level. Cell counts: bank 18,834, dispatch 16,492 (16,811
+pass at every level, both ECO levels included. Cell counts: bank 18,834, dispatch 16,492 (16,811
 after the ECO), top's own logic 7,762.
 
 The top's `record` check failed on power: 122.39 mW against the 106.47 mW
 that an `--only` run had written before the partitions' own runs of this
 build existed, so it had counted the dispatch by its Liberty alone.
 `signoff run signoff/mdu_top.toml --only power --record` then wrote
-122.39 mW; TOP_ECO_RECORD
+122.39 mW, and the same for the top over the ECO 122.52 mW, before its
+sign-off step reached `record`, which then passed.
 
 The top's port skew comes from its clock tree. Its own flops arrive from
 390.3 ps (`pop_ctx[1]_reg` on `clkbuf_leaf_32_clk_regs`, which the tree
@@ -302,7 +305,8 @@ Open:
 - Release 1.1. In the release run on b3f60f1 the top fails `clocks`:
   port skew 72.0 ps at SS (56.9 ps at TT) against 55.6 ps, from the tree
   stage's late-leaf step and its deepest leaves, and 66.4 ps of slew at TT
-  on one bus register's clock pin against 60 ps. TOP_ECO_OPEN Each miss has
+  on one bus register's clock pin against 60 ps. The top over the ECO fails
+the same four items. Each miss has
   a row in `signoff/pending`. Mending them needs the top's tree stage and a
   new top, then both top levels signed off again.
 - The ECO still routes every net again. Three rounds on the kept wires did

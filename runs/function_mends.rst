@@ -398,7 +398,9 @@ constrained,exceptions --record``.
   55.6 ps (7 and 2 of 1,309 port registers over), and 66.4 ps of slew at
   TT on ``u_steer.wr_valid[1]_reg/CLK`` against 60 ps. The top's flops
   arrive from 390.3 ps (``pop_ctx[1]_reg`` on ``clkbuf_leaf_32_clk_regs``,
-  which the tree stage's late-leaf step moved up to ``clkbuf_regs_0_clk``)
+  which hangs directly on ``clkbuf_regs_0_clk``; whether the tree stage's
+  late-leaf step, which moved leaves up 42 levels, put it there was not
+  traced)
   to 533.7 ps (``rd_req_valid[1]_reg`` on ``clkbuf_leaf_1_clk_regs``),
   about a mean of 462.3 ps. The slow pin is a bus register on the mid-tree
   buffer ``clkbuf_2_2_0_clk_regs`` (6 loads, 34.2 fF, 73.2 ps at SS).

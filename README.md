@@ -162,9 +162,10 @@ an input it reads had changed.
   first build, since none of its inputs changed. The dispatch, the top and
   both ECO levels were built again, with the fixes in the table "Since
   release 1.0" from 6d2a4ec on, each made after a path read in this build
-  and run before the next stage used it. The databases are those that
-  `make` builds from the files of b3f60f1; detailed routing was not run
-  twice for a byte-for-byte repeat.
+  and run before the next stage used it. Each flow stage last ran on
+  inputs of the same content as those of b3f60f1 (make's content stamps),
+  so `make` on that commit rebuilds none of them; detailed routing was not
+  run twice for a byte-for-byte repeat.
 
 Then `SIGNOFF_RELEASE=1 make signoff` ran on b3f60f1 from 20:02 to
 21:59 (23 of 25 steps passed), with every layout up to date except the ECO's dispatch and the
@@ -179,7 +180,7 @@ views are typical only.
 | `mdu_dispatch` | SIGNOFF PASS, 29 passed | +14.0 ps | +2.0 ps | 78.894 x 89.640 (7,072.1 um2 of at most 7,073) | port skew 17.3 ps, clock slew 28.8 ps, IR 0.32%, 15.9 mW |
 | `mdu_top` | SIGNOFF FAIL, 28 passed | +17.4 ps | +5.7 ps | 394.200 x 197.100 | `clocks` fails: port skew 72.0 ps at SS and 56.9 ps at TT (at most 55.6 ps), clock slew 66.4 ps at TT on `u_steer.wr_valid[1]_reg/CLK` (at most 60 ps); `record` failed on power, since renewed (below); IR 1.89%, 122.4 mW |
 | `mdu_dispatch_eco` | SIGNOFF PASS, 30 passed (`frozen`, `equiv` pass) | +13.6 ps | +3.3 ps | 78.894 x 89.640 | launch latency 10 cycles, port skew 16.7 ps, clock slew 50.4 ps, IR 0.32%, 16.05 mW |
-| `mdu_top_eco` | SIGNOFF FAIL, 30 passed (`frozen`, `equiv` pass) | +17.4 ps | +5.7 ps | 394.200 x 197.100 | `clocks` fails on the same four items as the top; IR 1.89%, 122.5 mW |
+| `mdu_top_eco` | SIGNOFF FAIL, 30 passed (`frozen`, `equiv` pass) | +17.4 ps | +5.7 ps | 394.200 x 197.100 | `clocks` fails as the top's (port skew at SS and TT, one pin's slew at TT); IR 1.89%, 122.5 mW |
 | flat timing | passes | +22.8 ps | +2.9 ps (func), +5.7 ps (shift, registers outside clock gates only) | | port registers within +26.9 ps of the flat mean at SS and +23.0 ps at FF (at most 30); `scan_en` hold +143.3 ps at 31,579 pins |
 | flat timing after the ECO | passes | +20.3 ps | +4.2 ps (func), +5.7 ps (shift) | | port registers within +27.4 ps (SS) and +23.0 ps (FF) |
 | `make view-accuracy` | passes | | | | every partition pin within -6.9 to +4.5 ps (setup at SS) and -3.2 to +3.3 ps (hold at FF) of flat timing |
@@ -197,8 +198,10 @@ build existed, so it had counted the dispatch by its Liberty alone.
 sign-off step reached `record`, which then passed.
 
 The top's port skew comes from its clock tree. Its own flops arrive from
-390.3 ps (`pop_ctx[1]_reg` on `clkbuf_leaf_32_clk_regs`, which the tree
-stage's late-leaf step moved up to `clkbuf_regs_0_clk`) to 533.7 ps
+390.3 ps (`pop_ctx[1]_reg` on `clkbuf_leaf_32_clk_regs`, which hangs
+directly on `clkbuf_regs_0_clk`; the tree stage's late-leaf step moved
+leaves up 42 tree levels in this build, and whether this leaf is one of
+them was not traced) to 533.7 ps
 (`rd_req_valid[1]_reg`, `rel_ctx[1]_reg`), about a mean of 462.3 ps at SS.
 The slow clock pin is a bus register that the tree stage hangs on the
 mid-tree buffer `clkbuf_2_2_0_clk_regs` (6 loads, 34.2 fF, 73.2 ps at SS).
@@ -303,12 +306,12 @@ Closed:
 
 Open:
 - Release 1.1. In the release run on b3f60f1 the top fails `clocks`:
-  port skew 72.0 ps at SS (56.9 ps at TT) against 55.6 ps, from the tree
-  stage's late-leaf step and its deepest leaves, and 66.4 ps of slew at TT
-  on one bus register's clock pin against 60 ps. The top over the ECO fails
-the same four items. Each miss has
-  a row in `signoff/pending`. Mending them needs the top's tree stage and a
-  new top, then both top levels signed off again.
+  port skew 72.0 ps at SS (56.9 ps at TT) against 55.6 ps, from a leaf
+  that hangs directly on the register tree's root buffer and the deepest
+  leaves, and 66.4 ps of slew at TT on one bus register's clock pin against
+  60 ps. The top over the ECO fails the same way. Each miss has a row in
+  `signoff/pending`. Mending them needs the top's tree stage and a new top,
+  then both top levels signed off again.
 - The ECO still routes every net again. Three rounds on the kept wires did
   not converge, and the cause of the 424 markers on kept clock-gate nets
   was not found (`runs/eco_routing.rst`). The detailed route and later
@@ -324,14 +327,18 @@ the same four items. Each miss has
   reader loses them was not traced, and the grounded copies count each
   coupling at full value, as the partitions' own timing does.
 - The ECO's new flops go only to clock leaves that clock no port register
-  (b3f60f1); the leaves that take them clock internal flops up to 10 ps
-  later, which the ECO's own sign-off judges.
+  (b3f60f1); at global route the leaves that took them clocked their
+  internal flops 10 to 12 ps later, which the ECO's own sign-off judges.
 - The top's own Liberty views are written the same way as the partitions'
   but were not compared with flat timing.
 - Margins in release 1.0, all passing: flat hold at FF +1.2 ps, port
-  registers +28.4 ps of 30, the top's hold +1.2 ps.
-- `eco/hold_swap.tcl` keeps its own slower-flavour lookup and hold loop
-  beside the swap stage's.
+  registers +28.4 ps of 30, the top's hold +1.2 ps. In the mended design's
+  release run: the dispatch's hold +2.0 ps, flat hold +2.9 ps, port
+  registers +27.4 ps of 30 after the ECO.
+- `eco/hold_swap.tcl` keeps its own flavour lookups, hold loop and setup
+  loop beside the swap stage's, and the swap stage's setup targets are a
+  table inside `flow/route_swap.tcl`, not in the settings files, so that
+  setting them did not rebuild every level.
 
 ## Tools
 

@@ -103,8 +103,8 @@ stop_on_failure
 # The top's SPEF comes first, and each partition's then joins its port nets
 # to the top's at the pins. The partitions' files come with every coupling
 # grounded at its own net's node (scripts/ground_coupling.py), since read
-# with -path their couplings on port nets were lost. Every file is read once: a second read of a
-# partition adds its inner wires again. Nothing is timed before the
+# with -path their couplings on port nets were lost. Every file is read
+# once: a second read of a partition adds its inner wires again. Nothing is timed before the
 # constraints, so their loads hold without the finish stage's second read.
 if {[catch {read_spef [dict get $input_files TOP_SPEF]} result] || !$result} {
   fail "[dict get $input_files TOP_SPEF] could not be read: $result"

@@ -303,7 +303,8 @@ Closed:
   beside two detailed routes, and on 43af2c4 in 1,023 s on an idle machine.
   On a734998 it passed 14 of 14 in 1,018 s at a lower priority beside the
   ECO's detailed route and a sign-off run, and on 40a85f2, whose files
-  differ from the last commit's only in this README, in 905 s.
+  differ from main's only in this README and one comment of
+  `scripts/flat_timing.tcl`, in 905 s.
 
 Open:
 - Release 1.1. In the release run on b3f60f1 the top fails `clocks`:

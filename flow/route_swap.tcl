@@ -5,6 +5,11 @@ set level $::env(LEVEL)
 set results $::env(RESULTS)
 set_thread_count $::env(THREADS)
 
+# INPUT
+# The routed database: 5_route, or at the top 5_skew, whose stage mends the
+# clock tree after routing (clock_skew.tcl).
+set routed [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_route"}]
+
 # EXTRACTION
 # Extraction rewrites every wire and drops the router's patches, so the
 # routed database is extracted in a session of its own and only its SPEF is
@@ -15,11 +20,11 @@ set extraction [format {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file %s
   write_spef %s
-} $::env(THREADS) $results/5_route.odb $platform_dir/rcx_patterns.rules $results/5_swap.spef]
+} $::env(THREADS) $results/$routed.odb $platform_dir/rcx_patterns.rules $results/5_swap.spef]
 file delete $results/5_swap.spef
 exec [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) << $extraction >& $results/logs/5_swap.extract.log
 if {![file exists $results/5_swap.spef]} {
-  error "the extraction of 5_route.odb wrote no SPEF, see logs/5_swap.extract.log"
+  error "the extraction of $routed.odb wrote no SPEF, see logs/5_swap.extract.log"
 }
 
 # The SPEF is read before the constraints as well as after them: the port
@@ -27,7 +32,7 @@ if {![file exists $results/5_swap.spef]} {
 # read, and read before any SPEF that mean came from the placement's wire
 # estimate. The dispatch's input port path from desc_src[8] then read
 # +12.8 ps here and -0.6 ps in the finish stage, which reads the SPEF first.
-open_route_stage 5_route
+open_route_stage $routed
 foreach corner $route_corners {
   read_spef -corner $corner $results/5_swap.spef
 }

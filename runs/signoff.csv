@@ -60,18 +60,18 @@ mdu_top,bench_l15_flits_per_kcycle,1000
 mdu_top,bench_l1_flits_per_kcycle,1000
 mdu_top,bench_launch_latency_max_cycles,10
 mdu_top,bench_link_flits_per_kcycle,1000
-mdu_top,cell_area_um2,2402.59
+mdu_top,cell_area_um2,2401.3
 mdu_top,core_area_um2,76424.3
 mdu_top,die_area_um2,77696.8
 mdu_top,excepted_endpoints,0
 mdu_top,exceptions,2
-mdu_top,hold_slack_ns,0.005664
+mdu_top,hold_slack_ns,0.005601
 mdu_top,period_ns,1.111
-mdu_top,power_mw,122.394
-mdu_top,setup_slack_ns,0.017406
+mdu_top,power_mw,122.369
+mdu_top,setup_slack_ns,0.013948
 mdu_top,synth_cells,7762
 mdu_top,timed_endpoints,17304
-mdu_top,wire_length_um,571684
+mdu_top,wire_length_um,571535
 mdu_top-eco,bench_dispatches_per_kcycle,500
 mdu_top-eco,bench_l0_flits_per_kcycle,1000
 mdu_top-eco,bench_l15_flits_per_kcycle,1000

@@ -79,15 +79,15 @@ mdu_top-eco,bench_l1_flits_per_kcycle,1000
 mdu_top-eco,bench_launch_latency_base_max_cycles,10
 mdu_top-eco,bench_launch_latency_max_cycles,10
 mdu_top-eco,bench_link_flits_per_kcycle,1000
-mdu_top-eco,cell_area_um2,2402.59
+mdu_top-eco,cell_area_um2,2401.3
 mdu_top-eco,core_area_um2,76424.3
 mdu_top-eco,die_area_um2,77696.8
 mdu_top-eco,excepted_endpoints,0
 mdu_top-eco,exceptions,2
-mdu_top-eco,hold_slack_ns,0.005664
+mdu_top-eco,hold_slack_ns,0.005601
 mdu_top-eco,period_ns,1.111
-mdu_top-eco,power_mw,122.523
-mdu_top-eco,setup_slack_ns,0.017406
+mdu_top-eco,power_mw,106.448
+mdu_top-eco,setup_slack_ns,0.013948
 mdu_top-eco,synth_cells,7762
 mdu_top-eco,timed_endpoints,17304
-mdu_top-eco,wire_length_um,571684
+mdu_top-eco,wire_length_um,571535

@@ -86,7 +86,7 @@ mdu_top-eco,excepted_endpoints,0
 mdu_top-eco,exceptions,2
 mdu_top-eco,hold_slack_ns,0.005601
 mdu_top-eco,period_ns,1.111
-mdu_top-eco,power_mw,106.448
+mdu_top-eco,power_mw,122.498
 mdu_top-eco,setup_slack_ns,0.013948
 mdu_top-eco,synth_cells,7762
 mdu_top-eco,timed_endpoints,17304

@@ -424,3 +424,139 @@ constrained,exceptions --record``.
 The run passed 23 of 25 steps, from 20:02 to 21:59. The top's two clock
 misses were not seen before the release run, since the ``--only`` runs of
 the top left ``clocks`` out. They are not mended.
+
+The top's clock tree after routing
+----------------------------------
+
+The release run's two clock misses at the top came from its routed tree,
+which the tree stage had balanced on placement estimates. Measured on the
+extraction of the top's ``5_route.odb`` (late rise arrival at SS against
+the mean of its 3,157 flops, over the 1,309 port registers that sign-off
+counts):
+
+- ``clkbuf_leaf_32_clk_regs``, 140 um from the root buffer
+  ``clkbuf_regs_0_clk`` that drove it, clocked 12 flops 82.7 ps early
+  (``pop_ctx[1]_reg`` among them; sign-off had read 72.0 ps).
+- ``clkbuf_leaf_1_clk_regs``, beside the root but hung on the branch buffer
+  ``clkbuf_2_2_0_clk_regs`` 67 um away, clocked ``rd_req_valid[1]_reg`` and
+  ``rel_ctx[1]_reg`` 70.8 ps late; ``clkbuf_leaf_4_clk_regs`` one port
+  register 56.1 ps late. Each leaf carried a large dummy load of the tree
+  builder (``CKINVDCx14``, ``CKINVDCx8``).
+- ``u_steer.wr_valid[1]_reg``, ``u_steer.wr_sop[1]_reg`` and
+  ``cfg_valid_reg`` hung directly on ``clkbuf_2_2_0_clk_regs``, whose wire
+  spans about 250 um; the farthest saw 75.7 ps of slew at SS.
+
+Global route estimates would not have served a mend before detailed
+routing: on the same tree they put each leaf's flops from 23.7 ps before
+to 30.8 ps after their routed place against the mean.
+
+A new stage at the top, ``5_skew`` (``flow/clock_skew.tcl``, 36ec347),
+measures the routed tree so, mends each place outside a 40 ps band and
+routes the top again. Its first versions routed only the changed nets
+among the kept wires, in a trial on a scratch copy of ``5_route.odb`` and
+in a run in the build folder that was stopped after its first round; two
+runs of the router alone over ``5_route.odb``, with no edit, were stopped
+after their first pass's first 40%:
+
+- With dummy loads removed first and a 45 ps band, two rounds took the
+  port registers to -38.3 to +49.9 ps and the worst slew to 42.1 ps; setup
+  and hold before the swap stage were -9.4 and -5.3 ps, against -9.3 and
+  -5.1 ps on the unchanged database, which the swap stage had mended. The
+  dummy loads moved their leaves by 16 ps at most.
+- In the trial the router ended each round with about 100 violations
+  that 64 passes did not clear. With no edit at all, its first pass over
+  ``5_route.odb`` had found 85 by 30% of the die, on double-spaced clock
+  nets beside the rails, where the detailed route stage had ended at
+  none; with the non-default rules cleared it had found none by 40%. The
+  run in the build folder, with the rules cleared, still ended its round
+  with 14 shorts between its rerouted clock branches and kept wires, the
+  same after those nets were routed again twice.
+
+The stage therefore removes every signal wire after its edits and routes
+the whole top again inside the guides, as the detailed route stage does,
+in one round (47.9 minutes on 8 threads in the build). Its rules: balance
+buffers in front of an early leaf (one BUFx2 moved a leaf by 21.9 ps at
+SS in the trial); a late leaf moves to the nearest branch of its depth
+that is nearer and no later, or else loses the dummy loads on its net and
+its branch's, or else moves up a level; a flop pin over 60 ps of slew at
+SS gets a buffer of its own.
+
+In the build on 36ec347 it made 10 edits:
+
+- two balance buffers in front of ``clkbuf_leaf_32_clk_regs``;
+- ``clkbuf_leaf_1_clk_regs`` and ``clkbuf_leaf_17_clk_regs`` moved to the
+  nearer branch ``clknet_2_3_0_clk_regs``;
+- six dummy loads removed, from ``clkbuf_leaf_0``, ``_4``, ``_23`` and
+  ``_24`` and from the branches ``clkbuf_2_0_0`` and ``clkbuf_2_2_0``;
+- a buffer of its own for each of the three flops on
+  ``clkbuf_2_2_0_clk_regs``.
+
+The router ended at 0 violations. The stage then read the port registers
+from -37.4 to +45.6 ps about the mean and the worst flop clock slew at
+42.3 ps (SS). That is outside its 40 ps band on the late side, as the
+stage's log says. Setup and hold before the swap stage were -8.7 ps and
+-7.6 ps. The swap stage then moved 8 launching clock buffers to R for hold
+(-7.6 to +5.6 ps) and 3 cells to L for setup (-5.3 to +14.5 ps). The
+finish stage read setup +13.4 ps and hold +5.6 ps.
+
+Sign-off of the third build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's figures in ``runs/signoff.csv`` were renewed first, by
+``signoff run signoff/mdu_top.toml --only size,placement,routing,power,
+slack,clocks,constrained,exceptions --record`` (setup +13.9 ps, hold
++5.6 ps, 122.37 mW, 571,535 um of wire; its ``clocks`` check passed all
+ten items), and the top's four rows left ``signoff/pending`` (f783c5c).
+Then, on f783c5c:
+
+- ``signoff run signoff/mdu_top.toml --release``: SIGNOFF PASS, 30
+  passed, in 3,095 s; setup +13.9 ps, hold +5.6 ps, port skew 47.2 ps at
+  SS, 38.0 ps at TT and 36.0 ps at FF (at most 55.6 ps), clock slew
+  31.5 ps at TT, clock skew 92.9 ps at SS (143.4 ps in the second build),
+  IR 1.89%, 122.37 mW.
+- ``make flat-timing``: setup +19.3 ps at SS, hold +2.9 ps (func) and
+  +7.2 ps (shift) at FF; port registers within +26.8 ps of the flat mean
+  at SS and +23.0 ps at FF (at most 30); ``scan_en`` hold +135.9 ps and
+  setup +4,832.7 ps at 31,579 pins.
+- ``make view-accuracy``: every partition pin within -6.8 to +4.1 ps for
+  setup at SS and -3.2 to +3.3 ps for hold at FF.
+- The top's floorplan check and ``make scan-flush-mdu_top
+  SCAN_STAGE=6_final``: pass (two chains of 1,579 and 1,578 flops).
+
+The handler-base ECO's layout stages follow file dates, and this
+checkout's files were newer than the second build's, so ``make
+eco-layout-mdu_top`` built the ECO's dispatch again (4,606 s beside
+sign-off runs) from the same inputs. Its ``5_swap.odb`` and
+``6_final.odb`` came out byte for byte those of the second build; its GDS
+differs only in date stamps (KLayout's layout comparison finds the same
+shapes) and its SPEF only in the date line. The top over the ECO was then
+relinked from the new top and finished: setup +13.4 ps, hold +5.6 ps.
+
+- ``signoff run signoff/mdu_dispatch_eco.toml --release`` (f783c5c, with
+  the top over the ECO's pending rows already removed as in ee51a9f):
+  SIGNOFF PASS, 30 passed; setup +13.6 ps, hold +3.3 ps, port skew
+  16.7 ps, clock slew 50.4 ps, IR 0.32%, 16.05 mW, launch latency 10
+  cycles, the second build's figures.
+- The top over the ECO's records: ``--only size,placement,routing,power,
+  slack,clocks,constrained,exceptions --record`` passed its eight checks
+  (ee51a9f) but wrote 106.45 mW of power, since it ran while the ECO
+  dispatch's run above was rewriting its folder and so counted that
+  partition by its Liberty alone; ``--only power --record`` after that
+  run had passed wrote 122.50 mW (f02b2b6).
+- ``signoff run signoff/mdu_top_eco.toml --release`` (f02b2b6): SIGNOFF
+  PASS, 31 passed, in 1,791 s; ``frozen`` with 0 changes to the top's
+  netlist, placement, pins and outline, ``equiv`` pass; setup +13.9 ps,
+  hold +5.6 ps, port skew 47.2 ps at SS, clock slew 31.5 ps at TT, IR
+  1.89%, 122.50 mW. ``scripts/ir_split.py`` over it: 2.45% with the worst
+  partition.
+- ``make flat-timing-eco`` (ee51a9f): setup +16.4 ps at SS, hold +4.2 ps
+  (func) and +7.7 ps (shift) at FF, port registers within +27.4 ps (SS)
+  and +23.0 ps (FF) of 30.
+- The ECO dispatch's scan flush, ``scripts/ir_split.py`` (bank 0.55%,
+  dispatch 0.32%, top 1.89%, 2.45% together), ``make view-accuracy-selftest``
+  and ``make flat-timing-selftest``: pass. The floorplan check's bad-input
+  case on the new top failed as it should (2 failures).
+
+The partitions' level runs are those of the release run on b3f60f1: their
+layouts did not change. So every level has SIGNOFF PASS with the release
+bars, and ``signoff/pending`` is empty.

@@ -918,7 +918,91 @@ not produced the figure.
      - \-
      - \-
      - \-
-
+   * - ``make handoff-mdu_top``, the new stage ``5_skew`` then the swap,
+       finish and view stages
+     - 36ec347
+     - mdu_top
+     - clock tree mended after routing, routed again, GDS and views
+       (``5_skew`` 2,872 s)
+     - 0 (worst +13.4)
+     - 0
+     - +5.6
+     - 0
+     - 0 router violations
+     - 394.200 x 197.100
+   * - ``signoff run signoff/mdu_top.toml --release``
+     - f783c5c
+     - mdu_top
+     - sign-off, release bars (SIGNOFF PASS, 30 passed)
+     - 0 (worst +13.9)
+     - 0
+     - +5.6
+     - 0
+     - 0 beyond stock
+     - 394.200 x 197.100
+   * - ``make flat-timing``
+     - f783c5c
+     - flat
+     - flat timing (pass)
+     - 0 (worst +19.3)
+     - 0
+     - +2.9 (func), +7.2 (shift)
+     - \-
+     - \-
+     - \-
+   * - ``make eco-layout-mdu_top``: the ECO's dispatch built again (its
+       stages follow file dates, and this checkout's are new), then the top
+       over it
+     - f783c5c
+     - mdu_dispatch_eco
+     - GDS and views (4,606 s); ``5_swap.odb`` and ``6_final.odb`` byte
+       for byte those of b3f60f1's build
+     - 0 (worst +12.8)
+     - 0
+     - +3.3
+     - 0
+     - 0 router violations
+     - 78.894 x 89.640
+   * - the same run
+     - f783c5c
+     - mdu_top_eco
+     - relinked and finished over the ECO's views and GDS
+     - 0 (worst +13.4)
+     - 0
+     - +5.6
+     - \-
+     - \-
+     - 394.200 x 197.100
+   * - ``signoff run signoff/mdu_dispatch_eco.toml --release``
+     - f783c5c (with ee51a9f's pending rows)
+     - mdu_dispatch_eco
+     - sign-off, release bars (SIGNOFF PASS, 30 passed)
+     - 0 (worst +13.6)
+     - 0
+     - +3.3
+     - 0
+     - 0 beyond stock
+     - 78.894 x 89.640
+   * - ``signoff run signoff/mdu_top_eco.toml --release``
+     - f02b2b6
+     - mdu_top_eco
+     - sign-off, release bars (SIGNOFF PASS, 31 passed)
+     - 0 (worst +13.9)
+     - 0
+     - +5.6
+     - 0
+     - 0 beyond stock
+     - 394.200 x 197.100
+   * - ``make flat-timing-eco``
+     - ee51a9f
+     - flat
+     - flat timing after the ECO (pass)
+     - 0 (worst +16.4)
+     - 0
+     - +4.2 (func), +7.7 (shift)
+     - \-
+     - \-
+     - \-
 Records
 -------
 
@@ -950,12 +1034,12 @@ Records
   input guard, their trials, and the release run: ``SIGNOFF_RELEASE=1 make
   signoff`` on a clean checkout of 37e9428 from an empty ``build/``.
 - ``worst_paths.txt``: the worst setup and hold paths of each level,
-  both ECO levels included, from the release run's sign-off reports,
-  written by ``scripts/path_excerpts.py``.
+  both ECO levels included, from the release 1.1 level runs' sign-off
+  reports (its header names them), written by ``scripts/path_excerpts.py``.
 - ``flat_paths.txt``: the worst flat paths (func at SS and FF, shift at
   FF), and the worst func paths at SS and FF after the ECO, excerpts of the
-  reports of ``make flat-timing`` and ``make flat-timing-eco`` in the
-  release run.
+  reports of ``make flat-timing`` and ``make flat-timing-eco`` of the third
+  top build, written by ``scripts/flat_excerpts.sh``.
 - ``view_accuracy.rst``: why the release's partition views read up to
   91 ps more setup than flat timing, the slew-table views, ``make
   view-accuracy`` and the top's 20 ps partition input guard.

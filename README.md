@@ -13,8 +13,8 @@ macros and about 100,000 cells.
 
 ![mdu_top routed](runs/mdu_top_routed.png)
 
-The picture is the mended design's routed top from its second build, the
-layout of commit b3f60f1 (`make pictures`).
+The picture is the mended design's routed top from its third build, the
+layout of commit 36ec347 (`make pictures`).
 
 The specification is in `doc/` (specification, interface, integration notes,
 design review), the RTL in `rtl/`, the testbench in `tb/`, the reference
@@ -22,19 +22,23 @@ model in `model/`, the flow in `flow/` with its constraints in
 `constraints/`, the sign-off configuration in `signoff/`, the handler-base
 ECO in `eco/` and the run records in `runs/`.
 
-**Status.** Release 1.0 (commit b71d658) is the last signed-off release.
-Two function bugs found in it are mended on main: the arbiter let a less
-urgent head wait without bound at `age_limit` 1 and 2, and a write of 0 to
+**Status.** Release 1.0 (commit b71d658) was the first signed-off release.
+Two function bugs found in it are mended: the arbiter let a less urgent
+head wait without bound at `age_limit` 1 and 2, and a write of 0 to
 `core_enable` locked the ingress for good (`runs/function_mends.rst`). The
-mended RTL is frozen at commit ed84859. Its layout was built a second time
-and `SIGNOFF_RELEASE=1 make signoff` ran on commit b3f60f1 (see "The mended
-design" below). In that run `mdu_bank`, `mdu_dispatch` and
-`mdu_dispatch_eco` give SIGNOFF PASS with the release bars, and every one
-of the project's own checks passes, flat timing before and after the ECO
-included. `mdu_top` fails the sign-off `clocks` check: its port skew is
-72.0 ps at SS against the 55.6 ps allowed, and one clock pin has 66.4 ps of
-slew at TT against 60 ps. The top over the ECO keeps that tree and fails
-the same way. So release 1.1 is not made: the run passed 23 of 25
+mended RTL is frozen at commit ed84859. Its layout was first built twice;
+in the release run of the second build (commit b3f60f1) the top and the top over
+the ECO failed sign-off's `clocks` check on port skew and one clock pin's
+slew. The top's clock tree is now measured and mended after routing (stage
+`5_skew`, commit 36ec347), and the top was built a third time. With it,
+every level gives SIGNOFF PASS with the release bars: `mdu_bank` and
+`mdu_dispatch` in the release run on b3f60f1, whose layouts of these
+levels are unchanged, and `mdu_top`, `mdu_dispatch_eco` and `mdu_top_eco`
+on commits f783c5c to f02b2b6, which differ only in the records and
+pending rows of the top over the ECO; flat timing before and after the ECO
+and the project's other checks pass there too (see "The mended design"
+below). `signoff/pending` is empty. No single `make signoff` run covers
+all five levels on one commit: the last one, on b3f60f1, passed 23 of 25
 steps.
 
 Releases are named by commit, since tags do not travel with the
@@ -43,10 +47,11 @@ repository:
 | Release | Commit | Figures from |
 |---|---|---|
 | 1.0 | b71d658 | the release run on 37e9428 |
-| 1.1 | not yet made | the mended design's release run on b3f60f1 is below; the top misses its port skew and one clock pin's slew |
+| 1.1 | f02b2b6 (the commits after it change only this README and the run records) | the level runs of `mdu_bank` and `mdu_dispatch` in the release run on b3f60f1, and those of `mdu_top`, `mdu_dispatch_eco` and `mdu_top_eco` with the flat and own checks on f783c5c to f02b2b6 ("The mended design") |
 
 The targets table and the ECO table below are those of release 1.0, whose
-RTL has the two bugs.
+RTL has the two bugs; "The mended design" gives the figures of release
+1.1.
 
 ## Targets and results
 
@@ -150,65 +155,85 @@ twice.
 
 ## The mended design
 
-The mended RTL's layout was built twice on 2026-12-27. The flow's stages
-follow their inputs' content, so a stage ran again only where a script or
-an input it reads had changed.
+The mended RTL's layout was built on 2026-12-27 and 2026-12-28. The flow's
+stages follow their inputs' content, so a stage ran again only where a
+script or an input it reads had changed.
 
 - **First build** (commit f9f317b, from an empty `build/`): `mdu_bank`
   passed; the dispatch's outline grew one row past its die area goal, and
   the top and the ECO's dispatch each missed one path. Its figures and
   causes are in `runs/function_mends.rst`.
-- **Second build** (from 17:09): the bank's stages were kept from the
-  first build, since none of its inputs changed. The dispatch, the top and
-  both ECO levels were built again, with the fixes in the table "Since
-  release 1.0" from 6d2a4ec on, each made after a path read in this build
-  and run before the next stage used it. Each flow stage last ran on
-  inputs of the same content as those of b3f60f1 (make's content stamps),
-  so `make` on that commit rebuilds none of them; detailed routing was not
-  run twice for a byte-for-byte repeat.
+- **Second build** (from 17:09 on 2026-12-27): the bank's stages were kept
+  from the first build, since none of its inputs changed; the dispatch, the
+  top and both ECO levels were built again, with the fixes in the table
+  "Since release 1.0" from 6d2a4ec to b3f60f1. `SIGNOFF_RELEASE=1 make
+  signoff` ran on b3f60f1 from 20:02 to 21:59 and passed 23 of 25 steps:
+  the top and the top over the ECO failed sign-off's `clocks` check (port
+  skew 72.0 ps at SS against 55.6 ps, 66.4 ps of clock slew at TT against
+  60 ps).
+- **Third build of the top** (commit 36ec347, 2026-12-28): the new stage
+  `5_skew` measures the top's routed clock tree and mends it, then the
+  top's swap, finish and view stages ran again. The partitions' stages
+  were kept; their swap stage ran again on the changed swap script and
+  wrote the same databases. The ECO's layout stages follow file dates, not
+  content, and this checkout's files are newer than that build, so `make
+  eco-layout-mdu_top` built the ECO's dispatch again from the same inputs,
+  and the top over it.
 
-Then `SIGNOFF_RELEASE=1 make signoff` ran on b3f60f1 from 20:02 to
-21:59 (23 of 25 steps passed), with every layout up to date except the ECO's dispatch and the
-top over it, which the run built. Figures below come from its `signoff run
-signoff/LEVEL.toml --release` steps and its own-check steps. Figures
-through the SRAMs, power and IR drop are estimates, because the fakeram
-views are typical only.
+The level runs below are `signoff run signoff/LEVEL.toml --release`. For
+`mdu_bank` and `mdu_dispatch` they are the steps of the release run on
+b3f60f1, whose layouts of these two levels are the ones on main (their
+stages did not run again). For the top and both ECO levels they ran one
+level at a time: the top on f783c5c, the ECO's dispatch on f783c5c with
+the top over the ECO's pending rows removed (ee51a9f), and the top over the
+ECO on f02b2b6, each after `--only ... --record` runs that renewed
+`runs/signoff.csv` for the top's layouts (f783c5c, ee51a9f, f02b2b6). The
+flat checks, `make view-accuracy`, the scan flushes, the floorplan check
+of the top and the self-tests ran on the same commits. Figures through the
+SRAMs, power and IR drop are estimates, because the fakeram views are
+typical only.
 
 | Level | Verdict | Setup at SS | Hold at FF | Die (um) | Other figures |
 |---|---|---|---|---|---|
-| `mdu_bank` | SIGNOFF PASS, 29 passed | +11.2 ps | +4.1 ps | 105.246 x 96.660 | port skew 20.4 ps, clock slew 41.7 ps, IR 0.55%, 24.3 mW |
-| `mdu_dispatch` | SIGNOFF PASS, 29 passed | +14.0 ps | +2.0 ps | 78.894 x 89.640 (7,072.1 um2 of at most 7,073) | port skew 17.3 ps, clock slew 28.8 ps, IR 0.32%, 15.9 mW |
-| `mdu_top` | SIGNOFF FAIL, 28 passed | +17.4 ps | +5.7 ps | 394.200 x 197.100 | `clocks` fails: port skew 72.0 ps at SS and 56.9 ps at TT (at most 55.6 ps), clock slew 66.4 ps at TT on `u_steer.wr_valid[1]_reg/CLK` (at most 60 ps); `record` failed on power, since renewed (below); IR 1.89%, 122.4 mW |
-| `mdu_dispatch_eco` | SIGNOFF PASS, 30 passed (`frozen`, `equiv` pass) | +13.6 ps | +3.3 ps | 78.894 x 89.640 | launch latency 10 cycles, port skew 16.7 ps, clock slew 50.4 ps, IR 0.32%, 16.05 mW |
-| `mdu_top_eco` | SIGNOFF FAIL, 30 passed (`frozen`, `equiv` pass) | +17.4 ps | +5.7 ps | 394.200 x 197.100 | `clocks` fails as the top's (port skew at SS and TT, one pin's slew at TT); IR 1.89%, 122.5 mW |
-| flat timing | passes | +22.8 ps | +2.9 ps (func), +5.7 ps (shift, registers outside clock gates only) | | port registers within +26.9 ps of the flat mean at SS and +23.0 ps at FF (at most 30); `scan_en` hold +143.3 ps at 31,579 pins |
-| flat timing after the ECO | passes | +20.3 ps | +4.2 ps (func), +5.7 ps (shift) | | port registers within +27.4 ps (SS) and +23.0 ps (FF) |
-| `make view-accuracy` | passes | | | | every partition pin within -6.9 to +4.5 ps (setup at SS) and -3.2 to +3.3 ps (hold at FF) of flat timing |
-| scan flushes, floorplan checks, IR split, both self-tests | pass | | | | IR: bank 0.55%, dispatch 0.32%, top 1.89%, 2.45% together |
+| `mdu_bank` (b3f60f1) | SIGNOFF PASS, 29 passed | +11.2 ps | +4.1 ps | 105.246 x 96.660 | port skew 20.4 ps, clock slew 41.7 ps, IR 0.55%, 24.3 mW |
+| `mdu_dispatch` (b3f60f1) | SIGNOFF PASS, 29 passed | +14.0 ps | +2.0 ps | 78.894 x 89.640 (7,072.1 um2 of at most 7,073) | port skew 17.3 ps, clock slew 28.8 ps, IR 0.32%, 15.9 mW |
+| `mdu_top` | SIGNOFF PASS, 30 passed | +13.9 ps | +5.6 ps | 394.200 x 197.100 | port skew 47.2 ps at SS, 38.0 ps at TT, 36.0 ps at FF (at most 55.6 ps); clock slew 31.5 ps at TT; IR 1.89%, 122.4 mW |
+| `mdu_dispatch_eco` | SIGNOFF PASS, 30 passed (`frozen`, `equiv` pass) | +13.6 ps | +3.3 ps | 78.894 x 89.640 | launch latency 10 cycles, port skew 16.7 ps, clock slew 50.4 ps, IR 0.32%, 16.05 mW; its layout was built again from the same inputs and its databases and GDS came out the same (below) |
+| `mdu_top_eco` | SIGNOFF PASS, 31 passed (`frozen` with 0 changes, `equiv` pass) | +13.9 ps | +5.6 ps | 394.200 x 197.100 | port skew 47.2 ps at SS, clock slew 31.5 ps at TT, as the top whose tree it keeps; IR 1.89% (2.45% with the worst partition), 122.5 mW |
+| flat timing | passes | +19.3 ps | +2.9 ps (func), +7.2 ps (shift, registers outside clock gates only) | | port registers within +26.8 ps of the flat mean at SS and +23.0 ps at FF (at most 30); `scan_en` hold +135.9 ps and setup +4,832.7 ps at 31,579 pins |
+| flat timing after the ECO | passes | +16.4 ps | +4.2 ps (func), +7.7 ps (shift) | | port registers within +27.4 ps (SS) and +23.0 ps (FF) |
+| `make view-accuracy` | passes | | | | every partition pin within -6.8 to +4.1 ps (setup at SS) and -3.2 to +3.3 ps (hold at FF) of flat timing |
+| scan flushes, floorplan checks, IR split, both self-tests | pass | | | | the top's scan flush and floorplan check (and its bad-input case, which fails as it should), the ECO dispatch's scan flush, both self-tests; IR: bank 0.55%, dispatch 0.32%, top 1.89%, 2.45% together; the bank's and the dispatch's scan flushes and floorplan checks are those of the release run on b3f60f1 |
 
 Bench, coverage, mutants, gate-level simulation, equivalence, DRC and LVS
-pass at every level, both ECO levels included. Cell counts: bank 18,834, dispatch 16,492 (16,811
-after the ECO), top's own logic 7,762.
+pass at every level, both ECO levels included. Cell counts: bank 18,834,
+dispatch 16,492 (16,811 after the ECO), top's own logic 7,762.
 
-The top's `record` check failed on power: 122.39 mW against the 106.47 mW
-that an `--only` run had written before the partitions' own runs of this
-build existed, so it had counted the dispatch by its Liberty alone.
-`signoff run signoff/mdu_top.toml --only power --record` then wrote
-122.39 mW, and the same for the top over the ECO 122.52 mW, before its
-sign-off step reached `record`, which then passed.
+The ECO's dispatch was built again in the third build from the same
+inputs: its `5_swap.odb` and `6_final.odb` came out byte for byte those of
+the second build, its GDS the same shapes by KLayout's layout comparison
+(the files differ in their date stamps) and its SPEF the same but for the
+date line. Its `--release` run gave the second build's figures.
 
-The top's port skew comes from its clock tree. Its own flops arrive from
-390.3 ps (`pop_ctx[1]_reg` on `clkbuf_leaf_32_clk_regs`, which hangs
-directly on `clkbuf_regs_0_clk`; the tree stage's late-leaf step moved
-leaves up 42 tree levels in this build, and whether this leaf is one of
-them was not traced) to 533.7 ps
-(`rd_req_valid[1]_reg`, `rel_ctx[1]_reg`), about a mean of 462.3 ps at SS.
-The slow clock pin is a bus register that the tree stage hangs on the
-mid-tree buffer `clkbuf_2_2_0_clk_regs` (6 loads, 34.2 fF, 73.2 ps at SS).
-Release 1.0's top read 36.7 ps of port skew and 48.6 ps of slew. Neither
-miss is mended; each has a row in `signoff/pending`. The record runs of the
-top used `--only` checks without `clocks`, so the miss was first seen in
-the release run.
+The first `--record` run of the top over the ECO (ee51a9f) ran while the
+ECO dispatch's own run was rewriting its folder, so it counted that
+partition by its Liberty alone and wrote 106.45 mW, as a record run of
+the second build had done; `--only power --record` after that run had
+passed wrote 122.50 mW (f02b2b6).
+
+The top's port skew came from its clock tree, which the tree stage
+balances on placement estimates. Measured on its routed database, one leaf
+140 um from the root buffer that drove it clocked 12 flops 82.7 ps before
+the mean flop, and two leaves that the tree builder had slowed with large
+dummy loads, one of them beside the root but hung on a branch 67 um away,
+clocked port registers up to 70.8 ps after it. Three bus registers hung
+directly on a branch buffer whose wire spans about 250 um. The stage
+`5_skew` made 10 edits there (two balance buffers, two leaves moved to a
+nearer branch, six dummy loads removed, a buffer of its own for each of the
+three registers), removed every signal wire and routed the top again
+inside its guides, with 0 router violations, in 47.9 minutes on 8 threads.
+Routing only the changed nets among the kept wires had failed in trials
+(`runs/function_mends.rst`).
 
 ## Since release 1.0
 
@@ -240,6 +265,7 @@ databases; the rest came with the mended design and were run in its build
 | The ECO locks its kept port-path cells in place until its hold swap | 8d23a9f | the ECO's global route stage from -147.3 ps (a kept buffer carried 27 um by the legalizer) to +12.6 ps |
 | Flat timing and the flat side of `make view-accuracy` read each partition's SPEF with every coupling grounded (`scripts/ground_coupling.py`) | 365faa6 | `cmd_slot[27]` of the first mended build: 8.03 fF flat against 4.30 fF before, the dispatch's SPEF alone holding 7.42 fF; flat setup unchanged at +14.4 ps |
 | The ECO gives its new flops only clock leaves that clock no port register of the closed block | b3f60f1 | on the ECO of b501fd0 four new flops on one leaf put 41 port registers of `u_dispatch` up to +37.3 ps from the flat mean (30 allowed); with the rule, that leaf's latest flop at global route 314.9 ps against 328.2 ps |
+| The top's clock tree is measured on its routed database and mended there (stage `5_skew`): balance buffers in front of early leaves, late leaves moved to a nearer branch or freed of the tree builder's dummy loads, a buffer of its own for a flop pin over 60 ps of slew at SS; then the whole top is routed again inside the guides | 36ec347 | the top's port registers from -81.7 to +71.9 ps about the mean flop at SS to -37.4 to +45.6 ps (the stage's measure), 10 edits, 0 router violations; sign-off's port skew from 72.0 to 47.2 ps at SS and clock slew from 66.4 to 31.5 ps at TT (`runs/function_mends.rst`) |
 
 ## Closed and open
 
@@ -263,7 +289,9 @@ Closed:
   - the scan-enable tree at every level, kept clear of the top's M7 strap
     columns;
   - the top's tree stage aimed at the partitions' measured flop latency,
-    and the swap stage that checks the balance after routing.
+    and the swap stage that checks the balance after routing;
+  - the top's clock tree measured on its routed database and mended
+    there, with the whole top routed again (stage `5_skew`, 36ec347).
 - Release 1.0 (commit b71d658): `SIGNOFF_RELEASE=1 make signoff` on a clean
   checkout of 37e9428, from an empty `build/` (13:10 to 16:49, 3 h 38 min,
   23 of 23 steps passed). It gives SIGNOFF PASS with the release bars for
@@ -278,11 +306,11 @@ Closed:
   - the flat self-test and the IR split.
 
   Each was seen to fail on a bad input.
-- The mended design's second build: in the release run on b3f60f1,
-  `mdu_bank`, `mdu_dispatch` and `mdu_dispatch_eco` give SIGNOFF PASS with
-  the release bars, and flat timing before and after the ECO, `make
-  view-accuracy`, the scan flushes, the floorplan checks, the IR split and
-  both self-tests pass (see "The mended design").
+- The mended design, release 1.1 (f02b2b6): SIGNOFF PASS with the
+  release bars at every level, `signoff/pending` empty, flat timing before
+  and after the ECO, `make view-accuracy`, the scan flushes, the floorplan
+  checks, the IR split and both self-tests passing (see "The mended
+  design" for the runs and commits).
 - The handler-base ECO:
   - its function: model, bench and hand mutants;
   - the dispatch layout stage, with its port-path, routed-extent and
@@ -293,8 +321,9 @@ Closed:
   - `make views` for both ECO levels.
 - The hand-off views agree with flat timing at every partition pin within
   the stated tolerance, on the release layout and on the mended design's
-  second build (-6.9 to +4.5 ps for setup, -3.2 to +3.3 ps for hold), and
-  `make view-accuracy` checks it (`runs/view_accuracy.rst`).
+  second build (-6.9 to +4.5 ps for setup, -3.2 to +3.3 ps for hold) and
+  with the third top (-6.8 to +4.1 ps and -3.2 to +3.3 ps), and `make
+  view-accuracy` checks it (`runs/view_accuracy.rst`).
 - CI: `.ci/run` on a clean clone of 7ecfce7 with an empty HOME passed 14
   of 14 steps in 990 s beside an 8-thread detailed route, with two
   sign-off function runs at a time. One at a time, it took 1,212 s in the
@@ -302,27 +331,43 @@ Closed:
   the bench's new cases, it passed 14 of 14 in 1,301 s at a lower priority
   beside two detailed routes, and on 43af2c4 in 1,023 s on an idle machine.
   On a734998 it passed 14 of 14 in 1,018 s at a lower priority beside the
-  ECO's detailed route and a sign-off run, and on 40a85f2, whose files
-  differ from main's only in this README and one comment of
-  `scripts/flat_timing.tcl`, in 905 s.
+  ECO's detailed route and a sign-off run, and on 40a85f2 in 905 s. On
+  f783c5c, with the new stage, it passed 14 of 14 in 993 s at a lower
+  priority beside sign-off runs of the ECO levels; the commits after it
+  change only the run records, `signoff/pending` and this README.
 
 Open:
-- Release 1.1. In the release run on b3f60f1 the top fails `clocks`:
-  port skew 72.0 ps at SS (56.9 ps at TT) against 55.6 ps, from a leaf
-  that hangs directly on the register tree's root buffer and the deepest
-  leaves, and 66.4 ps of slew at TT on one bus register's clock pin against
-  60 ps. The top over the ECO fails the same way. Each miss has a row in
-  `signoff/pending`. Mending them needs the top's tree stage and a new top,
-  then both top levels signed off again.
+- The top's tree stage still balances on placement estimates and leaves
+  the routed tree for `5_skew` to mend. Its late-leaf step moved leaves up
+  42 levels in the second build; whether that put the early leaf on the
+  root buffer was not traced. `5_skew` makes one round: after it the top's
+  port registers lay from -37.4 to +45.6 ps about the mean by its own
+  measure, outside its 40 ps band on the late side (the leaf with no
+  nearer branch, 57.2 ps late before, whose dummy loads it removed), and
+  sign-off read 47.2 ps of port skew at SS against 55.6 ps allowed.
+- `5_skew` routes the whole top again (47.9 minutes on 8 threads), since
+  routing only its changed nets among the kept wires failed in trials.
+  Why the router, reading back the routed top's double-spaced clock nets,
+  found 85 spacing violations that its own run had ended without, and why
+  it stops with DRT-1231 on two untouched scan-enable pins of a routed
+  database, was not found. The stage clears those two nets' wires and
+  runs again.
 - The ECO still routes every net again. Three rounds on the kept wires did
   not converge, and the cause of the 424 markers on kept clock-gate nets
-  was not found (`runs/eco_routing.rst`). The detailed route and later
-  stages of the ECO were not run twice for byte-for-byte repeats.
+  was not found (`runs/eco_routing.rst`). Its dispatch, built a second
+  time from the same inputs in the third build, repeated its databases
+  byte for byte.
+- The ECO's layout stages follow file dates, not content, so a new
+  checkout builds the ECO's dispatch again (about 75 minutes under load
+  in the third build).
+- Release 1.1 has no single `SIGNOFF_RELEASE=1 make signoff` run on one
+  commit: the partitions' level runs are those of b3f60f1, the rest ran
+  level by level on f783c5c to f02b2b6.
 - Nothing balances the partitions against each other after routing. The
   first top built with the new tree stage left the flat port registers at
   +27.6 ps (`u_bank0`) and -27.6 ps (`u_dispatch`) of 30 ps; the mended
-  design's second build left them within +26.9 ps, and +27.4 ps after the
-  ECO.
+  design's third top build left them within +26.8 ps, and +27.4 ps after
+  the ECO.
 - Flat timing read with `read_spef -path` loses a partition's couplings on
   its port nets; flat timing and `make view-accuracy` now read copies with
   every coupling grounded (`scripts/ground_coupling.py`, 365faa6). Why the
@@ -334,9 +379,9 @@ Open:
 - The top's own Liberty views are written the same way as the partitions'
   but were not compared with flat timing.
 - Margins in release 1.0, all passing: flat hold at FF +1.2 ps, port
-  registers +28.4 ps of 30, the top's hold +1.2 ps. In the mended design's
-  release run: the dispatch's hold +2.0 ps, flat hold +2.9 ps, port
-  registers +27.4 ps of 30 after the ECO.
+  registers +28.4 ps of 30, the top's hold +1.2 ps. In release 1.1: the
+  dispatch's hold +2.0 ps, flat hold +2.9 ps, flat port registers
+  +27.4 ps of 30 after the ECO, the top's port skew 47.2 ps of 55.6 ps.
 - `eco/hold_swap.tcl` keeps its own flavour lookups, hold loop and setup
   loop beside the swap stage's, and the swap stage's setup targets are a
   table inside `flow/route_swap.tcl`, not in the settings files, so that

@@ -412,6 +412,7 @@ The project needs these installed tools:
 | `make pictures` | the placed pictures and the routed top in `runs/` |
 | `make scan-flush-LEVEL` | flushes every scan chain of a placed level (`SCAN_STAGE=6_final` for the routed one) |
 | `make final-LEVEL`, `make handoff-LEVEL` | a level through routing to GDS, and its hand-off views (`make views` for every level) |
+| `make skew-mdu_top` | the top through stage `5_skew`: its routed clock tree measured and mended, and the top routed again |
 | `make flat-timing`, `make flat-timing-selftest` | flat timing of the routed levels in OpenSTA, and its bad-input cases |
 | `make view-accuracy`, `make view-accuracy-selftest` | the top over the partitions' views against flat timing at every partition pin, and its bad-input cases |
 | `make signoff` | every level to GDS, `signoff run` at each level and the project's own checks (`SIGNOFF_RECORD=1` records the figures, `SIGNOFF_RELEASE=1` runs every level with `--release`) |

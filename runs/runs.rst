@@ -1003,6 +1003,7 @@ not produced the figure.
      - \-
      - \-
      - \-
+
 Records
 -------
 

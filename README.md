@@ -333,8 +333,9 @@ Closed:
   On a734998 it passed 14 of 14 in 1,018 s at a lower priority beside the
   ECO's detailed route and a sign-off run, and on 40a85f2 in 905 s. On
   f783c5c, with the new stage, it passed 14 of 14 in 993 s at a lower
-  priority beside sign-off runs of the ECO levels; the commits after it
-  change only the run records, `signoff/pending` and this README.
+  priority beside sign-off runs of the ECO levels, and on c171064 in 927 s
+  on an idle machine; the commits after that change only this README and
+  `runs/runs.rst`.
 
 Open:
 - The top's tree stage still balances on placement estimates and leaves

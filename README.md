@@ -350,9 +350,19 @@ Open:
   routing only its changed nets among the kept wires failed in trials.
   Why the router, reading back the routed top's double-spaced clock nets,
   found 85 spacing violations that its own run had ended without, and why
-  it stops with DRT-1231 on two untouched scan-enable pins of a routed
-  database, was not found. The stage clears those two nets' wires and
-  runs again.
+  it stopped with DRT-1231 on two untouched scan-enable pins in every run
+  over kept wires, was not found. The stage keeps a retry for both (the
+  named nets lose their wires and the router runs again), but in the
+  build, where every wire is removed first, neither happened, so that
+  retry has not run in the committed flow.
+- `flow/clock_skew.tcl` repeats code that the project has elsewhere:
+  `net_driver` (verbatim in `eco/handler_base_edit.tcl`), the extraction
+  session (`flow/route_swap.tcl`), the buffer-in-front-of-a-pin edit
+  (`add_pin_buffer` in `flow/cts.tcl`), and it counts the router's
+  violations once more after its retry loop has returned clean; one line
+  in `skew_measure` is dead. Sharing them through `flow/eco_route.tcl` or
+  the settings files would put the built top, the ECO's layout or every
+  level out of date against their scripts, so they stay as they are.
 - The ECO still routes every net again. Three rounds on the kept wires did
   not converge, and the cause of the 424 markers on kept clock-gate nets
   was not found (`runs/eco_routing.rst`). Its dispatch, built a second
